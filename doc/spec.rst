@@ -1,0 +1,457 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification of the MLSE detector
+.. ===========================================================================
+
+=============================================
+MLSE Detector for IHP SG13G2: Specification
+=============================================
+
+1 Design
+========
+
+The block is a four-branch diversity maximum-likelihood sequence detector
+for 8-PSK over a channel with two symbols of memory. A trellis state is the
+pair of the two previous symbols, s = (x[n-1], x[n-2]), with the index
+8*x[n-1] + x[n-2], so the trellis has 64 states of eight transitions each.
+The transition from predecessor p = (a, b) with the new symbol c leads to
+the successor (c, a). Every survivor carries its own estimate of the channel
+(per-survivor processing): three complex taps h0, h1 and h2 for each of the
+four diversity branches, updated by LMS along the surviving path.
+
+The block has two levels. The partition ``mlse_branch`` is hardened once and
+placed four times, as ``u_branch0`` to ``u_branch3``, one for each diversity
+branch. The top ``mlse_top`` holds the sample buffer, the four-branch metric
+combiner, the compare-select over the path metrics, the survivor memory with
+its traceback, the decision queue and the AHB-Lite registers. ``mlse_top`` is
+the level that chip integration receives.
+
+The following table gives the main figures.
+
+============================== ===========================================
+Figure                         Value
+============================== ===========================================
+Core clock                     137 MHz (7.30 ns)
+Transition lanes (LANES)       8 (see section 9)
+Clock cycles per symbol        64 * 8 / LANES + 16 = 80
+Symbol rate                    1.71 Msym/s at 137 MHz
+Recursion latency              15 cycles, at most 16
+Memories                       18 SRAM macros (section 6)
+Traceback depth                8 to 64 symbols
+============================== ===========================================
+
+2 Arithmetic
+============
+
+2.1 Number formats
+------------------
+
+All values are two's complement integers. The following table gives the
+formats. A tap carries four fractional bits relative to a sample, so a tap
+value of 16 has the weight of one sample step.
+
+================= ====== ==========================================
+Quantity          Bits   Meaning
+================= ====== ==========================================
+sample I, Q       10     one branch's received sample
+known symbol      3      training symbol, 0 to 7
+tap I, Q          16     channel tap, sample step / 16
+tap word          32     {Q[15:0], I[15:0]}
+prediction I, Q   19     sample step / 16
+error I, Q        20     sample step / 16
+squared error     15     0 to 32,767, sample steps squared
+branch metric     17     0 to 131,068
+path metric       20     modulo 2^20
+================= ====== ==========================================
+
+2.2 Rotation by a symbol
+------------------------
+
+Symbol k stands for the unit point exp(j*k*pi/4). Multiplying a complex value
+(x, y) by symbol k is the rotation R_k, computed exactly as follows. The
+scaling by 1/sqrt(2) uses the constant 181/256 (0.70703) with the product
+rounded toward minus infinity::
+
+   ks(v)      = floor(v * 181 / 256)
+   (x1, y1)   = (ks(x) - ks(y), ks(x) + ks(y))    if k is odd
+              = (x, y)                            if k is even
+   R_k(x, y)  = ( x1,  y1)                        if k div 2 = 0
+              = (-y1,  x1)                        if k div 2 = 1
+              = (-x1, -y1)                        if k div 2 = 2
+              = ( y1, -x1)                        if k div 2 = 3
+
+The conjugate of symbol k is symbol (8 - k) mod 8, so multiplication by the
+conjugate is R_((8-k) mod 8).
+
+2.3 Prediction and squared error
+--------------------------------
+
+For branch r, the transition from predecessor (a, b) with the new symbol c
+predicts the sample from the predecessor's taps::
+
+   P(c, a, b) = R_c(h0) + R_a(h1) + R_b(h2)
+
+with each sum taken component by component, in full precision. The error
+against the branch's sample y = (yI, yQ) at the same symbol is::
+
+   e = (16 * yI - P_I, 16 * yQ - P_Q)
+
+The squared error rounds each component to whole sample steps, half up, and
+saturates::
+
+   ei = floor((e_I + 8) / 16)
+   eq = floor((e_Q + 8) / 16)
+   sq = min(ei^2 + eq^2, 32767)
+
+The sum R_a(h1) + R_b(h2) is common to the eight transitions of one
+predecessor, so the partition forms it once per issue.
+
+2.4 Branch metric and training
+------------------------------
+
+The branch metric of a transition is the sum of the four branches' squared
+errors, at most 4 * 32,767 = 131,068. While the sample of symbol n carries
+the training flag, every transition whose new symbol c differs from the
+known symbol k[n] gets the branch metric 131,068 in place of the sum.
+
+The compare-select of symbol n is forced while the sample of symbol n-2
+carried the training flag. Every successor (c, a) then takes the predecessor
+(a, k[n-2]), whatever the metrics. Without this rule a training sequence does
+not converge from poor seed taps, because all branch errors saturate, the
+matching transitions then cost the same as the penalty, and every candidate
+ties. Symbols before the start count as data symbols.
+
+2.5 Compare-select
+------------------
+
+Path metrics are 20-bit numbers modulo 2^20. A metric u is less than v when
+(u - v) mod 2^20 is 2^19 or more. For symbol n, each successor (c, a) has the
+eight candidates::
+
+   cand(b) = PM[n-1](a, b) + BM[n](c, a, b)   mod 2^20,   b = 0..7
+
+The winner b* is the candidate that is less than every other, and among equal
+candidates the one with the lowest b. The forced rule of section 2.4
+overrides this choice. The successor's new metric is PM[n](c, a) = cand(b*).
+At a start every path metric is 0.
+
+The modulo compare is exact while any two compared metrics differ by less
+than 2^19. Candidates of one successor differ by at most the spread of the
+path metrics plus one branch metric. With full connection after two symbols
+the spread stays within 2 * BMmax, and a forced compare-select can raise it
+by one more branch metric while training ends. The largest difference is then
+4 * 131,068 = 524,272, which is below 2^19 = 524,288.
+
+2.6 LMS update
+--------------
+
+Each successor (c, a) is written the taps of its winning predecessor
+(a, b*), updated along the winning transition. With the predecessor's taps h0,
+h1 and h2 of branch r, the error e of section 2.3 for the transition
+(c, a, b*) and the step shift mu of the symbol::
+
+   u0 = R_((8-c) mod 8)(e)
+   u1 = R_((8-a) mod 8)(e)
+   u2 = R_((8-b*) mod 8)(e)
+   h_k' = sat16(h_k + floor(u_k / 2^mu))      for each component, k = 0, 1, 2
+
+sat16 limits a value to -32,768 .. 32,767. The division by 2^mu is an
+arithmetic right shift. mu is 0 to 15, so the step size is 2^-mu.
+
+3 Symbol schedule
+=================
+
+3.1 Issue order
+---------------
+
+The detector works on one symbol at a time. Its 64 predecessors are issued
+in groups: in group g (g = 0..7) the predecessors (g, b), b = 0..7, are issued
+in order of b. Each issue covers LANES transitions, so a predecessor takes
+8 / LANES issue cycles, and its transitions c = s * LANES + l go to lane l in
+its slice s. The eight successors (c, g) of group g are decided at the end of
+the group, after their eight candidates have arrived one per issue. A symbol
+takes 64 * 8 / LANES issue cycles and then 16 idle cycles, in which the last
+group's recursion completes. With samples waiting and decisions taken, a
+symbol starts every 64 * 8 / LANES + 16 cycles.
+
+3.2 Recursion
+-------------
+
+The recursion from a predecessor's tap read to the write of the successors
+that it wins is pipelined as in the following table. Cycle 0 is the clock
+edge at which the tap address enters the macro.
+
+===== ============================================================= =========
+Cycle Stage                                                         Level
+===== ============================================================= =========
+0     tap address into the macro (port A)                           partition
+1     read data registered at the macro's pins                      partition
+2     taps times 181/256                                            partition
+3     rotations, partial sum, predictions and complex errors        partition
+4     squares, sum of I and Q, saturation, output register          partition
+5     contribution input register                                   top
+6     four-branch sum and training penalty                          top
+7     candidate metric, path metric plus branch metric              top
+8     running compare-select, one-cycle recurrence                  top
+9     winner output register                                        top
+10    winner input register                                         partition
+11    winner taps from the hold buffer, times 181/256               partition
+12    rotations, prediction and error of the winning transition     partition
+13    error times the conjugate symbols, shifted by mu              partition
+14    tap update, saturation, write data register                   partition
+15    first successor write (port B)                                partition
+===== ============================================================= =========
+
+The recursion latency, from the read of a group's last predecessor to the
+group's first successor write, is 15 cycles and must not exceed 16. The
+write port then writes the group's eight successors on consecutive cycles in
+the order c = 0..7.
+
+3.3 Order of reads and writes
+-----------------------------
+
+The tap memories hold two pages. During symbol n, port A reads page n mod 2
+and port B writes the successors into page (n+1) mod 2. Symbol n+1 reads
+predecessor (g, b) at cycle 80 + 8g + b of symbol n's time (at 8 lanes), and
+that state was written as successor (c, a) = (g, b) at cycle 8b + 7 + 15 + g.
+The write comes first when 7b + 22 < 80 + 7g, which leaves 9 cycles at
+g = 0, b = 7 (17 cycles at 4 lanes). The path metrics follow the same order
+with more margin.
+
+Every tap or path-metric read of an entry (page or bank included) must follow
+the write of that entry for the previous symbol, in an earlier cycle, and
+every write must follow the read of the entry's previous contents. The RTL
+asserts both rules in simulation.
+
+The write page, the branch sample and the step shift of a group travel with
+the group through the hold buffer, because the last group's writes run into
+the next symbol.
+
+4 Survivors and decisions
+=========================
+
+4.1 Survivor memory
+-------------------
+
+Each symbol writes one row of the survivor memory at row n mod 256. The row
+holds the winner b* of every successor, 3 bits each, with bit k of b* in
+macro k. Successor (c, a) is kept at bit 8a + c, so that group a writes byte a
+of each macro with a byte mask, on both kits.
+
+4.2 Best state and margin
+-------------------------
+
+After symbol n the best state is the one with the least path metric (by the
+modulo compare), and among equal metrics the one with the lowest bit position
+8a + c. The margin is the least of (PM[n](s) - PM[n](best)) mod 2^20 over the
+63 other states.
+
+4.3 Traceback
+-------------
+
+The traceback depth D (8 to 64) is taken when the detector is started. After
+symbol n, with n >= D, the traceback starts at the best state s and reads the
+rows of symbols n, n-1, ..., n-D+1. At each row the state s = (c, a) becomes
+(a, b) with b the row's entry at bit 8a + c. After D rows the state is
+(x[n-D], x[n-D-1]), and the decision for symbol n-D is its first symbol. So
+symbol m is decided after symbol m + D, and no decision leaves until D + 1
+symbols have been written.
+
+4.4 Reliability and frame mark
+------------------------------
+
+The reliability of the decision made after symbol n is
+min(255, margin >> rs), where rs is the reliability shift taken at symbol n's
+first issue.
+
+The frame mark is set on the decision for symbol m when the sample of
+symbol m carries the training flag and either m is the first symbol after the
+start or the sample of symbol m-1 does not. It therefore marks the first
+training symbol of each preamble, and travels with that symbol through the
+traceback delay. Decisions for training symbols leave the port like all
+others.
+
+4.5 Decision queue
+------------------
+
+Decisions leave in symbol order through a queue of eight entries. A symbol
+starts only when the queue has room for every decision in flight, so no
+decision is ever dropped. When the sink holds ``dec_ready`` low, the detector
+stops taking samples and the sample buffer fills.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has three clocks, asynchronous to each other. The following table
+gives them.
+
+========= ========== =================== =============== ====================
+Clock     Port       Period, func        Period, shift   Domain
+========= ========== =================== =============== ====================
+core      clk        7.30 ns (137 MHz)   40 ns           partitions, trellis,
+                                                         survivor, decisions
+front end fe_clk     16.276 ns           40 ns           sample buffer write
+                     (61.44 MHz)                         side
+fabric    hclk       10.0 ns (100 MHz)   40 ns           AHB-Lite registers
+========= ========== =================== =============== ====================
+
+5.2 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run at their functional
+periods, with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 1 and
+every clock port carries the 25 MHz shift clock. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps, with 5% on-chip variation derates on
+cells and nets, early and late.
+
+5.3 Resets
+----------
+
+Each domain has an active-low reset: ``rst_n`` for the core, ``fe_rst_n`` for
+the front end and ``hresetn`` for the fabric. ``rst_n`` and ``fe_rst_n`` are
+asserted asynchronously and released through a two-stage reset synchronizer
+of their own domain. ``hresetn`` is released synchronously to ``hclk`` by the
+fabric, as AHB-Lite requires, so the AHB-Lite slave takes it without a
+synchronizer and accepts a transfer in the first cycle after its release.
+``test_mode`` bypasses the synchronizers.
+
+A reset reaches the logic of another domain only through a two-stage
+synchronizer of that domain, which synchronizes its assertion as well as its
+release, and there it clears the receiving logic synchronously. The Gray
+pointers and handshake toggles that cross the same boundary pass through
+three stages, so the clear arrives no later than the pointer or toggle that
+the reset changed.
+
+The following table says what each reset alone does.
+
+=========== ================================================================
+Reset       Effect
+=========== ================================================================
+rst_n       Clears the core domain: partitions, sequencer, path metrics,
+            survivor control, decision queue, the core's copy of the
+            registers and the read side of the sample buffer. The write side
+            of the sample buffer and the fabric end of the register handshake
+            are cleared through their synchronizers. The AHB-Lite registers
+            keep their values and are sent to the core once after the
+            release. The detector then starts no symbol before a seed load.
+fe_rst_n    Clears the write side of the sample buffer, and through its
+            synchronizer the read side, so the buffer is empty. A symbol in
+            progress completes. The overflow flag is not set by it.
+hresetn     Resets the AHB-Lite slave and registers to their reset values,
+            and through its synchronizer the core's copy of the registers
+            and the core end of the handshake. The detector stops after the
+            symbol in progress and needs a seed load before it runs again.
+=========== ================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Samples
+presented while either side of the sample buffer is in reset are discarded
+and are not counted as an overflow. The decision port holds ``dec_valid`` low
+while the core is in reset.
+
+Every reset must be held low for at least 70 ns in ``func`` mode, which is
+four cycles of the slowest clock (fe_clk). That covers the two-stage
+synchronizers of every domain that the reset reaches and the handshake that
+it must clear.
+
+5.4 Crossings
+-------------
+
+The following table lists the crossings between domains.
+
+=================== ============== ========================================
+Crossing            From, to       Scheme
+=================== ============== ========================================
+sample buffer       fe_clk, clk    Gray pointers through three-stage
+                                   synchronizers; data held in the macro
+register set        hclk, clk      toggle request and acknowledge; data held
+                                   stable while a transfer is pending
+overflow event      fe_clk, hclk   toggle through a three-stage synchronizer
+resets              each to each   two-stage synchronizers
+=================== ============== ========================================
+
+After the later release of ``rst_n`` and ``hresetn`` the whole register set is
+sent once. Both ends of the handshake and the core's copy are cleared by
+either reset.
+
+5.5 Configuration timing
+------------------------
+
+The sequencer takes the step shift and the reliability shift at each
+symbol's first issue, so a write applies from a whole symbol on. The
+traceback depth is taken only at a start. A start is a seed load: the
+sequencer waits for the symbol in progress to complete, writes the twelve
+seed words into page 0 of every state, clears the path metrics and the symbol
+count, and takes the traceback depth.
+
+6 Memories
+==========
+
+The 18 macros are listed in the following table. Every macro's read data is
+registered in flip-flops placed at its pins, with no logic in between,
+because the slow-corner clock-to-output of these macros is 5.15 to 5.5 ns of
+the 7.30 ns period. A pin register loads only in the cycle after a read,
+behind a clock gate enabled by the registered read enable, and no path relies
+on write-through. The memories, clock gates and synchronizers stand behind
+wrappers, with one version of each memory and clock-gate wrapper per kit.
+
+================= ===== ================================= ==================================
+Role              Count IHP macro                         sky130 reference macro
+================= ===== ================================= ==================================
+tap memory        12    RM_IHPSG13_2P_256x32_c2_bm_bist   sky130_sram_1kbyte_1rw1r_32x256_8
+sample buffer     3     RM_IHPSG13_2P_256x32_c2_bm_bist   sky130_sram_1kbyte_1rw1r_32x256_8
+survivor memory   3     RM_IHPSG13_1P_256x64_c2_bm_bist   2 x sky130_sram_1kbyte_1rw1r_32x256_8
+================= ===== ================================= ==================================
+
+A tap memory holds tap k of one branch for every state, at word
+{page, state}, with the word's top address bit at 0. The sample buffer holds
+an 84-bit sample word over three macros. The IHP two-port macro has no
+collision handling, so a read and a write of one address never fall in the
+same cycle. The macros' clock pins are clocked about 0.5 ns ahead of the
+surrounding registers, which adds read time and eases their address hold
+(0.85 ns) and data hold (1.0 ns) at the slow corner.
+
+7 Floorplan
+===========
+
+The die is a rectangle of about 2:1 with the partitions in two rows of two
+and the top's band between the rows. ``u_branch0`` is at the northwest corner
+in R0, ``u_branch1`` at the northeast in MY, ``u_branch2`` at the southwest in
+MX and ``u_branch3`` at the southeast in R180, so that every partition's pins
+lie on its band side near the die's vertical centre line. Inside the
+partition, taps 0 and 1 stand side by side on the far edge with their pins
+toward the logic, and tap 2 at the outer end of the band edge.
+
+In the band, the sample buffer's macros sit at the west end and the survivor
+memory's at the east end, all with their pins facing the band's centre. The
+combiner and compare-select sit at the centre, between the partitions' pin
+windows. The north partitions stand 15 um in from the die's north edge, so the
+top owns a strip there for the AHB-Lite, clock and reset pins. Channels
+between partitions are 30 um wide. Macros keep 40 um halos on their pin
+edges. The sizes follow from the first synthesis and are derived in the
+floorplan record of the runs.
+
+8 Power, scan and clock gating
+==============================
+
+Partitions route signals on Metal1 to Metal5, with a grid of Metal5 straps
+(crossing the macros' Metal4 supply pins) and TopMetal1 straps, which are the
+partition's supply pins. The top adds TopMetal2 straps over the whole die,
+joined to the partitions' TopMetal1. The static drop limit of 3% is shared as
+1.5% in the partition and 1.5% in the top, since their drops add.
+
+Every flip-flop is scanned, in chains of at most 500 flip-flops. A partition
+has 8 chains and the top 16 of its own, kept apart by clock domain. No chain
+ends on a synchronizer's first stage. Clock gates use the kit's gate with a
+test enable through ``mlse_clock_gate``, and every register group with an
+enable stands behind one.
+
+9 Sizing
+========
+
+LANES is set once in the package, to 4 or 8, so that a predecessor's eight
+transitions split evenly. It is chosen at the first synthesis to bring the
+partition nearest 17,000 cells, and the floorplan is sized from that
+synthesis.

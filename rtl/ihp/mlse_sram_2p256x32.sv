@@ -1,0 +1,58 @@
+// ============================================================================
+// mlse_sram_2p256x32.sv
+// Two-port 256x32 memory, IHP SG13G2 macro
+// ============================================================================
+
+module mlse_sram_2p256x32 (
+  input  logic        wr_clk,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] unused_wr_dout;
+
+  // Port A reads, port B writes. BIST ports tied off, DLY tied to 1 as the
+  // macro's datasheet requires.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (rd_clk),
+    .A_MEN       (rd_en),
+    .A_WEN       (1'b0),
+    .A_REN       (rd_en),
+    .A_ADDR      (rd_addr),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rd_data),
+    .A_BM        (32'd0),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (wr_clk),
+    .B_MEN       (wr_en),
+    .B_WEN       (wr_en),
+    .B_REN       (1'b0),
+    .B_ADDR      (wr_addr),
+    .B_DIN       (wr_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (unused_wr_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
