@@ -57,14 +57,14 @@ buffer is not full. The port has no ready signal. A word offered while the
 buffer is full is dropped and sets the overflow flag. The word's fields are
 given in the following table. Branch r is 0 to 3.
 
-=============== ==================== ======================================
-Bits            Field                Format
-=============== ==================== ======================================
-20r+9 .. 20r    branch r, I          signed, 10 bits
-20r+19 .. 20r+10 branch r, Q         signed, 10 bits
-82 .. 80        known symbol         0 to 7, read only while training
-83              training flag        1 for a training symbol
-=============== ==================== ======================================
+================= ==================== ======================================
+Bits              Field                Format
+================= ==================== ======================================
+20r+9 .. 20r      branch r, I          signed, 10 bits
+20r+19 .. 20r+10  branch r, Q          signed, 10 bits
+82 .. 80          known symbol         0 to 7, read only while training
+83                training flag        1 for a training symbol
+================= ==================== ======================================
 
 The buffer holds 256 words. The front-end reset synchronizer releases at the
 second rising edge of ``fe_clk`` after ``fe_rst_n`` rises, and the first word

@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their cover
+.. ===========================================================================
+
+=====================================
+MLSE Detector: Design Review Findings
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed twice against the requirements before design work,
+each time by engineers who had no part in it and who worked concrete cases
+through it. The following table keeps every finding with its failing case,
+its severity, the change made and the test or run that covers it. Test names
+are the testbench's runs (``+test=NAME``) and the records in runs/.
+
+====== ================================================ ======== ================================================ ==============================================
+Id     Failing case                                     Severity Fix                                              Covered by
+====== ================================================ ======== ================================================ ==============================================
+DR-01  Successor (c, g) at bit 8c + g puts one bit of   serious  Successor (c, a) is kept at bit 8a + c, so       sky130 netlist stream against the IHP one;
+       every group in each byte, so sky130's byte                group a writes byte a (specification, 4.1).      ``workload`` (traceback through every group)
+       masks overwrite other groups' decisions.
+DR-02  A registered dec_ready keeps a taken decision    serious  dec_ready drives only the output register's      ``backpressure`` (ready high, random and
+       on the port one more cycle, so it is taken                load enable and the queue's read pointer.        lagging valid, every transfer counted);
+       twice.                                                                                                     decision port budget at sign-off
+DR-03  Group 7's writes run into the next symbol and    serious  Write page and branch sample travel with each    read-before-write assertions in the RTL;
+       took the page and sample of the latest command.           group through the hold buffer.                   ``workload`` against the model
+DR-04  After a core reset alone the request toggle is   serious  Both ends and the core's copy are cleared by     ``resets`` and ``reset_min`` (each reset
+       unchanged, so the core keeps defaults while the           either reset, and the set is sent once after     alone and together, in each cycle of a
+       registers read back written values.                       the later release.                               handshake, then read-back and a frame)
+DR-05  A depth change in mid-traceback repeats or       serious  Step and reliability shift taken at a symbol's   ``midop`` (writes in mid-operation against
+       skips decisions, and a step change can split              first issue, depth only at a start.              the model's streams)
+       a symbol.
+DR-06  The sky130 memory model drives X on cycles       serious  Pin registers load only in the cycle after a     sky130 netlist run; four-state simulation
+       without a read, so a pin register that loads              read; no path relies on write-through.           after reset
+       every cycle differs between kits.
+DR-07  Winner select, scaling, rotation and sum came    serious  The recompute takes two stages (cycles 11 and    placed slow-corner timing (runs/)
+       to 7.7 to 8.5 ns in one stage.                            12); first write at cycle 15.
+DR-08  8 lanes give 22,000 to 28,000 cells per          serious  LANES set from the first synthesis count.        first synthesis record (runs/);
+       partition against 17,000.                                                                                  ``workload`` symbol period
+DR-09  93 north pins against 62 slots at the channel    serious  HBURST and HPROT left out (86 pins); a 15 um     top global route without channel overflow;
+       mouth.                                                    north strip; channel adjustment at most 0.1.     floorplan check
+DR-10  SRAM data and mask hold is about 1.0 ns at the   minor    One delay cell per write pin budgeted, less      hold at both corners at sign-off
+       slow corner.                                              what the early macro clock gives.
+DR-11  One write port cannot write all eight            minor    Latency counted from a group's last read to its  read-before-write assertions; ``workload``
+       successors within 16 cycles of their reads.               first write (15 cycles planned).                 symbol period
+DR-12  All branch errors saturate with poor seeds, so   serious  Compare-select forced to b = k[n-2] while        ``training`` (flat channel of amplitude 400,
+       matching transitions cost the training penalty            symbol n-2 trained; modulo bound rechecked       zero seeds, step 1/64)
+       and training never converges.                             (specification, 2.4 and 2.5).
+DR-13  A foreign reset clears running flops of          serious  Foreign resets pass a two-stage synchronizer     ``resets``, ``reset_min``; crossing check
+       another domain asynchronously, inside its setup           and clear synchronously; pointers and toggles    at sign-off
+       window.                                                   pass three stages (specification, 5.3).
+DR-14  A step change during symbol n updates the last   serious  The step shift travels with each group through   ``midop`` (step change in continuous traffic)
+       successors of symbol n with the new step.                 the hold buffer.
+DR-15  The frame mark has no source and two readings    serious  The mark is set on the first training symbol of  ``frames`` (several frames, marks checked
+       that differ by a whole preamble.                          a preamble and travels with it; training         against the model)
+                                                                 decisions leave the port (specification, 4.4).
+DR-16  An AHB write in the first cycle after hresetn    serious  The slave takes hresetn directly, since the      ``resets`` (write in the first hclk cycle
+       is acknowledged while the slave is still held             fabric releases it synchronously.                after hresetn rises, then read-back)
+       in reset by its synchronizer.
+====== ================================================ ======== ================================================ ==============================================
+
+2 Open points
+=============
+
+The frame mark's meaning (DR-15) is fixed by this specification and still has
+to be confirmed against the deinterleaver's own definition at chip
+integration.

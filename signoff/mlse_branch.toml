@@ -1,0 +1,32 @@
+# ============================================================================
+# mlse_branch.toml
+# Sign-off configuration of the diversity branch partition
+# ============================================================================
+
+include = "signoff/mlse_branch.limits.toml"
+design  = "designs/mlse_branch.json"
+
+[files]
+synth = "build/mlse_branch/synth/netlist.v"
+def   = "build/mlse_branch/final/final.def"
+gds   = "build/mlse_branch/final/final.gds"
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mlse_branch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mlse_branch.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"

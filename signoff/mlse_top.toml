@@ -1,0 +1,42 @@
+# ============================================================================
+# mlse_top.toml
+# Sign-off configuration of the detector's top level
+# ============================================================================
+
+include = "signoff/mlse_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mlse_top/synth/netlist.v"
+def   = "build/mlse_top/final/final.def"
+gds   = "build/mlse_top/final/final.gds"
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Hardened partition
+[[macro]]
+name = "mlse_branch"
+lef  = "build/mlse_branch/views/mlse_branch.lef"
+gds  = "build/mlse_branch/final/final.gds"
+lib  = { slow = "build/mlse_branch/views/mlse_branch_slow.lib", typical = "build/mlse_branch/views/mlse_branch_typ.lib", fast = "build/mlse_branch/views/mlse_branch_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mlse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mlse_top.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"
