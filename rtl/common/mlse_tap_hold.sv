@@ -1,0 +1,184 @@
+// ============================================================================
+// mlse_tap_hold.sv
+// Taps of predecessors in flight, three group slots
+// ============================================================================
+
+module mlse_tap_hold
+  import mlse_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         restart,
+
+  // Issue, as captured at the input registers
+  input  logic                         issue_valid,
+  input  logic [2:0]                   issue_pred,
+  input  logic                         issue_slice,
+  input  logic                         issue_page,
+  input  logic [19:0]                  issue_sample,
+  input  logic [STEP_W-1:0]            issue_step,
+
+  // Taps from the pin registers, group sample back to the predictor
+  input  logic [2:0][TAP_WORD_W-1:0]   read_taps,
+  output logic [19:0]                  issue_group_sample,
+
+  // Winner fetch
+  input  logic                         fetch_first,
+  input  logic [2:0]                   fetch_pred,
+  output logic [2:0][TAP_WORD_W-1:0]   fetch_taps,
+  output logic [19:0]                  fetch_sample,
+  output logic [STEP_W-1:0]            fetch_step,
+  output logic                         fetch_page
+);
+
+  localparam int SLOTS   = 3;
+  localparam int ENTRIES = SLOTS * 8;
+
+  typedef struct packed {
+    logic [19:0]       sample;
+    logic [STEP_W-1:0] step;
+    logic              page;
+  } group_t;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot pointers
+  // --------------------------------------------------------------------------
+  // Both pointers rest on the last slot, so the first group after a reset or
+  // a seed load takes slot 0.
+  logic       issue_first;
+  logic [1:0] issue_slot;
+  logic [1:0] win_slot;
+  logic [1:0] fetch_slot;
+
+  assign issue_first = issue_valid && issue_pred == 3'd0 && !(SLICES > 1 && issue_slice);
+  assign fetch_slot  = fetch_first ? next_slot(win_slot) : win_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_slot <= 2'(SLOTS - 1);
+      win_slot   <= 2'(SLOTS - 1);
+    end else if (restart) begin
+      issue_slot <= 2'(SLOTS - 1);
+      win_slot   <= 2'(SLOTS - 1);
+    end else begin
+      if (issue_first) begin
+        issue_slot <= next_slot(issue_slot);
+      end
+      if (fetch_first) begin
+        win_slot <= next_slot(win_slot);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Load enables
+  // --------------------------------------------------------------------------
+  logic               s1_read;
+  logic [2:0]         s1_pred;
+  group_t             s1_group;
+  logic [SLOTS-1:0]   group_load;
+  logic [ENTRIES-1:0] entry_load;
+  logic [1:0]         s2_slot;
+  logic [1:0]         s3_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_read    <= 1'b0;
+      s1_pred    <= '0;
+      s1_group   <= '0;
+      group_load <= '0;
+      entry_load <= '0;
+      s2_slot    <= '0;
+      s3_slot    <= '0;
+    end else begin
+      s1_read         <= issue_valid && !(SLICES > 1 && issue_slice);
+      s1_pred         <= issue_pred;
+      s1_group.sample <= issue_sample;
+      s1_group.step   <= issue_step;
+      s1_group.page   <= ~issue_page;
+      group_load      <= '0;
+      if (issue_first) begin
+        group_load[next_slot(issue_slot)] <= 1'b1;
+      end
+      entry_load <= '0;
+      if (s1_read) begin
+        entry_load[5'(issue_slot) * 8 + 5'(s1_pred)] <= 1'b1;
+      end
+      s2_slot <= issue_slot;
+      s3_slot <= s2_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Group slots
+  // --------------------------------------------------------------------------
+  group_t group_q [SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_group
+    logic   group_clk;
+    group_t stored;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_load[slot]),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= s1_group;
+      end
+    end
+
+    assign group_q[slot] = stored;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tap entries
+  // --------------------------------------------------------------------------
+  logic [2:0][TAP_WORD_W-1:0] entry_q [ENTRIES];
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                       entry_clk;
+    logic [2:0][TAP_WORD_W-1:0] stored;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= read_taps;
+      end
+    end
+
+    assign entry_q[entry] = stored;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read ports
+  // --------------------------------------------------------------------------
+  group_t fetch_group;
+
+  assign issue_group_sample = group_q[s3_slot].sample;
+
+  assign fetch_taps   = entry_q[5'(fetch_slot) * 8 + 5'(fetch_pred)];
+  assign fetch_group  = group_q[fetch_slot];
+  assign fetch_sample = fetch_group.sample;
+  assign fetch_step   = fetch_group.step;
+  assign fetch_page   = fetch_group.page;
+
+endmodule
