@@ -222,10 +222,9 @@ module mlse_acs
   end
 
   // --------------------------------------------------------------------------
-  // Winner output register and the group's new metrics
+  // Winner output register
   // --------------------------------------------------------------------------
-  metric_t       staged [8];
-  logic          win_gclk;
+  logic win_gclk;
 
   mlse_clock_gate u_win_gate (
     .clk         (clk),
@@ -238,14 +237,10 @@ module mlse_acs
     if (!rst_n) begin
       win_group  <= '0;
       win_select <= '0;
-      for (int c = 0; c < 8; c++) begin
-        staged[c] <= '0;
-      end
     end else begin
       win_group <= acc_group;
       for (int c = 0; c < 8; c++) begin
         win_select[3*c +: 3] <= acc_select[c];
-        staged[c]            <= acc_metric[c];
       end
     end
   end
@@ -261,28 +256,52 @@ module mlse_acs
   // --------------------------------------------------------------------------
   // Best state and margin
   // --------------------------------------------------------------------------
-  // The staged metrics are scanned one per cycle in order of bit position
-  // 8g + c, so a later equal metric never displaces the best.
+  // The group's new metrics are staged and shifted out one per cycle in order
+  // of bit position 8g + c, so a later equal metric never displaces the best.
+  // Shifting keeps the 8:1 select off the compare path.
+  metric_t       staged [8];
+  logic          stage_gclk;
   logic          scan_active;
   logic [2:0]    scan_group;
   logic [2:0]    scan_c;
-  metric_t       scan_metric;
   metric_t       best_metric;
   metric_t       second_metric;
   logic          second_valid;
   logic [5:0]    best_position;
   logic          scan_gclk;
+  logic          scan_done;
 
-  assign scan_metric = staged[scan_c];
+  mlse_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (acc_last || scan_active),
+    .test_enable (scan_en),
+    .gclk        (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        staged[c] <= '0;
+      end
+    end else if (acc_last) begin
+      for (int c = 0; c < 8; c++) begin
+        staged[c] <= acc_metric[c];
+      end
+    end else begin
+      for (int c = 0; c < 7; c++) begin
+        staged[c] <= staged[c+1];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_group  <= '0;
       scan_c      <= '0;
-      best_valid  <= 1'b0;
+      scan_done   <= 1'b0;
     end else begin
-      best_valid <= scan_active && scan_c == 3'd7 && scan_group == 3'd7;
+      scan_done <= scan_active && scan_c == 3'd7 && scan_group == 3'd7;
       if (acc_last) begin
         scan_active <= 1'b1;
         scan_group  <= acc_group;
@@ -310,22 +329,35 @@ module mlse_acs
       second_valid  <= 1'b0;
       best_position <= '0;
     end else if (scan_group == 3'd0 && scan_c == 3'd0) begin
-      best_metric   <= scan_metric;
+      best_metric   <= staged[0];
       best_position <= 6'd0;
       second_valid  <= 1'b0;
-    end else if (less(scan_metric, best_metric)) begin
-      best_metric   <= scan_metric;
+    end else if (less(staged[0], best_metric)) begin
+      best_metric   <= staged[0];
       best_position <= {scan_group, scan_c};
       second_metric <= best_metric;
       second_valid  <= 1'b1;
-    end else if (!second_valid || less(scan_metric, second_metric)) begin
-      second_metric <= scan_metric;
+    end else if (!second_valid || less(staged[0], second_metric)) begin
+      second_metric <= staged[0];
       second_valid  <= 1'b1;
     end
   end
 
-  assign best_state  = {best_position[2:0], best_position[5:3]};
-  assign best_margin = second_metric - best_metric;
+  // Result register, so that the margin's subtraction and the reliability
+  // shift after it fall in separate cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid  <= 1'b0;
+      best_state  <= '0;
+      best_margin <= '0;
+    end else begin
+      best_valid <= scan_done;
+      if (scan_done) begin
+        best_state  <= {best_position[2:0], best_position[5:3]};
+        best_margin <= second_metric - best_metric;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read-before-write checks

@@ -148,7 +148,10 @@ module mlse_survivor
   logic                   trace_mark;
   logic [PM_W-1:0]        shifted_margin;
   logic                   trace_start;
+  logic [6:0]             mark_index;
 
+  // Depth is 8 to 64, so bit 6 alone selects the oldest mark
+  assign mark_index     = depth[6] ? 7'd64 : {1'b0, depth[5:0]};
   assign trace_start    = best_valid && pending_decide;
   assign shifted_margin = best_margin >> pending_shift;
   assign reliability    = |shifted_margin[PM_W-1:REL_W] ? '1 : shifted_margin[REL_W-1:0];
@@ -183,7 +186,7 @@ module mlse_survivor
         steps_left        <= depth;
         state             <= best_state;
         trace_reliability <= reliability;
-        trace_mark        <= marks[depth];
+        trace_mark        <= marks[mark_index];
       end else begin
         if (read) begin
           reads_left <= reads_left - DEPTH_W'(1);
