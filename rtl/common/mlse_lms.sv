@@ -58,9 +58,15 @@ module mlse_lms
     return product[ERROR_W+7:8];
   endfunction
 
-  // Tap pair for a symbol's parity: the tap itself, or its scaled difference
-  // and sum
-  function automatic pair_t tap_pair(input logic [TAP_WORD_W-1:0] word, input logic odd);
+  function automatic logic [TAP_WORD_W-1:0] scale_word(input logic [TAP_WORD_W-1:0] word);
+    return {scale(word[TAP_WORD_W-1:TAP_W]), scale(word[TAP_W-1:0])};
+  endfunction
+
+  // Tap pair for a symbol's parity: the tap itself, or the difference and sum
+  // of its scaled components
+  function automatic pair_t tap_pair(input logic [TAP_WORD_W-1:0] word,
+                                     input logic [TAP_WORD_W-1:0] scaled,
+                                     input logic                  odd);
     logic signed [TAP_W-1:0] tap_x;
     logic signed [TAP_W-1:0] tap_y;
     logic signed [TAP_W-1:0] scaled_x;
@@ -68,8 +74,8 @@ module mlse_lms
     pair_t                   result;
     tap_x    = word[TAP_W-1:0];
     tap_y    = word[TAP_WORD_W-1:TAP_W];
-    scaled_x = scale(tap_x);
-    scaled_y = scale(tap_y);
+    scaled_x = scaled[TAP_W-1:0];
+    scaled_y = scaled[TAP_WORD_W-1:TAP_W];
     if (odd) begin
       result.x = PAIR_W'(scaled_x) - PAIR_W'(scaled_y);
       result.y = PAIR_W'(scaled_x) + PAIR_W'(scaled_y);
@@ -80,50 +86,56 @@ module mlse_lms
     return result;
   endfunction
 
-  function automatic pair_t quarter(input pair_t value, input logic [1:0] turn);
-    pair_t result;
-    case (turn)
-      2'd0: begin
-        result.x = value.x;
-        result.y = value.y;
-      end
-      2'd1: begin
-        result.x = -value.y;
-        result.y = value.x;
-      end
-      2'd2: begin
-        result.x = -value.x;
-        result.y = -value.y;
-      end
-      default: begin
-        result.x = value.y;
-        result.y = -value.x;
-      end
-    endcase
+  // Minus a rotation by a quarter turn, as inverted words and carries, so
+  // that it adds into a sum without a separate negation
+  typedef struct packed {
+    logic signed [PAIR_W-1:0] x;
+    logic signed [PAIR_W-1:0] y;
+    logic                     carry_x;
+    logic                     carry_y;
+  } minus_t;
+
+  function automatic minus_t minus_quarter(input pair_t value, input logic [1:0] turn);
+    logic                     negative_x;
+    logic                     negative_y;
+    logic signed [PAIR_W-1:0] source_x;
+    logic signed [PAIR_W-1:0] source_y;
+    minus_t                   result;
+    negative_x     = turn == 2'd1 || turn == 2'd2;
+    negative_y     = turn == 2'd2 || turn == 2'd3;
+    source_x       = turn[0] ? value.y : value.x;
+    source_y       = turn[0] ? value.x : value.y;
+    result.x       = negative_x ? source_x : ~source_x;
+    result.y       = negative_y ? source_y : ~source_y;
+    result.carry_x = !negative_x;
+    result.carry_y = !negative_y;
     return result;
   endfunction
 
-  function automatic wide_t quarter_wide(input wide_t value, input logic [1:0] turn);
-    wide_t result;
-    case (turn)
-      2'd0: begin
-        result.x = value.x;
-        result.y = value.y;
-      end
-      2'd1: begin
-        result.x = -value.y;
-        result.y = value.x;
-      end
-      2'd2: begin
-        result.x = -value.x;
-        result.y = -value.y;
-      end
-      default: begin
-        result.x = value.y;
-        result.y = -value.x;
-      end
-    endcase
+  // Error scaled by 2^-mu, with a flag for bits shifted out
+  typedef struct packed {
+    logic signed [ERROR_W-1:0] value;
+    logic                      inexact;
+  } shifted_t;
+
+  function automatic shifted_t shift_down(input logic signed [ERROR_W-1:0] value,
+                                          input logic [STEP_W-1:0]     step);
+    logic [ERROR_W-1:0] lost;
+    shifted_t           result;
+    lost           = value & ~({ERROR_W{1'b1}} << step);
+    result.value   = value >>> step;
+    result.inexact = lost != '0;
     return result;
+  endfunction
+
+  // One component of the rotated, shifted error. Negation after the shift
+  // must round toward minus infinity too: floor(-v / 2^mu) is the inverted
+  // floor(v / 2^mu) plus one when no bits were shifted out.
+  function automatic logic signed [SUM_W-1:0] update_step(input shifted_t value, input logic negative);
+    if (negative) begin
+      return SUM_W'(~value.value) + SUM_W'(!value.inexact);
+    end
+    return SUM_W'(value.value);
   endfunction
 
   function automatic logic [TAP_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
@@ -174,12 +186,12 @@ module mlse_lms
   assign fetch_pred   = win_valid ? win_select[2:0] : select_rest[2:0];
 
   // --------------------------------------------------------------------------
-  // Stage 1: winner taps, scaled
+  // Stage 1: winner taps, and their components scaled
   // --------------------------------------------------------------------------
   logic                       l1_valid;
   logic                       l1_clk;
   logic [2:0][TAP_WORD_W-1:0] l1_taps;
-  pair_t [2:0]                l1_pair;
+  logic [2:0][TAP_WORD_W-1:0] l1_scaled;
   logic [2:0][2:0]            l1_symbol;
   logic [19:0]                l1_sample;
   logic [STEP_W-1:0]          l1_step;
@@ -198,7 +210,7 @@ module mlse_lms
   always_ff @(posedge l1_clk or negedge rst_n) begin
     if (!rst_n) begin
       l1_taps   <= '0;
-      l1_pair   <= '0;
+      l1_scaled <= '0;
       l1_symbol <= '0;
       l1_sample <= '0;
       l1_step   <= '0;
@@ -206,7 +218,7 @@ module mlse_lms
     end else begin
       l1_taps   <= fetch_taps;
       for (int tap = 0; tap < 3; tap++) begin
-        l1_pair[tap] <= tap_pair(fetch_taps[tap], fetch_symbols[tap][0]);
+        l1_scaled[tap] <= scale_word(fetch_taps[tap]);
       end
       l1_symbol <= fetch_symbols;
       l1_sample <= fetch_sample;
@@ -225,17 +237,22 @@ module mlse_lms
   logic [2:0][2:0]            l2_symbol;
   logic [STEP_W-1:0]          l2_step;
   logic                       l2_page;
-  pair_t [2:0]                l1_rotated;
+  minus_t [2:0]               l1_minus;
   wide_t                      error;
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
-      l1_rotated[tap] = quarter(l1_pair[tap], l1_symbol[tap][2:1]);
+      l1_minus[tap] = minus_quarter(tap_pair(l1_taps[tap], l1_scaled[tap], l1_symbol[tap][0]),
+                                    l1_symbol[tap][2:1]);
     end
     error.x = ERROR_W'($signed({l1_sample[9:0], 4'b0000}))
-            - ERROR_W'(l1_rotated[0].x) - ERROR_W'(l1_rotated[1].x) - ERROR_W'(l1_rotated[2].x);
+            + ERROR_W'(l1_minus[0].x) + ERROR_W'(l1_minus[1].x) + ERROR_W'(l1_minus[2].x)
+            + ERROR_W'(l1_minus[0].carry_x) + ERROR_W'(l1_minus[1].carry_x)
+            + ERROR_W'(l1_minus[2].carry_x);
     error.y = ERROR_W'($signed({l1_sample[19:10], 4'b0000}))
-            - ERROR_W'(l1_rotated[0].y) - ERROR_W'(l1_rotated[1].y) - ERROR_W'(l1_rotated[2].y);
+            + ERROR_W'(l1_minus[0].y) + ERROR_W'(l1_minus[1].y) + ERROR_W'(l1_minus[2].y)
+            + ERROR_W'(l1_minus[0].carry_y) + ERROR_W'(l1_minus[1].carry_y)
+            + ERROR_W'(l1_minus[2].carry_y);
   end
 
   mlse_clock_gate u_l2_gate (
@@ -262,35 +279,31 @@ module mlse_lms
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: error times the conjugate symbols, shifted by mu
+  // Stage 3: error and its scaled difference and sum, shifted by mu
   // --------------------------------------------------------------------------
+  // The four words from which every conjugate rotation of the error is
+  // chosen are shifted here. The choice and the sign follow in stage 4.
   logic                       l3_valid;
   logic                       l3_clk;
-  wide_t [2:0]                l3_step_value;
+  shifted_t [3:0]             l3_error;
   logic [2:0][TAP_WORD_W-1:0] l3_taps;
-  logic [2:0]                 l3_symbol;
-  logic [2:0]                 l3_group;
+  logic [2:0][2:0]            l3_symbol;
   logic                       l3_page;
   logic signed [ERROR_W-1:0]  error_scaled_x;
   logic signed [ERROR_W-1:0]  error_scaled_y;
-  wide_t                      error_even;
-  wide_t                      error_odd;
-  wide_t [2:0]                step_value;
+  logic signed [ERROR_W-1:0]  error_odd_x;
+  logic signed [ERROR_W-1:0]  error_odd_y;
+  shifted_t [3:0]             error_shifted;
 
   always_comb begin
-    error_scaled_x = scale_wide(l2_error.x);
-    error_scaled_y = scale_wide(l2_error.y);
-    error_even     = l2_error;
-    error_odd.x    = error_scaled_x - error_scaled_y;
-    error_odd.y    = error_scaled_x + error_scaled_y;
-    for (int tap = 0; tap < 3; tap++) begin
-      logic [2:0] conjugate;
-      wide_t      rotated;
-      conjugate            = 3'd0 - l2_symbol[tap];
-      rotated              = quarter_wide(conjugate[0] ? error_odd : error_even, conjugate[2:1]);
-      step_value[tap].x    = rotated.x >>> l2_step;
-      step_value[tap].y    = rotated.y >>> l2_step;
-    end
+    error_scaled_x   = scale_wide(l2_error.x);
+    error_scaled_y   = scale_wide(l2_error.y);
+    error_odd_x      = error_scaled_x - error_scaled_y;
+    error_odd_y      = error_scaled_x + error_scaled_y;
+    error_shifted[0] = shift_down(l2_error.x, l2_step);
+    error_shifted[1] = shift_down(l2_error.y, l2_step);
+    error_shifted[2] = shift_down(error_odd_x, l2_step);
+    error_shifted[3] = shift_down(error_odd_y, l2_step);
   end
 
   mlse_clock_gate u_l3_gate (
@@ -302,17 +315,15 @@ module mlse_lms
 
   always_ff @(posedge l3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      l3_step_value <= '0;
-      l3_taps       <= '0;
-      l3_symbol     <= '0;
-      l3_group      <= '0;
-      l3_page       <= 1'b0;
+      l3_error  <= '0;
+      l3_taps   <= '0;
+      l3_symbol <= '0;
+      l3_page   <= 1'b0;
     end else begin
-      l3_step_value <= step_value;
-      l3_taps       <= l2_taps;
-      l3_symbol     <= l2_symbol[0];
-      l3_group      <= l2_symbol[1];
-      l3_page       <= l2_page;
+      l3_error  <= error_shifted;
+      l3_taps   <= l2_taps;
+      l3_symbol <= l2_symbol;
+      l3_page   <= l2_page;
     end
   end
 
@@ -332,16 +343,28 @@ module mlse_lms
   // Stage 4: tap update, loaded into the write registers
   // --------------------------------------------------------------------------
   assign update_valid = l3_valid;
-  assign update_entry = {l3_page, l3_symbol, l3_group};
+  assign update_entry = {l3_page, l3_symbol[0], l3_symbol[1]};
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
+      logic [2:0]              conjugate;
+      logic                    odd;
+      logic                    negative_x;
+      logic                    negative_y;
+      shifted_t                source_x;
+      shifted_t                source_y;
       logic signed [TAP_W-1:0] tap_x;
       logic signed [TAP_W-1:0] tap_y;
-      tap_x = l3_taps[tap][TAP_W-1:0];
-      tap_y = l3_taps[tap][TAP_WORD_W-1:TAP_W];
-      update_taps[tap][TAP_W-1:0]          = saturate(SUM_W'(tap_x) + SUM_W'(l3_step_value[tap].x));
-      update_taps[tap][TAP_WORD_W-1:TAP_W] = saturate(SUM_W'(tap_y) + SUM_W'(l3_step_value[tap].y));
+      conjugate  = 3'd0 - l3_symbol[tap];
+      odd        = conjugate[0];
+      negative_x = conjugate[2:1] == 2'd1 || conjugate[2:1] == 2'd2;
+      negative_y = conjugate[2:1] == 2'd2 || conjugate[2:1] == 2'd3;
+      source_x   = l3_error[{odd, conjugate[1]}];
+      source_y   = l3_error[{odd, !conjugate[1]}];
+      tap_x      = l3_taps[tap][TAP_W-1:0];
+      tap_y      = l3_taps[tap][TAP_WORD_W-1:TAP_W];
+      update_taps[tap][TAP_W-1:0]          = saturate(SUM_W'(tap_x) + update_step(source_x, negative_x));
+      update_taps[tap][TAP_WORD_W-1:TAP_W] = saturate(SUM_W'(tap_y) + update_step(source_y, negative_y));
     end
   end
 

@@ -28,7 +28,6 @@ module mlse_predictor
   // Formats
   // --------------------------------------------------------------------------
   localparam int PAIR_W    = TAP_W + 1;
-  localparam int PARTIAL_W = TAP_W + 2;
   localparam int ERROR_W   = TAP_W + 3;
   localparam int ROUND_W   = ERROR_W - 4;
 
@@ -71,27 +70,50 @@ module mlse_predictor
     return result;
   endfunction
 
-  function automatic pair_t quarter(input pair_t value, input logic [1:0] turn);
-    pair_t result;
-    case (turn)
-      2'd0: begin
-        result.x = value.x;
-        result.y = value.y;
-      end
-      2'd1: begin
-        result.x = -value.y;
-        result.y = value.x;
-      end
-      2'd2: begin
-        result.x = -value.x;
-        result.y = -value.y;
-      end
-      default: begin
-        result.x = value.y;
-        result.y = -value.x;
-      end
-    endcase
+  // Minus a rotation by a quarter turn, as inverted words and carries, so
+  // that it adds into a sum without a separate negation
+  typedef struct packed {
+    logic signed [PAIR_W-1:0] x;
+    logic signed [PAIR_W-1:0] y;
+    logic                     carry_x;
+    logic                     carry_y;
+  } minus_t;
+
+  function automatic minus_t minus_quarter(input pair_t value, input logic [1:0] turn);
+    logic                     negative_x;
+    logic                     negative_y;
+    logic signed [PAIR_W-1:0] source_x;
+    logic signed [PAIR_W-1:0] source_y;
+    minus_t                   result;
+    negative_x     = turn == 2'd1 || turn == 2'd2;
+    negative_y     = turn == 2'd2 || turn == 2'd3;
+    source_x       = turn[0] ? value.y : value.x;
+    source_y       = turn[0] ? value.x : value.y;
+    result.x       = negative_x ? source_x : ~source_x;
+    result.y       = negative_y ? source_y : ~source_y;
+    result.carry_x = !negative_x;
+    result.carry_y = !negative_y;
     return result;
+  endfunction
+
+  // Sum of two squares from folded partial products
+  function automatic logic [16:0] square_sum(input logic [7:0] mag_i, input logic [7:0] mag_q);
+    logic [16:0] total;
+    total = '0;
+    for (int row = 0; row < 8; row++) begin
+      logic [16:0] row_i;
+      logic [16:0] row_q;
+      row_i = '0;
+      row_q = '0;
+      row_i[2*row] = mag_i[row];
+      row_q[2*row] = mag_q[row];
+      for (int column = row + 1; column < 8; column++) begin
+        row_i[row+column+1] = mag_i[row] & mag_i[column];
+        row_q[row+column+1] = mag_q[row] & mag_q[column];
+      end
+      total = total + row_i + row_q;
+    end
+    return total;
   endfunction
 
   // Saturated sum of squares. A rounded component beyond MAG_LIMIT saturates
@@ -101,16 +123,12 @@ module mlse_predictor
     logic        over_q;
     logic [7:0]  mag_i;
     logic [7:0]  mag_q;
-    logic [15:0] square_i;
-    logic [15:0] square_q;
     logic [16:0] sum;
     over_i   = (error.i > ROUND_W'(MAG_LIMIT)) || (error.i < -ROUND_W'(MAG_LIMIT));
     over_q   = (error.q > ROUND_W'(MAG_LIMIT)) || (error.q < -ROUND_W'(MAG_LIMIT));
     mag_i    = error.i[ROUND_W-1] ? 8'(-error.i) : error.i[7:0];
     mag_q    = error.q[ROUND_W-1] ? 8'(-error.q) : error.q[7:0];
-    square_i = mag_i * mag_i;
-    square_q = mag_q * mag_q;
-    sum      = square_i + square_q;
+    sum      = square_sum(mag_i, mag_q);
     if (over_i || over_q || sum > 17'(SQERR_MAX)) begin
       return SQERR_W'(SQERR_MAX);
     end
@@ -195,33 +213,33 @@ module mlse_predictor
   // --------------------------------------------------------------------------
   // Predictions and errors
   // --------------------------------------------------------------------------
-  pair_t                          rotated1;
-  pair_t                          rotated2;
-  logic signed [PARTIAL_W-1:0]    partial_x;
-  logic signed [PARTIAL_W-1:0]    partial_y;
-  logic signed [ERROR_W-1:0]      target_x;
-  logic signed [ERROR_W-1:0]      target_y;
-  round_t [LANES-1:0]             lane_error;
+  minus_t                      minus1;
+  minus_t                      minus2;
+  logic signed [ERROR_W-1:0]   base_x;
+  logic signed [ERROR_W-1:0]   base_y;
+  round_t [LANES-1:0]          lane_error;
 
-  assign rotated1  = quarter(s3_h1, s3_turn1);
-  assign rotated2  = quarter(s3_h2, s3_turn2);
-  assign partial_x = PARTIAL_W'(rotated1.x) + PARTIAL_W'(rotated2.x);
-  assign partial_y = PARTIAL_W'(rotated1.y) + PARTIAL_W'(rotated2.y);
-
-  // Sixteen times the sample, plus the rounding half step
-  assign target_x  = ERROR_W'($signed({sample[9:0], 4'b1000}));
-  assign target_y  = ERROR_W'($signed({sample[19:10], 4'b1000}));
+  // Sixteen times the sample, plus the rounding half step, less the part
+  // that all lanes share
+  assign minus1 = minus_quarter(s3_h1, s3_turn1);
+  assign minus2 = minus_quarter(s3_h2, s3_turn2);
+  assign base_x = ERROR_W'($signed({sample[9:0], 4'b1000}))
+                + ERROR_W'(minus1.x) + ERROR_W'(minus2.x)
+                + ERROR_W'(minus1.carry_x) + ERROR_W'(minus2.carry_x);
+  assign base_y = ERROR_W'($signed({sample[19:10], 4'b1000}))
+                + ERROR_W'(minus1.y) + ERROR_W'(minus2.y)
+                + ERROR_W'(minus1.carry_y) + ERROR_W'(minus2.carry_y);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [2:0]                symbol;
-      pair_t                     rotated0;
+      minus_t                    minus0;
       logic signed [ERROR_W-1:0] error_x;
       logic signed [ERROR_W-1:0] error_y;
       symbol   = (SLICES == 1) ? 3'(lane) : 3'(int'(s3_slice) * LANES + lane);
-      rotated0 = quarter(symbol[0] ? s3_h0_odd : s3_h0_even, symbol[2:1]);
-      error_x  = target_x - ERROR_W'(rotated0.x) - ERROR_W'(partial_x);
-      error_y  = target_y - ERROR_W'(rotated0.y) - ERROR_W'(partial_y);
+      minus0   = minus_quarter(symbol[0] ? s3_h0_odd : s3_h0_even, symbol[2:1]);
+      error_x  = base_x + ERROR_W'(minus0.x) + ERROR_W'(minus0.carry_x);
+      error_y  = base_y + ERROR_W'(minus0.y) + ERROR_W'(minus0.carry_y);
       lane_error[lane].i = error_x[ERROR_W-1:4];
       lane_error[lane].q = error_y[ERROR_W-1:4];
     end
