@@ -227,6 +227,10 @@ The write page, the branch sample and the step shift of a group travel with
 the group through the hold buffer, because the last group's writes run into
 the next symbol.
 
+At 8 lanes the winners of group g reach the partition at cycle 10, one cycle
+after the first read of group g+2. The hold buffer therefore keeps the taps of
+three groups. At 4 lanes two would suffice.
+
 4 Survivors and decisions
 =========================
 
@@ -257,6 +261,26 @@ rows of symbols n, n-1, ..., n-D+1. At each row the state s = (c, a) becomes
 symbol m is decided after symbol m + D, and no decision leaves until D + 1
 symbols have been written.
 
+The best state of symbol n is found by a scan of the new metrics, one per
+cycle. Its result is registered 10 cycles after the compare-select of the
+last group, and the traceback starts in the next cycle. It reads one row per
+cycle from row n downward. Each survivor write takes the memory for one cycle
+and the read waits. A row's entry selects the next state in the cycle after
+its pin register loads, so only the bit select depends on the data. The following table gives the length of
+a traceback at depth 64, from its start to the decision.
+
+=========================== ======== ==========
+Step                        8 lanes  4 lanes
+=========================== ======== ==========
+row reads                   64       64
+survivor writes in between  8        4
+pin register and last step  2        2
+total                       74       70
+=========================== ======== ==========
+
+Both totals are below the symbol period, so a traceback ends before the next
+one starts.
+
 4.4 Reliability and frame mark
 ------------------------------
 
@@ -274,10 +298,13 @@ others.
 4.5 Decision queue
 ------------------
 
-Decisions leave in symbol order through a queue of eight entries. A symbol
-starts only when the queue has room for every decision in flight, so no
-decision is ever dropped. When the sink holds ``dec_ready`` low, the detector
-stops taking samples and the sample buffer fills.
+Decisions leave in symbol order through a queue of eight entries, of which
+the output register is one. A symbol starts only when the queue has room for
+every decision in flight, so no decision is ever dropped. A decision is in
+flight from its symbol's start until it enters the queue. The free entries
+must be at least the decisions in flight, plus one where the new symbol is at
+least D symbols after the start. When the sink holds ``dec_ready`` low, the
+detector stops taking samples and the sample buffer fills.
 
 5 Clocks, resets and modes
 ==========================
@@ -385,6 +412,17 @@ traceback depth is taken only at a start. A start is a seed load: the
 sequencer waits for the symbol in progress to complete, writes the twelve
 seed words into page 0 of every state, clears the path metrics and the symbol
 count, and takes the traceback depth.
+
+The symbol in progress is complete when SYMBOL_CYCLES + 8 cycles have passed
+since its first issue, which covers the partitions' last successor writes,
+and its decision, if any, has entered the queue. The three seed words of a
+partition leave 66 cycles apart, and the first issue after them leaves 198
+cycles after the first seed word. The training history is cleared with the
+path metrics, so the symbols before the start count as data symbols.
+
+While ``hresetn`` is low, as seen through the core's two-stage synchronizer,
+the detector forgets its start and drops a start that is still pending. A
+seed load that it interrupts completes, but the detector stays stopped.
 
 6 Memories
 ==========
