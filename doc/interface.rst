@@ -70,8 +70,10 @@ The buffer holds 256 words. The front-end reset synchronizer releases at the
 second rising edge of ``fe_clk`` after ``fe_rst_n`` rises, and the first word
 taken is the one offered at the third edge. The core's reset reaches the
 write side through a two-stage synchronizer, so after a core reset alone the
-first word is taken at the third ``fe_clk`` edge after the core's own
-synchronizer releases.
+first word is taken at the third ``fe_clk`` edge after ``rst_n`` rises. The
+read side stays empty for 8 ``clk`` cycles after the core's synchronizer
+releases, so that a front end released shortly before the core cannot be
+read while its pointers settle.
 
 3 Decision port
 ===============
@@ -115,7 +117,8 @@ Address  Name       Access Reset        Fields
 0x6C     SEED11     RW     0x0          seed word 3r + k is branch r, tap k
 ======== ========== ====== ============ ============================================
 
-A write to DEPTH below 8 stores 8, and above 64 stores 64. CTRL.RUN lets the
+A write to DEPTH whose 32-bit value is below 8 stores 8, and one above 64
+stores 64. CTRL.RUN lets the
 detector start symbols. A write of 1 to CTRL.LOAD requests a start, which
 loads the seed words, clears the path metrics and takes DEPTH. The detector
 starts no symbol before its first start after a reset.
@@ -125,7 +128,11 @@ set that is sent to the core. A write to any of them starts a transfer of the
 whole set, during which STATUS.BUSY reads 1. A write to one of them while a
 transfer is pending is held in its data phase with ``ahb_readyout`` low until
 the transfer completes, and then written. Reads, and writes to STATUS, are
-never held. The register set reaches the core in order, so two writes to one
+never held. STATUS.BUSY reads 1 from the cycle after such a write's data
+phase until the set has reached the core. While the core is in reset no
+transfer is pending, so writes are not held, and a start requested then is
+carried by the set sent after the release. A start whose transfer is cut
+by a core reset is lost and must be requested again. The register set reaches the core in order, so two writes to one
 register are applied in the order of their data phases.
 
 5 Partition interface
@@ -168,8 +175,9 @@ The partition keeps the following timing.
   b, then s. The page, sample and step shift of a group are those of its
   first issue.
 - Winners captured at edge W are written to the successors (c, g) of page
-  (page + 1) mod 2 at edges W+5+c, c = 0..7. The winners of a group arrive
-  after all its issues, and before the next but one group's first issue.
+  (page + 1) mod 2 at edges W+5+c, c = 0..7. The winners of a group are
+  captured after all its issues, and no later than 11 edges after the
+  capture of its last issue, because the hold buffer keeps three groups.
 - A seed word captured at edge S is written to tap memory k at the 64 states
   of page 0 at edges S+2 to S+65. The top sends no issue and no other seed
   word before edge S+66.

@@ -32,9 +32,9 @@ The following table gives the main figures.
 Figure                         Value
 ============================== ===========================================
 Core clock                     137 MHz (7.30 ns)
-Transition lanes (LANES)       8 (see section 9)
-Clock cycles per symbol        64 * 8 / LANES + 16 = 80
-Symbol rate                    1.71 Msym/s at 137 MHz
+Transition lanes (LANES)       4 (see section 9)
+Clock cycles per symbol        64 * 8 / LANES + 16 = 144
+Symbol rate                    0.95 Msym/s at 137 MHz
 Recursion latency              15 cycles, at most 16
 Memories                       18 SRAM macros (section 6)
 Traceback depth                8 to 64 symbols
@@ -490,6 +490,17 @@ enable stands behind one.
 ========
 
 LANES is set once in the package, to 4 or 8, so that a predecessor's eight
-transitions split evenly. It is chosen at the first synthesis to bring the
-partition nearest 17,000 cells, and the floorplan is sized from that
-synthesis.
+transitions split evenly. It was chosen at the first synthesis to bring the
+partition nearest 17,000 cells. The following table gives that synthesis of
+the partition at the slow corner with the 7.30 ns constraint.
+
+======= ======== ======== ============ =======
+LANES   Cells    Logic    Flip-flops   Macros
+======= ======== ======== ============ =======
+8       19,710   15,707   3,842        3
+4       17,506   13,660   3,667        3
+======= ======== ======== ============ =======
+
+LANES is therefore 4. A symbol takes 144 cycles (0.95 Msym/s), which the
+requirements accept, and the write-before-read margin of section 3.3 grows
+to 17 cycles. The floorplan is sized from the synthesis of this setting.

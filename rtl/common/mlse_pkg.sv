@@ -8,7 +8,7 @@ package mlse_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int LANES          = 8;
+  localparam int LANES          = 4;
   localparam int SLICES         = 8 / LANES;
   localparam int ISSUE_CYCLES   = 64 * SLICES;
   localparam int SYMBOL_CYCLES  = ISSUE_CYCLES + 16;
