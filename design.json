@@ -86,7 +86,7 @@
   },
   "goal": {
     "figure": "bench_symbol_cycles",
-    "claimed": 80
+    "claimed": 144
   },
   "lineage": {
     "kind": "own",
