@@ -273,13 +273,13 @@ a traceback at depth 64, from its start to the decision.
 Step                        8 lanes  4 lanes
 =========================== ======== ==========
 row reads                   64       64
-survivor writes in between  8        4
-pin register and last step  2        2
-total                       74       70
+survivor writes in between  8        3
+start, pin register, step   3        3
+total                       75       70
 =========================== ======== ==========
 
-Both totals are below the symbol period, so a traceback ends before the next
-one starts.
+Both totals are below the symbol period (80 and 144 cycles), so a traceback
+ends before the next one starts.
 
 4.4 Reliability and frame mark
 ------------------------------
