@@ -80,7 +80,7 @@ def unpack_decision(word):
 
 
 def clamp_depth(value):
-    value &= 0x7F
+    value &= 0xFFFFFFFF
     return min(max(value, DEPTH_MIN), DEPTH_MAX)
 
 
@@ -366,6 +366,8 @@ def self_test():
     # Depth clamp and words
     check("clamp low", clamp_depth(3), 8)
     check("clamp high", clamp_depth(100), 64)
+    check("clamp wide", clamp_depth(0x100), 64)
+    check("clamp all ones", clamp_depth(0xFFFFFFFF), 64)
     check("tap word", tap_from_word(tap_word(-2, 300)), (-2, 300))
     word = pack_sample([(-512, 511), (1, -1), (0, 0), (-3, 7)], True, 5)
     check("sample", unpack_sample(word), ([(-512, 511), (1, -1), (0, 0), (-3, 7)], True, 5))

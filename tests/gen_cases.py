@@ -33,6 +33,7 @@ CFG_COUNT     = 19
 CFG_TRIGGER   = 20
 CFG_FIRST     = 21
 CFG_NEW_VALUE = 22
+CFG_PUSHED    = 23
 CFG_SIZE      = 24
 
 UNIT = [cmath.exp(1j * math.pi * k / 4) for k in range(8)]
@@ -129,6 +130,7 @@ class Case:
         self.trigger = 0
         self.first = 0
         self.new_value = 0
+        self.pushed = 0
         self.symbols = None
 
     def detector(self):
@@ -156,6 +158,7 @@ class Case:
         cfg[CFG_TRIGGER] = self.trigger
         cfg[CFG_FIRST] = self.first
         cfg[CFG_NEW_VALUE] = self.new_value
+        cfg[CFG_PUSHED] = self.pushed
         with open(OUT / f"{self.name}_cfg.hex", "w") as f:
             f.write(HEADER)
             f.writelines(f"{w & 0xFFFFFFFF:08x}\n" for w in cfg)
@@ -215,14 +218,16 @@ def shift_change(name, seed, field, old, new, trigger, window):
     return case
 
 
-def continuation(name, before, pushed, first, variants, after):
-    """A new start on the words still buffered from before (from word j on,
-    j = first .. first + variants - 1, up to pushed) followed by new words."""
+def continuation(name, before, trigger, pushed, first, variants, after):
+    """A new start on the words still buffered from before, from word j on
+    (j = first .. first + variants - 1) up to the pushed count, followed by
+    new words. The reset comes when trigger words have been pushed."""
     case = Case(name, after.samples, after.step, after.depth, after.relshift, after.seeds)
     for k in range(variants):
         j = first + k
         case.streams.append(case.detector().run(before.samples[j:pushed] + after.samples))
-    case.trigger = pushed
+    case.trigger = trigger
+    case.pushed = pushed
     case.first = first
     return case
 
@@ -256,16 +261,18 @@ def main():
 
     # Each reset alone in mid-traffic
     for name, seed in (("core", 110), ("fe", 112)):
-        first = plain(f"{name}_a", seed, [(24, 176)], 5, 16, 4)
+        first = plain(f"{name}_a", seed, [(24, 176)], 5, 16, 7)
         first.trigger = 40
         first.expect()
-        second = plain(f"{name}_b", seed + 1, [(20, 80)], 5, 16, 4)
+        # The registers keep their values through these resets
+        second = plain(f"{name}_b", seed + 1, [(20, 80)], 5, 16, 7)
+        second.seeds = first.seeds
         second.expect()
         cases += [first, second]
     fabric_a = plain("fabric_a", 114, [(24, 176)], 5, 16, 7)
-    fabric_a.trigger = 100
+    fabric_a.trigger = 92
     fabric_a.expect()
-    fabric_b = continuation("fabric_b", fabric_a, 100, 92, 9, plain("fabric_new", 115, [(20, 80)], 4, 20, 3))
+    fabric_b = continuation("fabric_b", fabric_a, 92, 100, 84, 9, plain("fabric_new", 115, [(20, 80)], 4, 20, 3))
     cases += [fabric_a, fabric_b]
 
     # Minimum-length resets: traffic, then recovery with the same or new settings
@@ -273,10 +280,12 @@ def main():
     min_a.trigger = 6
     min_a.expect()
     min_b1 = plain("min_b1", 121, [(12, 12)], 5, 8, 7)
+    min_b1.seeds = min_a.seeds
     min_b1.expect()
     min_b2 = plain("min_b2", 121, [(12, 12)], 4, 10, 3)
     min_b2.expect()
-    min_bv = continuation("min_bv", min_a, len(min_a.samples), 9, len(min_a.samples) - 8, min_b2)
+    min_bv = continuation("min_bv", min_a, len(min_a.samples), len(min_a.samples), 9,
+                          len(min_a.samples) - 8, min_b2)
     cases += [min_a, min_b1, min_b2, min_bv]
 
     # Handshake sweep: two settings on one short stream
