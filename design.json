@@ -68,14 +68,26 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=training",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=reset_sweep",
+      "+test=midrun",
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mlse_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "mlse_branch"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

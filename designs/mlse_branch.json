@@ -47,7 +47,18 @@
     "seconds": 20,
     "instance": "dut.u_branch0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=training",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=reset_sweep",
+      "+test=midrun",
+      "+test=frames"
     ]
   },
   "spec": "doc/spec.rst",

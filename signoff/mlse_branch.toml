@@ -15,6 +15,11 @@ gds   = "build/mlse_branch/final/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The survivor memory stands only in the top, where the bench tests the
+# partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
