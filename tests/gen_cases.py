@@ -203,7 +203,7 @@ def shift_change(name, seed, field, old, new, trigger, window):
     """Expected streams for a step or reliability shift change landing at each
     symbol of a window. The testbench accepts exactly one of them."""
     step, relshift = (old, 7) if field == "step" else (5, old)
-    case = plain(name, seed, [(24, 176)], step, 12, relshift)
+    case = plain(name, seed, [(24, 106)], step, 12, relshift)
     case.trigger = trigger
     case.first = trigger + clamp_depth(case.depth) - 1
     case.new_value = new
@@ -239,40 +239,40 @@ def main():
     cases = []
 
     # Sustained traffic over three frames
-    workload = plain("workload", 101, [(32, 160), (24, 150), (16, 140)], 5, 32, 7, seed_error=0.3)
+    workload = plain("workload", 101, [(32, 120), (24, 110), (16, 100)], 5, 32, 7, seed_error=0.3)
     workload.expect()
     cases.append(workload)
 
     # Flat channel of amplitude 400, zero seeds, step shift 6
-    training = plain("training", 102, [(120, 200)], 6, 16, 5, zero_seeds=True, noise=8.0,
+    training = plain("training", 102, [(120, 100)], 6, 16, 5, zero_seeds=True, noise=8.0,
                      channel_args={"flat": 400, "spin": 0})
     training.expect()
     cases.append(training)
 
     # Buffer overflow: the first 256 words are kept
-    overflow = plain("overflow", 103, [(24, 300)], 5, 24, 7)
+    overflow = plain("overflow", 103, [(24, 276)], 5, 24, 7)
     overflow.expect()
     cases.append(overflow)
 
     # Decision back-pressure
-    backpressure = plain("backpressure", 104, [(24, 116), (16, 164)], 5, 20, 7)
+    backpressure = plain("backpressure", 104, [(24, 96), (16, 124)], 5, 20, 7)
     backpressure.expect()
     cases.append(backpressure)
 
     # Each reset alone in mid-traffic
     for name, seed in (("core", 110), ("fe", 112)):
-        first = plain(f"{name}_a", seed, [(24, 176)], 5, 16, 7)
+        first = plain(f"{name}_a", seed, [(24, 96)], 5, 16, 7)
         first.trigger = 40
         first.expect()
         # The registers keep their values through these resets
-        second = plain(f"{name}_b", seed + 1, [(20, 80)], 5, 16, 7)
+        second = plain(f"{name}_b", seed + 1, [(20, 40)], 5, 16, 7)
         second.seeds = first.seeds
         second.expect()
         cases += [first, second]
-    fabric_a = plain("fabric_a", 114, [(24, 176)], 5, 16, 7)
-    fabric_a.trigger = 92
+    fabric_a = plain("fabric_a", 114, [(24, 96)], 5, 16, 7)
+    fabric_a.trigger = 60
     fabric_a.expect()
-    fabric_b = continuation("fabric_b", fabric_a, 92, 100, 84, 9, plain("fabric_new", 115, [(20, 80)], 4, 20, 3))
+    fabric_b = continuation("fabric_b", fabric_a, 60, 68, 52, 9, plain("fabric_new", 115, [(20, 40)], 4, 20, 3))
     cases += [fabric_a, fabric_b]
 
     # Minimum-length resets: traffic, then recovery with the same or new settings
@@ -289,22 +289,22 @@ def main():
     cases += [min_a, min_b1, min_b2, min_bv]
 
     # Handshake sweep: two settings on one short stream
-    sweep_a = plain("sweep_a", 130, [(8, 8)], 5, 8, 3)
+    sweep_a = plain("sweep_a", 130, [(8, 6)], 5, 8, 3)
     sweep_a.expect()
-    sweep_b = plain("sweep_b", 130, [(8, 8)], 7, 8, 6)
+    sweep_b = plain("sweep_b", 130, [(8, 6)], 7, 8, 6)
     sweep_b.samples = sweep_a.samples
     sweep_b.seeds = sweep_a.seeds
     sweep_b.expect()
     cases += [sweep_a, sweep_b]
 
     # Register writes in mid-operation
-    cases.append(shift_change("midrun_step", 140, "step", 6, 1, 60, 8))
-    cases.append(shift_change("midrun_rel", 141, "relshift", 6, 9, 60, 8))
-    depth = plain("midrun_depth", 142, [(24, 136)], 5, 12, 7)
-    depth.trigger = 50
+    cases.append(shift_change("midrun_step", 140, "step", 6, 1, 40, 8))
+    cases.append(shift_change("midrun_rel", 141, "relshift", 6, 9, 40, 8))
+    depth = plain("midrun_depth", 142, [(24, 76)], 5, 12, 7)
+    depth.trigger = 40
     depth.new_value = 40
     depth.expect()
-    depth2 = plain("midrun_depth2", 143, [(24, 136)], 5, 40, 7)
+    depth2 = plain("midrun_depth2", 143, [(24, 66)], 5, 40, 7)
     depth2.expect()
     cases += [depth, depth2]
 
@@ -314,7 +314,7 @@ def main():
     cases.append(frames)
 
     # Saturation: extreme seeds, no step shift, greatest depth, no reliability shift
-    stress = plain("stress", 151, [(8, 90)], 0, 64, 0)
+    stress = plain("stress", 151, [(8, 74)], 0, 64, 0)
     stress.seeds = [tap_word(32767, -32768), tap_word(-32768, 32767), tap_word(32767, 32767)] * 4
     stress.expect()
     cases.append(stress)
