@@ -1,0 +1,53 @@
+# ============================================================================
+# synth.tcl
+# Synthesis of one level at the slow corner
+# ============================================================================
+
+set top    $::env(SYNTH_TOP)
+set out    $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The standard cells come first, because the first library sets the units.
+foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
+read_lef -tech $::env(SYNTH_TECH_LEF)
+foreach lef $::env(SYNTH_LEFS) { read_lef $lef }
+
+# Scan flip-flops are left to the layout, which swaps them in after the
+# floorplan.
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+set boxes {}
+foreach module $::env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
+link_design $top
+
+# Clock gates held open by a constant enable would otherwise be removed.
+set gates [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_CLOCK_GATE)"]
+if {[llength $gates]} { set_dont_touch $gates }
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+
+report_results               > $out/results.rpt
+report_cell_usage            > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt

@@ -1,0 +1,75 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) sources, $(3) black boxes, $(4) extra Liberty files
+synth_cmd = env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth \
+    SYNTH_THREADS=$(THREADS) \
+    SYNTH_LIBS="$(SLOW_LIBS) $(4)" \
+    SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+    SYNTH_BLACKBOX="$(3)" SYNTH_RTL="$(2)" \
+    SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+    $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1
+
+# Cell counts of a netlist, flat
+# $(1) level, $(2) netlist, $(3) report
+count_cmd = $(GATESYN) counts --lib $(word 1,$(SLOW_LIBS)) --top $(1) -o $(3) $(2) \
+    > $(BUILD)/$(1)/logs/counts.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage script, $(3) log name
+pnr_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(CORNER) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+    -log $(BUILD)/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder of the level with its inputs one folder below.
+# $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes
+eq_dir = $(realpath $(BUILD))/$(1)/eq
+eq_cmd = rm -rf $(call eq_dir,$(1)) && mkdir -p $(call eq_dir,$(1))/in && \
+    $(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+      $(foreach box,$(4),--blackbox $(box)) \
+      --remove-port scan_out \
+      -o $(call eq_dir,$(1))/in/ref.v --findings $(call eq_dir,$(1))/in/ref.found $(3) \
+      > $(BUILD)/$(1)/logs/eq_ref.log 2>&1 && \
+    perl -0pe 's/(module\s+\S+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/^(\s*)output(\s+\[[^]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
+      $(2) > $(call eq_dir,$(1))/in/net.v && \
+    cp -r $(BUILD)/$(1)/synth/stages $(call eq_dir,$(1))/in/stages && \
+    printf '%s\n' \
+      "input_paths:" \
+      "  - ['in/ref.v', 'in/ref.v.boxes']" \
+      "  - ['in/net.v', 'in/ref.v.boxes']" \
+      "verilog_design1_top: '$(1)'" \
+      "verilog_design2_top: '$(1)'" \
+      "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+      "mode: replace" \
+      "golden_x: free" \
+      "coarse_cells: true" \
+      "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS_$(1)))]" \
+      "constants: {scan_en: 0}" \
+      "reset_cycles: 4" \
+      "reset: {$(subst @, ,$(subst $(space),$(comma) ,$(foreach reset,$(EQ_RESETS_$(1)),$(reset):@0)))}" \
+      $(EQ_EXTRA_$(1)) \
+      "hints: ['in/stages']" \
+      "budget_wall_s: $(EQ_WALL_S)" \
+      "threads: $(THREADS)" \
+      "report_json: 'report.json'" \
+      "log_file: 'eqcheck.log'" \
+      > $(call eq_dir,$(1))/job.yaml && \
+    cd $(call eq_dir,$(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
