@@ -1,0 +1,185 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of the detector's two levels
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD     := build
+THREADS   := 4
+CORNER    := slow
+EQ_WALL_S := 900
+PYTHON    ?= python3
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SIGNOFF_DIR  := /opt/signoff
+
+MACROS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Scan flip-flops come in at layout, after the floorplan.
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+CLOCK_GATE     := sg13g2_slgcp_1
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_PKG := rtl/common/mlse_pkg.sv
+RTL     := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.sv' -not -path 'rtl/sky130/*')))
+
+BRANCH_VIEWS := $(BUILD)/mlse_branch/views
+BRANCH_LIB   := $(wildcard $(BRANCH_VIEWS)/mlse_branch_slow.lib)
+
+EQ_CLOCKS_mlse_branch := clk
+EQ_CLOCKS_mlse_top    := clk fe_clk hclk
+EQ_RESETS_mlse_branch := rst_n
+EQ_RESETS_mlse_top    := rst_n fe_rst_n hresetn
+EQ_EXTRA_mlse_top     := "control_rule: off"
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs only when the content of its inputs or its command line
+# changed since its stamp was written. Dates do not count.
+# $(1) stamp, $(2) inputs, $(3) command
+define guard
+$(file >$(1).cmd,$(3))
+@sum=$$(sha256sum $(2) $(1).cmd | sha256sum | cut -c1-64); \
+ name=$(notdir $(basename $(1))); \
+ if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+   echo "  $(firstword $(subst /, ,$(patsubst $(BUILD)/%,%,$(1)))) $$name: unchanged"; \
+ else \
+   echo "  $(firstword $(subst /, ,$(patsubst $(BUILD)/%,%,$(1)))) $$name: running"; rm -f $(1); \
+   if bash -eo pipefail $(1).cmd; then echo $$sum > $(1); \
+   else echo "  $$name failed: see $(dir $(1))logs"; exit 1; fi; \
+ fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages of a level
+# ----------------------------------------------------------------------------
+STAGES        := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place
+SCRIPT_1_floorplan := floorplan
+SCRIPT_2_scan      := scan_replace
+SCRIPT_3_pdn       := pdn
+SCRIPT_4_gplace    := global_place
+SCRIPT_5_stitch    := scan_stitch
+SCRIPT_6_place     := place
+
+FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc
+
+# $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs
+define level_rules
+$(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports)
+
+$(BUILD)/$(1)/synth.ok: FORCE
+	$$(call guard,$$@,$(RTL) tools/synth.tcl constraints/$(1).func.sdc $(3),$$(call synth_cmd,$(1),$(RTL),$(2),$(3)))
+
+$(BUILD)/$(1)/1_floorplan.ok: $(BUILD)/$(1)/synth.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/synth/$(1).v $(call FLOW_COMMON,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl $(4),$$(call pnr_cmd,$(1),floorplan,1_floorplan))
+
+$(BUILD)/$(1)/2_scan.ok: $(BUILD)/$(1)/1_floorplan.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/1_floorplan.odb $(call FLOW_COMMON,$(1)) flow/scan_replace.tcl,$$(call pnr_cmd,$(1),scan_replace,2_scan))
+
+$(BUILD)/$(1)/3_pdn.ok: $(BUILD)/$(1)/2_scan.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/2_scan.odb $(call FLOW_COMMON,$(1)) flow/pdn.tcl,$$(call pnr_cmd,$(1),pdn,3_pdn))
+
+$(BUILD)/$(1)/4_gplace.ok: $(BUILD)/$(1)/3_pdn.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/3_pdn.odb $(call FLOW_COMMON,$(1)) flow/global_place.tcl,$$(call pnr_cmd,$(1),global_place,4_gplace))
+
+$(BUILD)/$(1)/5_stitch.ok: $(BUILD)/$(1)/4_gplace.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/4_gplace.odb $(call FLOW_COMMON,$(1)) flow/scan_stitch.tcl flow/checks.tcl,$$(call pnr_cmd,$(1),scan_stitch,5_stitch))
+
+$(BUILD)/$(1)/6_place.ok: $(BUILD)/$(1)/5_stitch.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/5_stitch.odb $(call FLOW_COMMON,$(1)) flow/place.tcl flow/report.tcl,$$(call pnr_cmd,$(1),place,6_place))
+
+$(BUILD)/$(1)/eq.ok: $(BUILD)/$(1)/5_stitch.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/5_stitch.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/5_stitch.v,$(RTL),$(2)))
+
+$(BUILD)/$(1)/image.ok: $(BUILD)/$(1)/6_place.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/6_place.def flow/image.tcl,$$(call image_cmd,$(1),6_place))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-eq $(1)-image $(1)-check
+$(1)-synth:     $(BUILD)/$(1)/synth.ok
+$(1)-floorplan: $(BUILD)/$(1)/1_floorplan.ok
+$(1)-gplace:    $(BUILD)/$(1)/4_gplace.ok
+$(1)-stitch:    $(BUILD)/$(1)/5_stitch.ok
+$(1)-place:     $(BUILD)/$(1)/6_place.ok
+$(1)-eq:        $(BUILD)/$(1)/eq.ok
+$(1)-image:     $(BUILD)/$(1)/image.ok
+$(1)-check:     $(BUILD)/$(1)/6_place.ok
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def
+endef
+
+$(eval $(call level_rules,mlse_branch,,,))
+$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# Each corner's Liberty is written in a session of its own, from the
+# functional constraints without their driving cells.
+$(BRANCH_VIEWS)/views.ok: $(BUILD)/mlse_branch/6_place.ok FORCE
+	@mkdir -p $(BRANCH_VIEWS)
+	grep -v set_driving_cell constraints/mlse_branch.func.sdc > $(BRANCH_VIEWS)/views.sdc
+	$(call guard,$@,$(BUILD)/mlse_branch/6_place.odb $(BRANCH_VIEWS)/views.sdc flow/views.tcl $(call FLOW_COMMON,mlse_branch),$(call views_cmd,mlse_branch,6_place))
+
+.PHONY: mlse_branch-views
+mlse_branch-views: $(BRANCH_VIEWS)/views.ok
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# OpenROAD draws the layout from DEF, which is all it can read of the
+# router's databases.
+image_cmd = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
+    openroad -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan checker
+# ----------------------------------------------------------------------------
+# Every case under tests/cases must fail the checker.
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	@status=0; for case in tests/cases/floorplan_*; do \
+	  echo "== $$case"; \
+	  if $(PYTHON) scripts/check_floorplan.py --case $$case; then \
+	    echo "   passed, but must fail"; status=1; \
+	  else echo "   failed as it must"; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Reference kit
+# ----------------------------------------------------------------------------
+.PHONY: sky130-synth
+sky130-synth:
+	@echo "sky130 reference synthesis is not set up yet"; exit 1
+
+.PHONY: help
+help:
+	@echo "Levels: mlse_branch mlse_top"
+	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
+	@echo "  make LEVEL-eq | LEVEL-image | LEVEL-check | mlse_branch-views"
+	@echo "  make check-floorplan-cases"

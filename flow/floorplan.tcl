@@ -1,0 +1,22 @@
+# ============================================================================
+# floorplan.tcl
+# Die, macros, halos and pins of one level
+# ============================================================================
+
+source flow/common.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef [macro_lefs] { read_lef $lef }
+read_corner slow
+
+read_verilog $build/synth/$level.v
+link_design $level
+read_constraints constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+source flow/$level.floorplan.tcl
+
+set_layers
+save_stage 1_floorplan

@@ -1,0 +1,29 @@
+# ============================================================================
+# place.tcl
+# Placement with the chains, repair and legalization
+# ============================================================================
+
+source flow/common.tcl
+load_stage 5_stitch
+set_layers
+set_dont_use $dont_use
+
+global_placement -incremental -timing_driven -density $place_density -random_seed 1
+
+estimate_parasitics -placement
+
+# The scan enable and test mode stay under case analysis in both modes, so
+# their nets are only buffered when asked for.
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement
+
+set cells_legal 1
+source flow/checks.tcl
+
+save_stage 6_place 1
+
+estimate_parasitics -placement
+set ::env(STAGE_NAME) 6_place
+source flow/report.tcl
