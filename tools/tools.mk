@@ -35,6 +35,14 @@ pnr_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null
 
+# Views of a hardened level, one session a corner
+# $(1) level, $(2) stage
+views_cmd = $(foreach corner,slow fast typ,\
+    env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(corner) VIEW_STAGE=$(2) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+    -log $(BUILD)/$(1)/logs/views_$(corner).log flow/views.tcl > /dev/null &&) true
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
