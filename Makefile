@@ -91,7 +91,7 @@ FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc
 
 # $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs
 define level_rules
-$(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports)
+$(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views)
 
 $(BUILD)/$(1)/synth.ok: FORCE
 	$$(call guard,$$@,$(RTL) tools/synth.tcl constraints/$(1).func.sdc $(3),$$(call synth_cmd,$(1),$(RTL),$(2),$(3)))

@@ -98,8 +98,20 @@ proc make_layer_tracks {} {
 }
 
 proc set_layers {} {
-    global min_route_layer max_route_layer
+    global min_route_layer max_route_layer channel_adjustment partitions
     set_routing_layers -signal $min_route_layer-$max_route_layer
+    if {![info exists channel_adjustment]} return
+
+    # The channel between the first two partitions, up to the die's edge
+    set block [ord::get_db_block]
+    set parts [concat {*}[lmap name $partitions { macros_of $name }]]
+    set west [[lindex $parts 0] getBBox]
+    set east [[lindex $parts 1] getBBox]
+    set box [list [$west xMax] [$west yMin] [$east xMin] [[$block getDieArea] yMax]]
+    foreach {layer adjustment} $channel_adjustment {
+        set_global_routing_region_adjustment [lmap value $box { microns $value }] \
+            -layer $layer -adjustment $adjustment
+    }
 }
 
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }

@@ -30,7 +30,7 @@ set pin_groups {
     seed    {bottom {seed_*}}
     scan    {bottom {scan_in* scan_out*}}
 }
-set pin_pitch     1.44
+set pin_pitch     0.96
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -62,7 +62,7 @@ set clock_gate_master sg13g2_slgcp_1
 set scan_chains   {clk {0 1 2 3 4 5 6 7}}
 set chain_max     500
 set chain_row     20.0
-set sync_first_stage {*stage\[0\]*}
+set sync_first_stage {*.stage\[0\]*}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -27,7 +27,11 @@ with_output_to_variable summary {
     report_worst_slack -max
     report_worst_slack -min
     foreach clock [all_clocks] {
-        puts "[get_name $clock]: setup [ns [sta::worst_slack_cmd max]]"
+        set name [get_name $clock]
+        set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -to $clock]
+        if {[llength $ends]} {
+            puts "$name: setup [ns [[lindex $ends 0] slack]] at [get_full_name [[lindex $ends 0] endpoint]]"
+        }
     }
 }
 set file [open $out.summary.rpt w]

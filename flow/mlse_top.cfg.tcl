@@ -1,0 +1,89 @@
+# ============================================================================
+# mlse_top.cfg.tcl
+# Layout settings of the detector top level
+# ============================================================================
+
+set partitions {mlse_branch}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set partition_orients {u_branch0 R0 u_branch1 MY u_branch2 MX u_branch3 R180}
+set north_strip     15.0
+set channel_width   30.0
+set side_margin     4.80
+set south_margin    3.78
+set band_min        400.0
+set band_use        0.55
+set cell_growth     1.09
+set core_margin_x   0.0
+set core_margin_y   0.0
+set utilization     0.0
+set utilization_tolerance 1.0
+
+set macro_halo      40.0
+set macro_gap       10.0
+set macro_inset     40.0
+set macro_orients {
+    RM_IHPSG13_2P_256x32_c2_bm_bist {R0 R0 MX}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {R0 MX MX}
+}
+
+set pin_layers      {Metal3 Metal4}
+set pin_pitch       1.44
+set pin_window      0.0
+set north_pin_span  140.0
+set pin_groups {
+    fabric  {top    {ahb_* hclk hresetn clk rst_n}}
+    samples {left   {smp_* fe_clk fe_rst_n scan_en test_mode scan_in*}}
+    decide  {right  {dec_* scan_out*}}
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set min_route_layer Metal2
+set max_route_layer Metal5
+
+# The fabric's wires come down the channel between the north partitions,
+# which keeps nearly all its tracks on the upright layers.
+set channel_adjustment {Metal2 0.1 Metal4 0.1}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.44
+set strap_m5_width    2.2
+set strap_m5_pitch    20.0
+set strap_tm1_width   2.2
+set strap_tm1_pitch   75.6
+set strap_tm1_offset  13.6
+set strap_tm2_width   2.2
+set strap_tm2_pitch   75.6
+set strap_tm2_offset  13.6
+set supply_pin_layers {TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set scan_chains {
+    clk    {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
+    fe_clk {46}
+    hclk   {47}
+}
+set chain_max     500
+set chain_row     20.0
+set sync_first_stage {*.stage\[0\]*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.60
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
