@@ -46,7 +46,7 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Build and write
 # ----------------------------------------------------------------------------
 synthesize -stages $out/stages
-write_netlist $out/$top.v
+write_netlist $out/netlist.v
 
 report_results               > $out/results.rpt
 report_cell_usage            > $out/cells.rpt

@@ -21,11 +21,6 @@ synth_cmd = env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth \
     SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
     $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1
 
-# Cell counts of a netlist, flat
-# $(1) level, $(2) netlist, $(3) report
-count_cmd = $(GATESYN) counts --lib $(word 1,$(SLOW_LIBS)) --top $(1) -o $(3) $(2) \
-    > $(BUILD)/$(1)/logs/counts.log 2>&1
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -44,10 +39,26 @@ views_cmd = $(foreach corner,slow fast typ,\
     -log $(BUILD)/$(1)/logs/views_$(corner).log flow/views.tcl > /dev/null &&) true
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# The detector's testbench on the RTL, with the kit's memory and clock gate
+# models. $(1) seed
+SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+sim_cmd = mkdir -p $(BUILD)/flow/sim && \
+    $(POPPY) sim -f tb/mlse_tb.f $(SIM_MODELS) --top mlse_tb --seed $(1) \
+    > $(BUILD)/flow/sim/sim_$(1).log 2>&1
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses links and inputs in its own folder, so it runs in the
-# real folder of the level with its inputs one folder below.
+# real folder of the level with its inputs one folder below. The reference
+# holds x where the RTL reads an array past its end (the tap hold buffer),
+# so an x there may take any value, which needs free registers.
 # $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes
 eq_dir = $(realpath $(BUILD))/$(1)/eq
 eq_cmd = rm -rf $(call eq_dir,$(1)) && mkdir -p $(call eq_dir,$(1))/in && \
@@ -67,7 +78,7 @@ eq_cmd = rm -rf $(call eq_dir,$(1)) && mkdir -p $(call eq_dir,$(1))/in && \
       "verilog_design2_top: '$(1)'" \
       "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
       "mode: replace" \
-      "golden_x: free" \
+      "golden_x: dont_care" \
       "coarse_cells: true" \
       "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS_$(1)))]" \
       "constants: {scan_en: 0}" \
