@@ -89,15 +89,16 @@ SCRIPT_6_place     := place
 
 FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc
 
-# $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs
+# $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs,
+# $(5) stages of other levels that the floorplan needs
 define level_rules
 $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views)
 
 $(BUILD)/$(1)/synth.ok: FORCE
 	$$(call guard,$$@,$(RTL) tools/synth.tcl constraints/$(1).func.sdc $(3),$$(call synth_cmd,$(1),$(RTL),$(2),$(3)))
 
-$(BUILD)/$(1)/1_floorplan.ok: $(BUILD)/$(1)/synth.ok FORCE
-	$$(call guard,$$@,$(BUILD)/$(1)/synth/$(1).v $(call FLOW_COMMON,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl $(4),$$(call pnr_cmd,$(1),floorplan,1_floorplan))
+$(BUILD)/$(1)/1_floorplan.ok: $(BUILD)/$(1)/synth.ok $(5) FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/synth/netlist.v $(call FLOW_COMMON,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl $(4),$$(call pnr_cmd,$(1),floorplan,1_floorplan))
 
 $(BUILD)/$(1)/2_scan.ok: $(BUILD)/$(1)/1_floorplan.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/1_floorplan.odb $(call FLOW_COMMON,$(1)) flow/scan_replace.tcl,$$(call pnr_cmd,$(1),scan_replace,2_scan))
@@ -133,7 +134,7 @@ $(1)-check:     $(BUILD)/$(1)/6_place.ok
 endef
 
 $(eval $(call level_rules,mlse_branch,,,))
-$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef))
+$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok))
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -171,15 +172,17 @@ check-floorplan-cases:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Reference kit
+# Testbench
 # ----------------------------------------------------------------------------
-.PHONY: sky130-synth
-sky130-synth:
-	@echo "sky130 reference synthesis is not set up yet"; exit 1
+SEED ?= 1
+
+.PHONY: sim
+sim:
+	$(call sim_cmd,$(SEED))
 
 .PHONY: help
 help:
 	@echo "Levels: mlse_branch mlse_top"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
 	@echo "  make LEVEL-eq | LEVEL-image | LEVEL-check | mlse_branch-views"
-	@echo "  make check-floorplan-cases"
+	@echo "  make check-floorplan-cases | sim"

@@ -10,7 +10,7 @@ read_lef $cell_lef
 foreach lef [macro_lefs] { read_lef $lef }
 read_corner slow
 
-read_verilog $build/synth/$level.v
+read_verilog $build/synth/netlist.v
 link_design $level
 read_constraints constraints/$level.func.sdc
 source $platform/setRC.tcl

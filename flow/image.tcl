@@ -8,12 +8,10 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(BUILD_DIR)/$::env(STAGE).def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal4" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Blockages/*" visible true
-
-save_image -width 1400 $::env(BUILD_DIR)/$::env(STAGE).png
+# Rails and the lower layers would hide the cells.
+save_image -width 1200 \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Layers/Metal2 false} \
+    -display_option {Layers/Metal3 false} \
+    -display_option {Layers/Metal4 false} \
+    $::env(BUILD_DIR)/$::env(STAGE).png

@@ -55,14 +55,18 @@ set file [open $out.units.rpt w]
 puts $file [format "%-16s %8s %5s  %s" unit slack cells "start -> end"]
 foreach unit [lsort [dict keys $worst]] {
     foreach end [dict get $worst $unit] {
+        set start [get_full_name [$end startpoint]]
+        set stop  [get_full_name [$end endpoint]]
         set cells {}
         foreach pin [[$end path] pins] {
             set name [get_full_name $pin]
             if {[string first / $name] >= 0} { dict set cells [file dirname $name] 1 }
         }
+        foreach name [list $start $stop] {
+            if {[string first / $name] >= 0} { dict unset cells [file dirname $name] }
+        }
         puts $file [format "%-16s %8s %5d  %s -> %s" $unit [ns [$end slack]] \
-            [expr {max(0, [dict size $cells] - 2)}] \
-            [get_full_name [$end startpoint]] [get_full_name [$end endpoint]]]
+            [dict size $cells] $start $stop]
     }
 }
 close $file

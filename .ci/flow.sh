@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ============================================================================
+# flow.sh
+# Partition flow, equivalence and floorplan checks for CI
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    local start=$SECONDS
+    if "$@"; then
+        echo "   $name passed in $((SECONDS - start)) s"
+        passed=$((passed + 1))
+    else
+        echo "   $name FAILED after $((SECONDS - start)) s"
+        failed=$((failed + 1))
+        return 1
+    fi
+}
+
+# Synthesis and placement. The stitching stage stops on an unconstrained
+# endpoint, a constraint that matches nothing, a misplaced macro or an
+# unconnected supply pin.
+status=0
+step "partition layout" make mlse_branch-place || status=1
+
+if [ $status -eq 0 ]; then
+    step "partition equivalence" make mlse_branch-eq || status=1
+    step "partition floorplan" make mlse_branch-check || status=1
+fi
+step "floorplan checker cases" make check-floorplan-cases || status=1
+
+echo "flow: $passed passed, $failed failed"
+exit $status
