@@ -88,7 +88,9 @@ sky130-ihp-synth: $(SKY130_BUILD)/ihp/synth/summary.rpt
 # ----------------------------------------------------------------------------
 # Gate-level runs
 # ----------------------------------------------------------------------------
-GATESIM_TESTS ?= workload training backpressure
+# Each run takes a few seconds, so all of the bench's runs are taken.
+GATESIM_TESTS ?= workload training overflow backpressure registers reset_core reset_fe \
+                 reset_fabric reset_min reset_sweep midrun frames
 
 SKY130_MODELS := $(SKY130_HD)/verilog/primitives.v $(SKY130_HD)/verilog/sky130_fd_sc_hd.v \
                  $(SKY130_BUILD)/models/$(SKY130_MACRO).v
