@@ -37,7 +37,7 @@ ORDER = ["logic", "flip-flop", "latch", "buffer", "inverter", "tie",
 
 
 def read_cells(path):
-    """Count and area of each cell from report_cell_usage -flat."""
+    """Count and area of each cell from the flat cell report."""
     cells = {}
     for line in open(path):
         match = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
