@@ -123,9 +123,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# The overflow event and the reset synchronizers cross between fe_clk and
-# hclk by toggle and two-stage synchronizers. One fabric cycle bounds them.
+# The overflow event crosses from fe_clk to hclk by toggle through a
+# three-stage synchronizer. One fabric cycle bounds it. Nothing crosses the
+# other way.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks fe_clk] -to [get_clocks hclk]
-set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks fe_clk]
