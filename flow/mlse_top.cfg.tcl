@@ -16,10 +16,6 @@ set south_margin    3.78
 set band_min        400.0
 set band_use        0.55
 set cell_growth     1.09
-set core_margin_x   0.0
-set core_margin_y   0.0
-set utilization     0.0
-set utilization_tolerance 1.0
 
 set macro_halo      40.0
 set macro_gap       10.0
@@ -31,7 +27,6 @@ set macro_orients {
 
 set pin_layers      {Metal3 Metal4}
 set pin_pitch       1.44
-set pin_window      0.0
 set north_pin_span  140.0
 set pin_groups {
     fabric  {top    {ahb_* hclk hresetn clk rst_n}}

@@ -60,7 +60,7 @@ align_tracks
 # Two rows of two, mirrored so that every partition's pins lie on its band
 # side next to the die's vertical centre line.
 set west_x  $side_margin
-set east_x  [snap [expr {$side_margin + $part_w + $channel_width}] $site_w]
+set east_x  [expr {floor(($side_margin + $part_w + $channel_width) / $site_w) * $site_w}]
 set south_y $south_margin
 set north_y [snap [expr {$die_h - $north_strip - $part_h}] 0.01]
 set band_y0 [expr {$south_y + $part_h}]

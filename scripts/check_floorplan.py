@@ -72,16 +72,27 @@ def tcl_dict(text):
 # LEF sizes
 # ----------------------------------------------------------------------------
 def read_sizes(paths):
-    sizes = {}
+    """Size of each LEF macro, and the x extent of the signal pins of blocks."""
+    sizes, windows = {}, {}
     for path in paths:
-        name = None
+        name, pin, signal = None, None, False
         for line in open(path, errors="replace"):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin, signal = words[1], True
+            elif pin and words[:2] == ["USE", "POWER"] or pin and words[:2] == ["USE", "GROUND"]:
+                signal = False
+            elif pin and signal and words and words[0] == "RECT":
+                x0, x1 = float(words[1]), float(words[3])
+                low, high = windows.get(name, (x0, x1))
+                windows[name] = (min(low, x0), max(high, x1))
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+    return sizes, windows
 
 
 # ----------------------------------------------------------------------------
@@ -201,8 +212,8 @@ def edge_of(pin, die, tolerance):
 def check_utilization(design, settings, sizes, report):
     dbu = design["dbu"]
     lx, ly, ux, uy = design["die"]
-    margin_x = float(settings["core_margin_x"])
-    margin_y = float(settings["core_margin_y"])
+    margin_x = float(settings.get("core_margin_x", 0))
+    margin_y = float(settings.get("core_margin_y", 0))
     core = ((ux - lx) / dbu - 2 * margin_x) * ((uy - ly) / dbu - 2 * margin_y)
     used = 0.0
     for name, component in design["components"].items():
@@ -214,6 +225,9 @@ def check_utilization(design, settings, sizes, report):
             continue
         width, height = sizes[master]
         used += width * height
+    if "utilization" not in settings:
+        report.note(f"cells and macros cover {100 * used / core:.1f}% of the die, no target")
+        return
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
     share = used / core
@@ -267,6 +281,59 @@ def check_halo(design, name, component, sizes, halo, report):
         if wanted[0] < cell["x"] < wanted[2] and wanted[1] < cell["y"] < wanted[3] - 1:
             report.fault(f"macro {name}: cell {other} stands in the keep-out")
             break
+
+
+def check_partitions(design, settings, sizes, windows, report):
+    """Partition orientations, channels and north strip, and the band
+    memories clear of the partitions' pin windows."""
+    expected = tcl_dict(settings.get("partition_orients", ""))
+    if not expected:
+        return
+    dbu = design["dbu"]
+    die = design["die"]
+    boxes, pin_spans = {}, []
+    for name, orient in expected.items():
+        component = design["components"].get(name)
+        if component is None or "x" not in component:
+            report.fault(f"partition {name}: not placed")
+            continue
+        if component["orient"] != orient:
+            report.fault(f"partition {name}: {component['orient']}, expected {orient}")
+        width, height = (round(value * dbu) for value in sizes[component["master"]])
+        x, y = component["x"], component["y"]
+        boxes[name] = (x, y, x + width, y + height)
+        low, high = (round(value * dbu) for value in windows.get(component["master"], (0, 0)))
+        if component["orient"] in ("MY", "R180"):
+            low, high = width - high, width - low
+        pin_spans.append((x + low, x + high))
+
+    channel = float(settings["channel_width"]) * dbu
+    strip = float(settings["north_strip"]) * dbu
+    names = list(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[1] < b[3] and b[1] < a[3]:
+                gap = max(a[0], b[0]) - min(a[2], b[2])
+                if gap > channel + 1:
+                    report.fault(f"partitions {first} and {second}: channel "
+                                 f"{gap / dbu:.1f} um, over {channel / dbu:.0f} um")
+    top = max(box[3] for box in boxes.values())
+    if abs(die[3] - top - strip) > 0.02 * dbu:
+        report.fault(f"partitions: north strip {(die[3] - top) / dbu:.2f} um, "
+                     f"expected {strip / dbu:.0f} um")
+    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    report.note(f"die {width:.1f} x {height:.1f} um, {width / height:.2f}:1")
+
+    for name, component in design["components"].items():
+        if not component["master"].startswith("RM_") or "x" not in component:
+            continue
+        macro_width = round(sizes[component["master"]][0] * dbu)
+        left, right = component["x"], component["x"] + macro_width
+        for low, high in pin_spans:
+            if left < high and low < right:
+                report.fault(f"macro {name}: stands in front of a partition's pin window")
+                break
 
 
 def check_pins(design, settings, report):
@@ -412,11 +479,12 @@ def main():
 
     settings = read_settings(settings_file)
     design = read_def(def_file)
-    sizes = read_sizes(lefs)
+    sizes, windows = read_sizes(lefs)
     report = Report()
 
     check_utilization(design, settings, sizes, report)
     check_macros(design, settings, sizes, report)
+    check_partitions(design, settings, sizes, windows, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_chains(design, settings, report)
