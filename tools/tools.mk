@@ -30,6 +30,13 @@ pnr_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null
 
+# Timing of the placed level in another mode
+# $(1) level, $(2) mode
+mode_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MODE=$(2) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+    -log $(BUILD)/$(1)/logs/report_$(2).log flow/report_mode.tcl > /dev/null
+
 # Views of a hardened level, one session a corner
 # $(1) level, $(2) stage
 views_cmd = $(foreach corner,slow fast typ,\
