@@ -50,11 +50,11 @@ proc read_corner {corner} {
 # ----------------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------------
-proc load_stage {name {corner slow}} {
+proc load_stage {name {corner slow} {mode func}} {
     global build level
     read_db $build/$name.odb
     read_corner $corner
-    read_constraints constraints/$level.func.sdc
+    read_constraints constraints/$level.$mode.sdc
     source $::platform/setRC.tcl
 }
 
