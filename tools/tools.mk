@@ -54,9 +54,11 @@ SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 sim_cmd = mkdir -p $(BUILD)/flow/sim && \
-    $(POPPY) sim -f tb/mlse_tb.f $(SIM_MODELS) --top mlse_tb --seed $(1) \
+    $(POPPY) sim -f tb/mlse_tb.f $(SIM_MODELS) -DFUNCTIONAL --timescale 1ns/1ps \
+    --top mlse_tb --seed $(1) --threads $(THREADS) \
     > $(BUILD)/flow/sim/sim_$(1).log 2>&1
 
 # ----------------------------------------------------------------------------
