@@ -8,21 +8,21 @@ set partitions {}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set utilization   0.52
+set utilization           0.52
 set utilization_tolerance 0.015
-set cell_growth   1.09
-set core_aspect   2.60
-set core_margin_x 4.32
-set core_margin_y 3.78
-set macro_halo    40.0
-set macro_gap     10.0
-set edge_gap      10.0
-set macro_orients {RM_IHPSG13_2P_256x32_c2_bm_bist {R0 R0 MX}}
+set cell_growth           1.09
+set core_aspect           2.60
+set core_margin_x         4.32
+set core_margin_y         3.78
+set macro_halo            40.0
+set macro_gap             10.0
+set edge_gap              10.0
+set macro_orients         {RM_IHPSG13_2P_256x32_c2_bm_bist {R0 R0 MX}}
 
-set pin_layers    {Metal3 Metal4}
-set pin_end_gap   20.0
-set pin_window    500.0
-set pin_groups {
+set pin_layers  {Metal3 Metal4}
+set pin_end_gap 20.0
+set pin_window  500.0
+set pin_groups  {
     contrib {bottom {contrib_*}}
     control {bottom {clk rst_n scan_en test_mode}}
     command {bottom {cmd_*}}
@@ -30,7 +30,7 @@ set pin_groups {
     seed    {bottom {seed_*}}
     scan    {bottom {scan_in* scan_out*}}
 }
-set pin_pitch     0.96
+set pin_pitch 0.96
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -59,10 +59,10 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set clock_gate_master sg13g2_slgcp_1
-set scan_chains   {clk {0 1 2 3 4 5 6 7}}
-set chain_max     500
-set chain_row     20.0
-set sync_first_stage {*.stage\[0\]*}
+set scan_chains       {clk {0 1 2 3 4 5 6 7}}
+set chain_max         500
+set chain_row         20.0
+set sync_first_stage  {*.stage\[0\]*}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -9,26 +9,26 @@ set partitions {mlse_branch}
 # Floorplan
 # ----------------------------------------------------------------------------
 set partition_orients {u_branch0 R0 u_branch1 MY u_branch2 MX u_branch3 R180}
-set north_strip     15.0
-set channel_width   30.0
-set side_margin     4.80
-set south_margin    3.78
-set band_min        400.0
-set band_use        0.55
-set cell_growth     1.09
+set north_strip       15.0
+set channel_width     30.0
+set side_margin       4.80
+set south_margin      3.78
+set band_min          400.0
+set band_use          0.55
+set cell_growth       1.09
 
-set macro_halo      40.0
-set macro_gap       10.0
-set macro_inset     40.0
+set macro_halo    40.0
+set macro_gap     10.0
+set macro_inset   40.0
 set macro_orients {
     RM_IHPSG13_2P_256x32_c2_bm_bist {R0 R0 MX}
     RM_IHPSG13_1P_256x64_c2_bm_bist {R0 MX MX}
 }
 
-set pin_layers      {Metal3 Metal4}
-set pin_pitch       1.44
-set north_pin_span  140.0
-set pin_groups {
+set pin_layers     {Metal3 Metal4}
+set pin_pitch      1.44
+set north_pin_span 140.0
+set pin_groups     {
     fabric  {top    {ahb_* hclk hresetn clk rst_n}}
     samples {left   {smp_* fe_clk fe_rst_n scan_en test_mode scan_in*}}
     decide  {right  {dec_* scan_out*}}
@@ -68,13 +68,13 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set clock_gate_master sg13g2_slgcp_1
-set scan_chains {
+set scan_chains       {
     clk    {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
     fe_clk {46}
     hclk   {47}
 }
-set chain_max     500
-set chain_row     20.0
+set chain_max        500
+set chain_row        20.0
 set sync_first_stage {*.stage\[0\]*}
 
 # ----------------------------------------------------------------------------
