@@ -40,3 +40,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# Directed runs for the design review cases
+[[extra_bench]]
+top      = "mlse_review_tb"
+files    = ["tb/mlse_review_tb.sv"]
+plusargs = ["+test=step_carry", "+test=fe_reset", "+test=fabric_reset"]
