@@ -49,17 +49,19 @@ DR-11  One write port cannot write all eight            minor    Latency counted
 DR-12  All branch errors saturate with poor seeds, so   serious  Compare-select forced to b = k[n-2] while        ``training`` (flat channel of amplitude 400,
        matching transitions cost the training penalty            symbol n-2 trained; modulo bound rechecked       zero seeds, step 1/64)
        and training never converges.                             (specification, 2.4 and 2.5).
-DR-13  A foreign reset clears running flops of          serious  Foreign resets pass a two-stage synchronizer     ``resets``, ``reset_min``; crossing check
-       another domain asynchronously, inside its setup           and clear synchronously; pointers and toggles    at sign-off
-       window.                                                   pass three stages (specification, 5.3).
-DR-14  A step change during symbol n updates the last   serious  The step shift travels with each group through   ``midop`` (step change in continuous traffic)
-       successors of symbol n with the new step.                 the hold buffer.
+DR-13  A foreign reset clears running flops of          serious  Foreign resets pass a two-stage synchronizer     ``review: fe_reset``, ``review: fabric_reset``
+       another domain asynchronously, inside its setup           and clear synchronously; pointers and toggles    (pulses across a running symbol),
+       window.                                                   pass three stages (specification, 5.3).          ``reset_min`` and the crossing check at
+                                                                                                                  sign-off
+DR-14  A step change during symbol n updates the last   serious  The step shift travels with each group through   ``review: step_carry`` (step shift 12 to 0 in
+       successors of symbol n with the new step.                 the hold buffer.                                 continuous traffic, path through state (7, 7))
 DR-15  The frame mark has no source and two readings    serious  The mark is set on the first training symbol of  ``frames`` (several frames, marks checked
        that differ by a whole preamble.                          a preamble and travels with it; training         against the model)
                                                                  decisions leave the port (specification, 4.4).
-DR-16  An AHB write in the first cycle after hresetn    serious  The slave takes hresetn directly, since the      ``resets`` (write in the first hclk cycle
-       is acknowledged while the slave is still held             fabric releases it synchronously.                after hresetn rises, then read-back)
-       in reset by its synchronizer.
+DR-16  An AHB write in the first cycle after hresetn    serious  The slave takes hresetn directly, since the      ``reset_fabric``, ``reset_min`` (write in the
+       is acknowledged while the slave is still held             fabric releases it synchronously.                first hclk cycle after hresetn rises, then
+       in reset by its synchronizer.                                                                              read-back), ``review: fabric_reset`` (CTRL
+                                                                                                                  with LOAD in that cycle, then the start)
 ====== ================================================ ======== ================================================ ==============================================
 
 2 Open points
