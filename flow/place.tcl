@@ -12,6 +12,10 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 
 estimate_parasitics -placement
 
+# Every port that switches gets a buffer of its own, which sign-off asks
+# for and which keeps the outside load off the logic.
+buffer_ports
+
 # The scan enable and test mode stay under case analysis in both modes, so
 # their nets are only buffered when asked for.
 repair_design -case_ports
