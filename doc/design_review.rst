@@ -27,10 +27,12 @@ DR-02  A registered dec_ready keeps a taken decision    serious  dec_ready drive
        twice.                                                                                                     decision port budget at sign-off
 DR-03  Group 7's writes run into the next symbol and    serious  Write page and branch sample travel with each    read-before-write assertions in the RTL;
        took the page and sample of the latest command.           group through the hold buffer.                   ``workload`` against the model
-DR-04  After a core reset alone the request toggle is   serious  Both ends and the core's copy are cleared by     ``resets`` and ``reset_min`` (each reset
-       unchanged, so the core keeps defaults while the           either reset, and the set is sent once after     alone and together, in each cycle of a
-       registers read back written values.                       the later release.                               handshake, then read-back and a frame)
-DR-05  A depth change in mid-traceback repeats or       serious  Step and reliability shift taken at a symbol's   ``midop`` (writes in mid-operation against
+DR-04  After a core reset alone the request toggle is   serious  Both ends and the core's copy are cleared by     ``reset_core``, ``reset_fe``,
+       unchanged, so the core keeps defaults while the           either reset, and the set is sent once after     ``reset_fabric``, ``reset_min`` and
+       registers read back written values.                       the later release.                               ``reset_sweep`` (each reset alone and
+                                                                                                                  together, in each cycle of a handshake,
+                                                                                                                  then read-back and a frame)
+DR-05  A depth change in mid-traceback repeats or       serious  Step and reliability shift taken at a symbol's   ``midrun`` (writes in mid-operation against
        skips decisions, and a step change can split              first issue, depth only at a start.              the model's streams)
        a symbol.
 DR-06  The sky130 memory model drives X on cycles       serious  Pin registers load only in the cycle after a     sky130 netlist run; four-state simulation
