@@ -9,7 +9,7 @@ foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(BUILD_DIR)/$::env(STAGE).def
 
 # Rails and the lower layers would hide the cells.
-save_image -width 1200 \
+save_image -width 900 \
     -display_option {Layers/Metal1 false} \
     -display_option {Layers/Metal2 false} \
     -display_option {Layers/Metal3 false} \
