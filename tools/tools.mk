@@ -68,17 +68,18 @@ sim_cmd = mkdir -p $(BUILD)/flow/sim && \
 # real folder of the level with its inputs one folder below. The reference
 # holds x where the RTL reads an array past its end (the tap hold buffer),
 # so an x there may take any value, which needs free registers.
-# $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes
-eq_dir = $(realpath $(BUILD))/$(1)/eq
-eq_cmd = rm -rf $(call eq_dir,$(1)) && mkdir -p $(call eq_dir,$(1))/in && \
+# $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes,
+# $(5) name of the run's folder
+eq_dir = $(realpath $(BUILD))/$(1)/$(2)
+eq_cmd = rm -rf $(call eq_dir,$(1),$(5)) && mkdir -p $(call eq_dir,$(1),$(5))/in && \
     $(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
       $(foreach box,$(4),--blackbox $(box)) \
       --remove-port scan_out \
-      -o $(call eq_dir,$(1))/in/ref.v --findings $(call eq_dir,$(1))/in/ref.found $(3) \
+      -o $(call eq_dir,$(1),$(5))/in/ref.v --findings $(call eq_dir,$(1),$(5))/in/ref.found $(3) \
       > $(BUILD)/$(1)/logs/eq_ref.log 2>&1 && \
     perl -0pe 's/(module\s+\S+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/^(\s*)output(\s+\[[^]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
-      $(2) > $(call eq_dir,$(1))/in/net.v && \
-    cp -r $(BUILD)/$(1)/synth/stages $(call eq_dir,$(1))/in/stages && \
+      $(2) > $(call eq_dir,$(1),$(5))/in/net.v && \
+    cp -r $(BUILD)/$(1)/synth/stages $(call eq_dir,$(1),$(5))/in/stages && \
     printf '%s\n' \
       "input_paths:" \
       "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -99,5 +100,5 @@ eq_cmd = rm -rf $(call eq_dir,$(1)) && mkdir -p $(call eq_dir,$(1))/in && \
       "threads: $(THREADS)" \
       "report_json: 'report.json'" \
       "log_file: 'eqcheck.log'" \
-      > $(call eq_dir,$(1))/job.yaml && \
-    cd $(call eq_dir,$(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+      > $(call eq_dir,$(1),$(5))/job.yaml && \
+    cd $(call eq_dir,$(1),$(5)) && $(EQCHECK) --config job.yaml > run.log 2>&1
