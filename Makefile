@@ -119,12 +119,16 @@ $(BUILD)/$(1)/shift.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.odb constraints/$(1).shift.sdc flow/report_mode.tcl flow/report.tcl,$$(call mode_cmd,$(1),shift))
 
 $(BUILD)/$(1)/eq.ok: $(BUILD)/$(1)/5_stitch.ok FORCE
-	$$(call guard,$$@,$(BUILD)/$(1)/5_stitch.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/5_stitch.v,$(RTL),$(2)))
+	$$(call guard,$$@,$(BUILD)/$(1)/5_stitch.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/5_stitch.v,$(RTL),$(2),eq))
+
+$(BUILD)/$(1)/eq_place.ok: $(BUILD)/$(1)/6_place.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/6_place.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/6_place.v,$(RTL),$(2),eq_place))
 
 $(BUILD)/$(1)/image.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.def flow/image.tcl,$$(call image_cmd,$(1),6_place))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-shift $(1)-eq $(1)-image $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-shift $(1)-eq $(1)-eq-place
+.PHONY: $(1)-image $(1)-check
 $(1)-synth:     $(BUILD)/$(1)/synth.ok
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.ok
 $(1)-gplace:    $(BUILD)/$(1)/4_gplace.ok
@@ -132,6 +136,7 @@ $(1)-stitch:    $(BUILD)/$(1)/5_stitch.ok
 $(1)-place:     $(BUILD)/$(1)/6_place.ok
 $(1)-shift:     $(BUILD)/$(1)/shift.ok
 $(1)-eq:        $(BUILD)/$(1)/eq.ok
+$(1)-eq-place:  $(BUILD)/$(1)/eq_place.ok
 $(1)-image:     $(BUILD)/$(1)/image.ok
 $(1)-check:     $(BUILD)/$(1)/6_place.ok
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def
@@ -188,5 +193,6 @@ sim:
 help:
 	@echo "Levels: mlse_branch mlse_top"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
-	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-image | LEVEL-check | mlse_branch-views"
+	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-image | LEVEL-check"
+	@echo "  make mlse_branch-views"
 	@echo "  make check-floorplan-cases | sim"

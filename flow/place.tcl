@@ -27,6 +27,7 @@ set cells_legal 1
 source flow/checks.tcl
 
 save_stage 6_place 1
+write_verilog $build/6_place.v
 
 estimate_parasitics -placement
 set ::env(STAGE_NAME) 6_place
