@@ -32,6 +32,7 @@ step "partition layout" make mlse_branch-place || status=1
 
 if [ $status -eq 0 ]; then
     step "partition equivalence" make mlse_branch-eq || status=1
+    step "placed partition equivalence" make mlse_branch-eq-place || status=1
     step "partition floorplan" make mlse_branch-check || status=1
 fi
 step "floorplan checker cases" make check-floorplan-cases || status=1
