@@ -199,22 +199,46 @@ def plain(name, seed, frames, step, depth, relshift, seed_error=0.25, noise=28.0
     return case
 
 
-def shift_change(name, seed, field, old, new, trigger, window):
+def shift_change(name, seed, field, old, new, trigger, window, depth):
     """Expected streams for a step or reliability shift change landing at each
     symbol of a window. The testbench accepts exactly one of them."""
     step, relshift = (old, 7) if field == "step" else (5, old)
-    case = plain(name, seed, [(24, 106)], step, 12, relshift)
+    case = plain(name, seed, [(24, 106)], step, depth, relshift)
     case.trigger = trigger
-    case.first = trigger + clamp_depth(case.depth) - 1
+    # The write follows decision trigger - 1, which leaves only after symbol
+    # trigger + D has started, so trigger + D + 1 is the earliest landing.
+    case.first = trigger + clamp_depth(case.depth) + 1
     case.new_value = new
     base = case.detector()
-    head = base.run(case.samples[:case.first])
-    for k in range(window):
+    head = base.run(case.samples[:case.first - 1])
+    change = (new, None) if field == "step" else (None, new)
+    streams = []
+    for k in range(-1, window):
         detector = base.clone()
-        change = (new, None) if field == "step" else (None, new)
         detector.change_at(case.first + k, *change)
-        case.streams.append(head + detector.run(case.samples[case.first:]))
-    assert distinct(case.streams), f"{name}: candidate streams are not distinct"
+        streams.append(head + detector.run(case.samples[case.first - 1:]))
+    # A landing one symbol early must not pass for one in the window
+    assert distinct(streams), f"{name}: candidate streams are not distinct"
+    case.streams = streams[1:]
+    return case
+
+
+def fade(name, seed, length, faded):
+    """A weak channel without a middle tap, then a deep fade. The pair (0, 7)
+    at every third even symbol passes through state 56 of path-metric bank 1.
+    Margins stay small enough to read at reliability shift 0, and in the fade
+    the survivors do not merge within the depth."""
+    rng = random.Random(seed)
+    channel = Channel(rng, gains=(8, 0, 4))
+    symbols, training = frame_plan(rng, [(8, length + faded - 8)])
+    for n in range(10, length, 6):
+        symbols[n - 1] = 0
+        symbols[n] = 7
+    samples = make_samples(rng, channel, symbols[:length], training[:length], 1.0)
+    weak = Channel(rng, gains=(1, 1, 1))
+    samples += make_samples(rng, weak, symbols[length:], training[length:], 0.4, start=length)
+    case = Case(name, samples, 5, 8, 0, channel.seeds(rng, 0.1))
+    case.symbols = symbols
     return case
 
 
@@ -234,8 +258,6 @@ def continuation(name, before, trigger, pushed, first, variants, after):
 
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
-    for old in OUT.glob("*.hex"):
-        old.unlink()
     cases = []
 
     # Sustained traffic over three frames
@@ -298,8 +320,10 @@ def main():
     cases += [sweep_a, sweep_b]
 
     # Register writes in mid-operation
-    cases.append(shift_change("midrun_step", 140, "step", 6, 1, 40, 8))
-    cases.append(shift_change("midrun_rel", 141, "relshift", 6, 9, 40, 8))
+    cases.append(shift_change("midrun_step", 140, "step", 6, 1, 40, 8, 12))
+    # A traceback this deep is still running when the next symbol's first
+    # group is written
+    cases.append(shift_change("midrun_rel", 141, "relshift", 6, 9, 40, 8, 40))
     depth = plain("midrun_depth", 142, [(24, 76)], 5, 12, 7)
     depth.trigger = 40
     depth.new_value = 40
@@ -319,9 +343,14 @@ def main():
     stress.expect()
     cases.append(stress)
 
+    # Small margins at reliability shift 0, then a deep fade
+    faded = fade("fade", 164, 72, 56)
+    faded.expect()
+    cases.append(faded)
+
     for case in cases:
         case.write()
-    total = sum(p.stat().st_size for p in OUT.glob("*.hex"))
+    total = sum((OUT / f"{case.name}_{kind}.hex").stat().st_size for case in cases for kind in ("cfg", "smp", "dec"))
     print(f"{len(cases)} cases, {total} bytes")
 
 
