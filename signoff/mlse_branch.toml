@@ -29,6 +29,24 @@ sdc  = ["constraints/mlse_branch.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mlse_branch.shift.sdc"]
 
+# Port budgets. The partition keeps at most 40% of the period for itself,
+# so the top has at least 60% on each side of every boundary.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.38]
+output_ns = [0.0, 4.38]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

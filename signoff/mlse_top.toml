@@ -34,6 +34,48 @@ sdc  = ["constraints/mlse_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mlse_top.shift.sdc"]
 
+# Drivers and loads of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Fabric reset, released synchronously to hclk by the fabric
+[[timing.port]]
+name     = "hresetn"
+input_ns = [0.0, 5.0]
+
+# Scan ports in functional mode, 30% of the chain's clock
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Shift mode keeps the functional budgets of the interfaces
+[[timing.port]]
+name     = "smp_*"
+modes    = ["shift"]
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
