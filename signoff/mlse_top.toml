@@ -76,6 +76,35 @@ modes     = ["shift"]
 input_ns  = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_buffer.write_gray", "u_sample_buffer.read_gray", "u_sample_buffer.overflow_toggle", "u_config_cdc.request", "u_config_cdc.acknowledge", "hresetn"]
+reason = "Gray pointers of the sample buffer and toggles of the register handshake and overflow event, each through a three-stage synchronizer; the fabric reset, synchronous to hclk, enters the core through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "fe_rst_n"]
+reason = "each asynchronous reset reaches a foreign domain only through a two-stage synchronizer there, and its own domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.run", "u_ahb_regs.load", "u_ahb_regs.step", "u_ahb_regs.depth", "u_ahb_regs.rel_shift", "u_ahb_regs.g_seed[*].word", "u_config_cdc.load_permit"]
+to     = ["u_config_cdc.cfg_core"]
+reason = "the register set is held stable while a transfer is pending and is copied when the synchronized request toggle changes"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_resp"]
+reason = "the slave always answers OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
+reason = "every transfer is taken as a word transfer, and HTRANS[1] alone tells an active transfer"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
