@@ -1,3 +1,69 @@
+# MLSE Detector for IHP SG13G2
+
+A four-branch diversity maximum-likelihood sequence detector for 8-PSK over
+a channel with two symbols of memory: 64 trellis states, per-survivor LMS
+tracking of three complex taps per branch, 20-bit modulo path metrics and a
+traceback of 8 to 64 symbols. Samples enter on the front-end clock
+(61.44 MHz), decisions leave with valid/ready on the core clock (137 MHz),
+and an AHB-Lite slave on the fabric clock (100 MHz) holds the settings. The
+partition `mlse_branch` holds one diversity branch's taps, predictions and
+LMS update and is placed four times under the top `mlse_top`, which holds
+the sample buffer, combiner, compare-select, survivor memory and registers.
+There are 18 SRAM macros. sky130 is kept as a synthesized reference.
+
+![Top level, placed](runs/mlse_top_placed.png)
+
+The specification is doc/spec.rst, the ports and registers are in
+doc/interface.rst, and the plan's review findings are in
+doc/design_review.rst.
+
+## Targets and results
+
+The design is **not signed off**. The following table gives each target of
+the requirements against the latest measured figure, with the run that made
+it. Timing figures before the clock tree rest on ideal clocks and estimated
+parasitics.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 7.30 ns, setup met | partition +0.370 ns, top +0.329 ns WNS (placed) | runs/2026-12-23_placement.rst, 5bbf756 |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | +3.826 ns and +0.778 ns WNS (placed) | runs/2026-12-23_placement.rst, 5bbf756 |
+| Hold, slow and fast | 50 ps uncertainty, met | not yet: no clock tree | - |
+| Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | constraints pass the early sign-off run | `signoff run --early`, both levels |
+| Modes | func, and shift at 25 MHz | both timed; shift +12.6 ns (partition), +22.1 ns (top) | runs/2026-12-23_placement.rst |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 460; top 16 chains of at most 430 | runs/2026-12-23_placement.rst |
+| Utilization per partition | 52% | 51.9% | runs/2026-12-23_placement.rst |
+| Channels between partitions | at most 30 um | 30 um | scripts/check_floorplan.py |
+| Partition size | 17,000 cells planned | 17,617 cells with LANES = 4 | runs/2026-12-23_first_synthesis.rst |
+| Symbol period | 64 x 8 / LANES + 16 cycles | 144 cycles at LANES = 4 (0.95 Msym/s) | testbench `workload` |
+| Static IR drop | 3% per rail, 1.5% per level | not yet measured | - |
+| sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | runs/2026-12-23_sky130_reference.rst |
+| DRC, LVS, antennas | clean | not yet: no routed layout | - |
+
+## Status
+
+The RTL, the testbench (12 runs) and a second bench of directed runs for the
+plan review's cases pass. Both levels are placed with setup met at the slow
+corner. Open items are listed in signoff/pending with their figures; among
+them are the clock trees, routing, GDS and the whole sign-off runs of both
+levels.
+
+## Building and testing
+
+The checks of every landing run with
+
+    bash .ci/test.sh
+
+which runs the reference model's self-test, the lock, design, testbench and
+mutant checks of the sign-off command, the partition's flow through
+placement with its equivalence proof and floorplan check, and the early
+constraint checks of both levels. `make help` lists the flow's targets.
+
+Tools needed: the installed sign-off command `signoff` (its verdict
+SIGNOFF PASS alone means signed off), and the synthesis, layout, simulation
+and equivalence tools listed with their versions and steps in
+tools/README.rst. OpenROAD and KLayout draw the pictures and merge the GDS.
+
 ## Memory and clock-cell map
 
 The memories and clock gates of the detector stand behind per-kit wrappers
