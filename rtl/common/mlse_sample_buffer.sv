@@ -32,6 +32,11 @@ module mlse_sample_buffer
   logic [7:0]  write_address;
   logic [8:0]  write_next;
   logic [8:0]  write_gray;
+  logic        sample_clk;
+  logic        write_pending;
+  logic [7:0]  write_slot;
+  logic [83:0] sample_word;
+  logic [8:0]  written_gray;
 
   logic        fe_running;
   logic [2:0]  settle;
@@ -96,6 +101,44 @@ module mlse_sample_buffer
     end
   end
 
+  // Sample word register
+  // The macro's data hold at the slow corner is longer than the port's
+  // minimum input delay, so the write pins are driven from flip-flops and
+  // the macro is written one edge after the word is taken.
+  mlse_clock_gate u_sample_gate (
+    .clk         (fe_clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      write_slot  <= '0;
+      sample_word <= '0;
+    end else begin
+      write_slot  <= write_address;
+      sample_word <= smp_data;
+    end
+  end
+
+  // Pointer sent to the core, advanced at the macro write so that it never
+  // announces a word still held in the register. It clears at the same edge
+  // as the write pointer, because the read side's eight settling cycles
+  // would not cover a later clear.
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      write_pending <= 1'b0;
+      written_gray  <= '0;
+    end else if (!core_running) begin
+      write_pending <= write;
+      written_gray  <= '0;
+    end else begin
+      write_pending <= write;
+      written_gray  <= write_gray;
+    end
+  end
+
   // Overflow event
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
@@ -124,7 +167,7 @@ module mlse_sample_buffer
   ) u_write_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (write_gray),
+    .d     (written_gray),
     .q     (write_gray_core)
   );
 
@@ -180,9 +223,9 @@ module mlse_sample_buffer
   // ---------------------------------------------------------------------------
   mlse_sram_2p256x32 u_sram_low (
     .wr_clk  (fe_clk),
-    .wr_en   (write),
-    .wr_addr (write_address),
-    .wr_data (smp_data[31:0]),
+    .wr_en   (write_pending),
+    .wr_addr (write_slot),
+    .wr_data (sample_word[31:0]),
     .rd_clk  (clk),
     .rd_en   (fetch),
     .rd_addr (read_address),
@@ -191,9 +234,9 @@ module mlse_sample_buffer
 
   mlse_sram_2p256x32 u_sram_middle (
     .wr_clk  (fe_clk),
-    .wr_en   (write),
-    .wr_addr (write_address),
-    .wr_data (smp_data[63:32]),
+    .wr_en   (write_pending),
+    .wr_addr (write_slot),
+    .wr_data (sample_word[63:32]),
     .rd_clk  (clk),
     .rd_en   (fetch),
     .rd_addr (read_address),
@@ -202,9 +245,9 @@ module mlse_sample_buffer
 
   mlse_sram_2p256x32 u_sram_high (
     .wr_clk  (fe_clk),
-    .wr_en   (write),
-    .wr_addr (write_address),
-    .wr_data ({12'd0, smp_data[83:64]}),
+    .wr_en   (write_pending),
+    .wr_addr (write_slot),
+    .wr_data ({12'd0, sample_word[83:64]}),
     .rd_clk  (clk),
     .rd_en   (fetch),
     .rd_addr (read_address),
