@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing_check.py
+# Verdict on the flat timing reports of the top
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+KINDS = {"session", "constraints", "annotation", "unannotated", "clock",
+         "design", "crossing", "end"}
+COMMON = ("corner", "mode", "parasitics")
+FIELD = re.compile(r"(\w+)=(\S*)")
+SLACK = re.compile(r"^-?\d+\.\d+$")
+
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+def read_report(path, faults):
+    """Returns the records of one report as (kind, fields) pairs."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        faults.append(f"{path}: cannot be read ({error.strerror})")
+        return []
+    records = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        kind, _, rest = line.partition(" ")
+        fields = dict(FIELD.findall(rest))
+        words = rest.split()
+        if kind not in KINDS or len(fields) != len(words) \
+                or any(key not in fields for key in COMMON):
+            faults.append(f"{path}:{number}: unparsed line: {line}")
+            continue
+        records.append((kind, fields))
+    return records
+
+
+def slack(fields, key, where, faults):
+    value = fields.get(key, "")
+    if not SLACK.match(value):
+        faults.append(f"{where}: {key} '{value}' is not a slack")
+        return None
+    return float(value)
+
+
+# ----------------------------------------------------------------------------
+# One session
+# ----------------------------------------------------------------------------
+def check_session(path, records, clocks_wanted, faults, lines):
+    kinds = [kind for kind, _ in records]
+    if not records:
+        faults.append(f"{path}: no records")
+        return None
+    first = records[0][1]
+    key = (first["corner"], first["mode"])
+    where = f"{path} ({first['corner']}, {first['mode']})"
+    for _, fields in records:
+        if (fields["corner"], fields["mode"], fields["parasitics"]) != \
+                (first["corner"], first["mode"], first["parasitics"]):
+            faults.append(f"{where}: records of more than one session")
+            return None
+
+    for kind in ("session", "constraints", "annotation", "design", "crossing", "end"):
+        if kind not in kinds:
+            faults.append(f"{where}: section '{kind}' is missing")
+    if kinds and kinds[-1] != "end":
+        faults.append(f"{where}: the report does not close with 'end'")
+
+    instances = []
+    for kind, fields in records:
+        if kind == "session":
+            instances = fields.get("instances", "").split(",")
+            if len(instances) != 4:
+                faults.append(f"{where}: {fields.get('instances')} are not four partitions")
+        if kind == "constraints" and fields.get("warnings") != "0":
+            faults.append(f"{where}: {fields.get('warnings')} warnings from the constraints")
+        if kind == "annotation":
+            if fields.get("timed_unannotated") != "0" or fields.get("partial") != "0":
+                faults.append(f"{where}: {fields.get('timed_unannotated')} drivers on timed paths "
+                              f"without parasitics, {fields.get('partial')} in part")
+
+    for check in ("setup", "hold"):
+        clocks = [f for k, f in records if k == "clock" and f.get("check") == check]
+        design = [f for k, f in records if k == "design" and f.get("check") == check]
+        named = {f.get("clock") for f in clocks}
+        for clock in clocks_wanted:
+            if clock not in named:
+                faults.append(f"{where}: no {check} slack of clock {clock}")
+        if len(design) != 1:
+            faults.append(f"{where}: {check} summary missing")
+            continue
+        for fields in clocks:
+            if fields.get("wns") == "none":
+                faults.append(f"{where}: clock {fields.get('clock')} has no {check} endpoint")
+                continue
+            wns = slack(fields, "wns", where, faults)
+            tns = slack(fields, "tns", where, faults)
+            lines.append((first["corner"], first["mode"], first["parasitics"], fields.get("clock"),
+                          check, wns, tns, fields.get("failing")))
+            if wns is not None and wns < 0:
+                faults.append(f"{where}: {check} of {fields.get('clock')} fails, "
+                              f"WNS {wns:.3f} ns, TNS {tns:.3f} ns, "
+                              f"{fields.get('failing')} endpoints")
+        total = slack(design[0], "wns", where, faults)
+        by_clock = slack(design[0], "clock_wns", where, faults)
+        if total is not None and total < 0:
+            faults.append(f"{where}: design {check} WNS {total:.3f} ns")
+        if None not in (total, by_clock) and abs(total - by_clock) > 0.0015:
+            faults.append(f"{where}: design {check} WNS {total:.3f} ns lies outside every clock "
+                          f"({by_clock:.3f} ns)")
+
+        paths = {(f.get("instance"), f.get("direction")): f
+                 for k, f in records if k == "crossing" and f.get("check") == check}
+        for instance in instances:
+            for direction in ("input", "output"):
+                fields = paths.get((instance, direction))
+                if fields is None or fields.get("slack") == "none":
+                    faults.append(f"{where}: no {check} path through the {direction}s of {instance}")
+                    continue
+                value = slack(fields, "slack", where, faults)
+                if ">" not in fields.get("units", ""):
+                    faults.append(f"{where}: path to {fields.get('end')} through {instance} "
+                                  f"stays in one unit")
+                if value is not None and value < 0:
+                    faults.append(f"{where}: {check} across {fields.get('units')} fails by "
+                                  f"{value:.3f} ns at {fields.get('end')}")
+                lines.append((first["corner"], first["mode"], first["parasitics"],
+                              f"{instance} {direction}s", check, value, None, None))
+    return key
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Checks the flat timing reports.")
+    parser.add_argument("reports", nargs="*")
+    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--clocks", default="clk fe_clk hclk")
+    parser.add_argument("--parasitics", default="",
+                        help="the parasitics every report must rest on")
+    args = parser.parse_args()
+
+    faults, lines, seen = [], [], {}
+    for path in args.reports:
+        records = read_report(path, faults)
+        key = check_session(path, records, args.clocks.split(), faults, lines)
+        if key is None:
+            continue
+        if key in seen:
+            faults.append(f"{path}: corner {key[0]} and mode {key[1]} also in {seen[key]}")
+        seen[key] = path
+        source = records[0][1]["parasitics"]
+        if args.parasitics and source != args.parasitics:
+            faults.append(f"{path}: rests on {source} parasitics, not {args.parasitics}")
+
+    for corner in args.corners.split():
+        for mode in args.modes.split():
+            if (corner, mode) not in seen:
+                faults.append(f"corner {corner}, mode {mode}: no report")
+
+    print(f"{'corner':<6} {'mode':<6} {'parasitics':<10} {'clock or path':<28} "
+          f"{'check':<5} {'WNS, ns':>8} {'TNS, ns':>9} {'failing':>7}")
+    for corner, mode, source, name, check, wns, tns, failing in lines:
+        wns_text = "-" if wns is None else f"{wns:.3f}"
+        tns_text = "-" if tns is None else f"{tns:.3f}"
+        print(f"{corner:<6} {mode:<6} {source:<10} {name:<28} {check:<5} "
+              f"{wns_text:>8} {tns_text:>9} {failing or '-':>7}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"flat timing: {'FAILED' if faults else 'passed'}, {len(seen)} sessions, "
+          f"{len(faults)} faults")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
