@@ -430,10 +430,13 @@ seed load that it interrupts completes, but the detector stays stopped.
 The 18 macros are listed in the following table. Every macro's read data is
 registered in flip-flops placed at its pins, with no logic in between,
 because the slow-corner clock-to-output of these macros is 5.15 to 5.5 ns of
-the 7.30 ns period. A pin register loads only in the cycle after a read,
-behind a clock gate enabled by the registered read enable, and no path relies
-on write-through. The memories, clock gates and synchronizers stand behind
-wrappers, with one version of each memory and clock-gate wrapper per kit.
+the 7.30 ns period. The sample word is registered in flip-flops before the
+sample buffer's write pins, because the sample port's minimum input delay
+leaves no hold margin at the macro. A pin register loads only in the cycle
+after a read, behind a clock gate enabled by the registered read enable, and
+no path relies on write-through. The memories, clock gates and synchronizers
+stand behind wrappers, with one version of each memory and clock-gate wrapper
+per kit.
 
 ================= ===== ================================= ==================================
 Role              Count IHP macro                         sky130 reference macro

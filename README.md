@@ -93,6 +93,7 @@ to 0. `scripts/remap_check.py` checks this against both netlists
 | tap hold entry gates | `u_branch*.u_tap_hold.g_entry[*].u_gate.u_cell` | `sg13g2_slgcp_1` | 96 | `sky130_fd_sc_hd__sdlclkp_1` | 96 |
 | LMS stage gates | `u_branch*.u_lms.u_l*_gate.u_cell` | `sg13g2_slgcp_1` | 12 | `sky130_fd_sc_hd__sdlclkp_1` | 12 |
 | sample buffer head gate | `u_sample_buffer.u_head_gate.u_cell` | `sg13g2_slgcp_1` | 1 | `sky130_fd_sc_hd__sdlclkp_1` | 1 |
+| sample word gate | `u_sample_buffer.u_sample_gate.u_cell` | `sg13g2_slgcp_1` | 1 | `sky130_fd_sc_hd__sdlclkp_1` | 1 |
 | AHB-Lite address gate | `u_ahb_regs.u_address_gate.u_cell` | `sg13g2_slgcp_1` | 1 | `sky130_fd_sc_hd__sdlclkp_1` | 1 |
 | control register gate | `u_ahb_regs.u_control_gate.u_cell` | `sg13g2_slgcp_1` | 1 | `sky130_fd_sc_hd__sdlclkp_1` | 1 |
 | seed register gates | `u_ahb_regs.g_seed[*].u_seed_gate.u_cell` | `sg13g2_slgcp_1` | 12 | `sky130_fd_sc_hd__sdlclkp_1` | 12 |
@@ -113,5 +114,5 @@ to 0. `scripts/remap_check.py` checks this against both netlists
 | decision queue entry gates | `u_decision_queue.g_entry[*].u_gate.u_cell` | `sg13g2_slgcp_1` | 8 | `sky130_fd_sc_hd__sdlclkp_1` | 8 |
 | decision output gate | `u_decision_queue.u_out_gate.u_cell` | `sg13g2_slgcp_1` | 1 | `sky130_fd_sc_hd__sdlclkp_1` | 1 |
 
-The counts add up to 18 IHP macros, 21 sky130 macros and 194 clock gates on
+The counts add up to 18 IHP macros, 21 sky130 macros and 195 clock gates on
 each kit.
