@@ -24,17 +24,27 @@ link_design $level
 
 set instances [lsort [lmap cell [get_cells * -filter "ref_name == mlse_branch"] { get_full_name $cell }]]
 
-# A routed layout has its clock trees, which the port budgets of the
-# constraints measure from. The placed one is timed with ideal clocks.
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# The port budgets of the constraints count from the registers' mean clock
+# arrival, which needs the parasitics read first, and the constraints' port
+# loads are only timed right once the parasitics are read again.
+proc read_parasitics {} {
+    global instances
+    read_spef $::env(TOP_SPEF)
+    foreach inst $instances { read_spef -path $inst $::env(PARTITION_SPEF) }
+}
+
+read_parasitics
+
+# A routed layout has its clock trees. The placed one is timed with ideal
+# clocks.
 if {$parasitics eq "extracted"} { set clock_tree_built 1 }
 read_constraints constraints/$level.$mode.sdc
 if {$parasitics eq "extracted"} { set_propagated_clock [all_clocks] }
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-read_spef $::env(TOP_SPEF)
-foreach inst $instances { read_spef -path $inst $::env(PARTITION_SPEF) }
+read_parasitics
 
 # ----------------------------------------------------------------------------
 # Report lines
