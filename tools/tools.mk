@@ -24,9 +24,12 @@ synth_cmd = env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth \
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# laypnr's own commands stand in a hook file that the stages source.
+PNR_HOOKS := tools/laypnr_hooks.tcl
+
 # $(1) level, $(2) stage script, $(3) log name
 pnr_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(CORNER) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(CORNER) PNR_HOOKS=$(PNR_HOOKS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null
 
@@ -37,11 +40,11 @@ mode_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/report_$(2).log flow/report_mode.tcl > /dev/null
 
-# Views of a hardened level, one session a corner
-# $(1) level, $(2) stage
+# Views of a routed level, one session a corner
+# $(1) level
 views_cmd = $(foreach corner,slow fast typ,\
     env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(corner) VIEW_STAGE=$(2) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(corner) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/views_$(corner).log flow/views.tcl > /dev/null &&) true
 
