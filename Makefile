@@ -53,6 +53,8 @@ EQ_RESETS_mlse_top    := rst_n fe_rst_n hresetn
 EQ_EXTRA_mlse_top     := "control_rule: off"
 
 include tools/tools.mk
+include tools/sky130.mk
+-include tools/verify.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -79,18 +81,24 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Stages of a level
 # ----------------------------------------------------------------------------
-STAGES        := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place
+STAGES        := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place 7_cts 8_groute 9_route 10_eco final
 SCRIPT_1_floorplan := floorplan
 SCRIPT_2_scan      := scan_replace
 SCRIPT_3_pdn       := pdn
 SCRIPT_4_gplace    := global_place
 SCRIPT_5_stitch    := scan_stitch
 SCRIPT_6_place     := place
+SCRIPT_7_cts       := cts
+SCRIPT_8_groute    := global_route
+SCRIPT_9_route     := detail_route
+SCRIPT_10_eco      := eco
+SCRIPT_final       := final
 
 FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc
 
 # $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs,
-# $(5) stages of other levels that the floorplan needs
+# $(5) stages of other levels that the floorplan needs, $(6) layouts of
+# hardened blocks
 define level_rules
 $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views)
 
@@ -115,6 +123,27 @@ $(BUILD)/$(1)/5_stitch.ok: $(BUILD)/$(1)/4_gplace.ok FORCE
 $(BUILD)/$(1)/6_place.ok: $(BUILD)/$(1)/5_stitch.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/5_stitch.odb $(call FLOW_COMMON,$(1)) flow/place.tcl flow/report.tcl,$$(call pnr_cmd,$(1),place,6_place))
 
+$(BUILD)/$(1)/7_cts.ok: $(BUILD)/$(1)/6_place.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/6_place.odb $(call FLOW_COMMON,$(1)) flow/cts.tcl flow/report.tcl,$$(call pnr_cmd,$(1),cts,7_cts))
+
+$(BUILD)/$(1)/8_groute.ok: $(BUILD)/$(1)/7_cts.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/7_cts.odb $(call FLOW_COMMON,$(1)) flow/global_route.tcl flow/report.tcl,$$(call pnr_cmd,$(1),global_route,8_groute))
+
+$(BUILD)/$(1)/9_route.ok: $(BUILD)/$(1)/8_groute.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/8_groute.odb $(call FLOW_COMMON,$(1)) flow/detail_route.tcl,$$(call pnr_cmd,$(1),detail_route,9_route))
+
+$(BUILD)/$(1)/10_eco.ok: $(BUILD)/$(1)/9_route.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/9_route.odb $(call FLOW_COMMON,$(1)) flow/eco.tcl $(PNR_HOOKS),$$(call pnr_cmd,$(1),eco,10_eco))
+
+$(BUILD)/$(1)/final.ok: $(BUILD)/$(1)/10_eco.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/10_eco.odb $(call FLOW_COMMON,$(1)) flow/final.tcl flow/report.tcl,$$(call pnr_cmd,$(1),final,final))
+
+$(BUILD)/$(1)/gds.ok: $(BUILD)/$(1)/final.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/final/final.def flow/merge_gds.py $(6),$$(call gds_cmd,$(1),$(6)))
+
+$(BUILD)/$(1)/final_image.ok: $(BUILD)/$(1)/gds.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/final/final.def flow/final_image.tcl,$$(call final_image_cmd,$(1)))
+
 $(BUILD)/$(1)/shift.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.odb constraints/$(1).shift.sdc flow/report_mode.tcl flow/report.tcl,$$(call mode_cmd,$(1),shift))
 
@@ -128,7 +157,7 @@ $(BUILD)/$(1)/image.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.def flow/image.tcl,$$(call image_cmd,$(1),6_place))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-shift $(1)-eq $(1)-eq-place
-.PHONY: $(1)-image $(1)-check
+.PHONY: $(1)-image $(1)-check $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-final-image
 $(1)-synth:     $(BUILD)/$(1)/synth.ok
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.ok
 $(1)-gplace:    $(BUILD)/$(1)/4_gplace.ok
@@ -138,25 +167,32 @@ $(1)-shift:     $(BUILD)/$(1)/shift.ok
 $(1)-eq:        $(BUILD)/$(1)/eq.ok
 $(1)-eq-place:  $(BUILD)/$(1)/eq_place.ok
 $(1)-image:     $(BUILD)/$(1)/image.ok
+$(1)-cts:       $(BUILD)/$(1)/7_cts.ok
+$(1)-groute:    $(BUILD)/$(1)/8_groute.ok
+$(1)-route:     $(BUILD)/$(1)/9_route.ok
+$(1)-eco:       $(BUILD)/$(1)/10_eco.ok
+$(1)-final:     $(BUILD)/$(1)/gds.ok
+$(1)-final-image: $(BUILD)/$(1)/final_image.ok
 $(1)-check:     $(BUILD)/$(1)/6_place.ok
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def
 endef
 
-$(eval $(call level_rules,mlse_branch,,,))
-$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok))
+$(eval $(call level_rules,mlse_branch,,,,,))
+$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok,$(BUILD)/mlse_branch/final/final.gds))
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# Each corner's Liberty is written in a session of its own, from the
-# functional constraints without their driving cells.
-$(BRANCH_VIEWS)/views.ok: $(BUILD)/mlse_branch/6_place.ok FORCE
+# Each corner's Liberty is written from the routed partition in a session
+# of its own, from the functional constraints without their driving cells.
+$(BRANCH_VIEWS)/views.ok: $(BUILD)/mlse_branch/gds.ok FORCE
 	@mkdir -p $(BRANCH_VIEWS)
 	grep -v set_driving_cell constraints/mlse_branch.func.sdc > $(BRANCH_VIEWS)/views.sdc
-	$(call guard,$@,$(BUILD)/mlse_branch/6_place.odb $(BRANCH_VIEWS)/views.sdc flow/views.tcl $(call FLOW_COMMON,mlse_branch),$(call views_cmd,mlse_branch,6_place))
+	$(call guard,$@,$(BUILD)/mlse_branch/final/final.odb $(BUILD)/mlse_branch/final/final.spef $(BRANCH_VIEWS)/views.sdc flow/views.tcl $(call FLOW_COMMON,mlse_branch),$(call views_cmd,mlse_branch))
 
-.PHONY: mlse_branch-views
+.PHONY: mlse_branch-views views
 mlse_branch-views: $(BRANCH_VIEWS)/views.ok
+views: $(BRANCH_VIEWS)/views.ok
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -166,6 +202,55 @@ mlse_branch-views: $(BRANCH_VIEWS)/views.ok
 image_cmd = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
     openroad -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
+
+# Routed levels are drawn small, for the run records.
+final_image_cmd = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/$(1) IMAGE=$(BUILD)/$(1)/final/final.png \
+    IMAGE_WIDTH=560 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
+    openroad -no_splash -exit flow/final_image.tcl > $(BUILD)/$(1)/logs/final_image.log 2>&1 && \
+    cp $(BUILD)/$(1)/final/final.png runs/$(1)_final.png
+
+# ----------------------------------------------------------------------------
+# Layout streams
+# ----------------------------------------------------------------------------
+# KLayout streams the routed DEF with the kit's cell layouts, and with the
+# GDS of each hardened block.
+CELL_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# $(1) level, $(2) layouts of hardened blocks
+gds_cmd = $(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final/final.def \
+    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(if $(2),$(BRANCH_VIEWS)/mlse_branch.lef),--lef $(lef)) \
+    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) $(foreach block,$(2),--block $(block)) \
+    --out $(BUILD)/$(1)/final/final.gds > $(BUILD)/$(1)/logs/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+LEVELS  := mlse_branch mlse_top
+
+.PHONY: handoff
+handoff: $(BUILD)/mlse_branch/gds.ok $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final/final.gds  $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/final/final.v    $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $(BUILD)/$$level/final/final.def  $(HANDOFF)/$$level/$$level.def && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(BRANCH_VIEWS)/mlse_branch.lef $(BRANCH_VIEWS)/mlse_branch_*.lib $(HANDOFF)/mlse_branch/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# One whole sign-off at a time, every level from its own fresh layout.
+# It takes about an hour a level and stays out of CI.
+.PHONY: signoff
+signoff: $(BUILD)/mlse_branch/gds.ok $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
+	signoff run signoff/mlse_branch.toml --out $(BUILD)/signoff/mlse_branch
+	signoff run signoff/mlse_top.toml --out $(BUILD)/signoff/mlse_top
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
@@ -194,5 +279,6 @@ help:
 	@echo "Levels: mlse_branch mlse_top"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-image | LEVEL-check"
-	@echo "  make mlse_branch-views"
+	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
+	@echo "  make views | handoff | signoff"
 	@echo "  make check-floorplan-cases | sim"

@@ -35,6 +35,13 @@ if [ $status -eq 0 ]; then
     step "placed partition equivalence" make mlse_branch-eq-place || status=1
     step "partition floorplan" make mlse_branch-check || status=1
 fi
+
+# Clock tree to GDS, and the views that the top reads. The routed repair
+# stage stops on an overflow or router violations left behind.
+if [ $status -eq 0 ]; then
+    step "partition route and stream" make mlse_branch-final || status=1
+    step "partition views" make views || status=1
+fi
 step "floorplan checker cases" make check-floorplan-cases || status=1
 
 echo "flow: $passed passed, $failed failed"

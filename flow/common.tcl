@@ -47,15 +47,30 @@ proc read_corner {corner} {
     foreach lib [corner_libs $corner] { read_liberty $lib }
 }
 
+# Several corners in one session, for repair. Views and reports that
+# stand for one corner are written in a session of their own.
+proc read_corners {corners} {
+    if {[llength $corners] == 1} { return [read_corner $corners] }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------------
-proc load_stage {name {corner slow} {mode func}} {
+# Behind the clock tree the port budgets follow the registers' mean
+# arrival, which the constraints find only with clock_tree_built set.
+proc load_stage {name {corners slow} {mode func}} {
     global build level
     read_db $build/$name.odb
-    read_corner $corner
+    read_corners $corners
     read_constraints constraints/$level.$mode.sdc
     source $::platform/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # The constraints' own warnings are kept for the checks of a stage.
@@ -63,6 +78,23 @@ proc read_constraints {file} {
     global sdc_messages
     with_output_to_variable sdc_messages { read_sdc $file }
     puts -nonewline $sdc_messages
+}
+
+# Supply pins of every cell, also of those added after the grid
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+    add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Extracted parasitics reach the timer only through a SPEF file.
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
 
 proc save_stage {name {def 0}} {
@@ -117,6 +149,39 @@ proc set_layers {} {
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 proc snap {value step} { expr {round($value / $step) * $step} }
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Mean of the early and late arrival of a rising clock edge at one pin
+proc pin_latency {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Mean latency of a clock's own registers, macros left out
+proc register_latency {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set total [expr {$total + [pin_latency $pin $corner]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+proc clock_of_port {port} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port} { return [get_name $clock] }
+        }
+    }
+    error "no clock on port $port"
+}
 
 # Block masters of one name, sorted by instance name
 proc macros_of {master} {

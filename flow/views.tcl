@@ -9,13 +9,32 @@ set corner $::env(CORNER)
 set views  $build/views
 file mkdir $views
 
-read_db $build/$::env(VIEW_STAGE).odb
+# Behind the tree the port budgets follow the registers, as in the level's
+# own sign-off.
+set ::clock_tree_built 1
+read_db $build/final/final.odb
 read_corner $corner
 read_sdc $views/views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Timing at this corner
+# ----------------------------------------------------------------------------
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+}
+set file [open $build/reports/final.$corner.summary.rpt w]
+puts $file $summary
+close $file
+report_checks -path_delay min_max -format end -group_path_count 5 > $build/reports/final.$corner.ends.rpt
+report_clock_latency > $build/reports/final.$corner.latency.rpt
 
 # The abstract does not depend on the corner, so the slow session writes it.
 if {$corner eq "slow"} {

@@ -1,0 +1,104 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, early memory clocks, setup and hold repair
+# ============================================================================
+
+source flow/common.tcl
+load_stage 6_place {slow fast}
+set_layers
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+# The memories' clock pins leave the tree and get a branch of their own
+# after it, or the tree builder would balance them against the registers.
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {![llength [$net getBTerms]]} continue
+        $iterm disconnect
+        dict lappend branches [list [$inst getName] [$net getName]] $pin
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -max_skew $cts_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Memory branches
+# ----------------------------------------------------------------------------
+proc centre_of {objects} {
+    set xs [lmap item $objects { expr {([[$item getBBox] xMin] + [[$item getBBox] xMax]) / 2} }]
+    set ys [lmap item $objects { expr {([[$item getBBox] yMin] + [[$item getBBox] yMax]) / 2} }]
+    list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+         [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The first buffer of a branch stands at the clock port, the others beside
+# the memory, one at a time until the memory's clock arrives memory_lead
+# ahead of the registers' mean at the slow corner.
+set report [open $build/reports/memory_clocks.txt w]
+set index 0
+dict for {key pins} $branches {
+    lassign $key name net_name
+    set inst   [$block findInst $name]
+    set net    [$block findNet $net_name]
+    set clock  [clock_of_port [[lindex [$net getBTerms] 0] getName]]
+    set target [expr {[register_latency $clock slow] - $memory_lead}]
+    set iterms [lmap pin $pins { $inst findITerm $pin }]
+    foreach iterm $iterms { $iterm connect $net }
+    set loads  [lmap pin $pins { get_pins $name/$pin }]
+
+    set port [lindex [$net getBTerms] 0]
+    set stages 0
+    set at [centre_of [list $port]]
+    while {1} {
+        insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
+            -buffer_name clk_memory_${index}_${stages}_ -net_name clk_memory_${index}_${stages}_ \
+            -location $at
+        incr stages
+        estimate_parasitics -placement
+        set latency [pin_latency [lindex $loads 0] slow]
+        if {$latency >= $target - $memory_step / 2 || $stages >= $memory_stages} break
+        set at [centre_of $iterms]
+    }
+    puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \
+        $name $clock $stages $latency $target]
+    incr index
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The port budgets follow the tree once the constraints are read again.
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+save_stage 7_cts
+
+estimate_parasitics -placement
+set ::env(STAGE_NAME) 7_cts
+source flow/report.tcl
+report_clock_skew

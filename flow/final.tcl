@@ -1,0 +1,28 @@
+# ============================================================================
+# final.tcl
+# Final database, netlist, parasitics and router check
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 10_eco {slow fast}
+set_layers
+
+set final $build/final
+file mkdir $final
+
+# The database and DEF go out ahead of extraction, which drops the
+# router's patches.
+write_db  $final/final.odb
+write_def $final/final.def
+write_verilog $final/final.v
+write_verilog -include_pwr_gnd $final/final.pg.v
+
+detailed_route -check_only -output_drc $build/reports/final.drc.rpt
+check_antennas -report_file $build/reports/final.antenna.rpt
+
+extract $final/final.spef
+
+set ::env(STAGE_NAME) final
+source flow/report.tcl
+report_clock_skew
