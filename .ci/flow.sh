@@ -36,8 +36,9 @@ if [ $status -eq 0 ]; then
     step "partition floorplan" make mlse_branch-check || status=1
 fi
 
-# Clock tree to GDS, and the views that the top reads. The routed repair
-# stage stops on an overflow or router violations left behind.
+# Clock tree to GDS, and the views that the top reads. Global routing
+# stops on an overflow, the final stage on router markers or antenna
+# violations left behind.
 if [ $status -eq 0 ]; then
     step "partition route and stream" make mlse_branch-final || status=1
     step "partition views" make views || status=1

@@ -18,8 +18,23 @@ write_def $final/final.def
 write_verilog $final/final.v
 write_verilog -include_pwr_gnd $final/final.pg.v
 
-detailed_route -check_only -output_drc $build/reports/final.drc.rpt
-check_antennas -report_file $build/reports/final.antenna.rpt
+# ----------------------------------------------------------------------------
+# Router and antenna check
+# ----------------------------------------------------------------------------
+set drc $build/reports/final.drc.rpt
+file delete $drc
+detailed_route -check_only -output_drc $drc
+set markers 0
+if {[file exists $drc]} {
+    set file [open $drc]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
+puts "final: $markers router markers, $antennas antenna violations"
+if {$markers || $antennas} {
+    error "final: $markers router markers and $antennas antenna violations left"
+}
 
 extract $final/final.spef
 
