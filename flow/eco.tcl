@@ -62,8 +62,8 @@ note_slacks routed
 # Memory clock lead
 # ----------------------------------------------------------------------------
 # The branches were cut to length on estimated wires. A branch whose lead
-# on extracted wires is off by more than a stage gets one stage less or
-# more.
+# on extracted wires is off by more than memory_step loses or gains the
+# stages that bring it nearest memory_lead. Its first stage stays.
 set branches {}
 foreach inst [$block getInsts] {
     if {[regexp {^clk_memory_(\d+)_(\d+)_} [$inst getName] -> branch stage]} {
@@ -78,30 +78,34 @@ dict for {branch stages} $branches {
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$last getName]/X]] -filter "direction == input"]
     set root  [[[lindex $chain 0] findITerm A] getNet]
     set clock [clock_of_port [[lindex [$root getBTerms] 0] getName]]
-    set lead  [expr {[register_latency $clock slow] - [pin_latency [lindex $loads 0] slow]}]
-    note [format "branch %s: %d stages, lead %.3f ns" $branch [llength $chain] $lead]
-    if {$lead < $memory_lead - $memory_step && [llength $chain] > 1} {
-        dict set edits $branch [list remove $last]
-    } elseif {$lead > $memory_lead + $memory_step} {
-        dict set edits $branch [list add $last $loads]
-    }
+    set start [pin_latency [get_pins [[lindex $chain 0] getName]/A] slow]
+    set end   [pin_latency [lindex $loads 0] slow]
+    set stage [expr {($end - $start) / [llength $chain]}]
+    set lead  [expr {[register_latency $clock slow] - $end}]
+    set count [expr {int(round(($lead - $memory_lead) / $stage))}]
+    if {abs($lead - $memory_lead) <= $memory_step} { set count 0 }
+    set count [expr {max($count, 1 - [llength $chain])}]
+    note [format "branch %s: %d stages of %.3f ns, lead %.3f ns, %+d stages" \
+        $branch [llength $chain] $stage $lead $count]
+    if {$count} { dict set edits $branch [list $count $chain $loads] }
 }
 
 if {[dict size $edits]} {
     remove_fillers
     global_route -start_incremental
     dict for {branch edit} $edits {
-        lassign $edit action last loads
-        if {$action eq "remove"} {
-            remove_buffers [get_cells [$last getName]]
-        } else {
-            lassign [$last getLocation] x y
-            set stage [expr {[dict size [dict get $branches $branch]]}]
+        lassign $edit count chain loads
+        if {$count < 0} {
+            remove_buffers [get_cells [lmap inst [lrange $chain end+[expr {$count + 1}] end] { $inst getName }]]
+            continue
+        }
+        lassign [[lindex $chain end] getLocation] x y
+        for {set added 0} {$added < $count} {incr added} {
+            set stage [expr {[llength $chain] + $added}]
             insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
                 -buffer_name clk_memory_${branch}_${stage}_ -net_name clk_memory_${branch}_${stage}_ \
                 -location [list [microns $x] [microns $y]]
         }
-        note "branch $branch: one stage [expr {$action eq "remove" ? "less" : "more"}]"
     }
     reroute
     note_slacks "lead set"

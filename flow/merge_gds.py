@@ -33,13 +33,13 @@ def main():
     # ------------------------------------------------------------------------
     # DEF with its LEFs
     # ------------------------------------------------------------------------
-    # The LEFs and the layer map are given with their full paths, because
-    # the technology file would look for them beside the DEF.
+    # The LEFs and the layer map go in with their full paths, because the
+    # reader looks for them beside the DEF otherwise.
     tech = db.Technology()
     tech.load(args.lyt)
     options = tech.load_layout_options
-    options.lefdef_config.lef_files = args.lef
-    options.lefdef_config.map_file = args.map
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
+    options.lefdef_config.map_file = os.path.abspath(args.map)
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()

@@ -75,7 +75,6 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg
 # ----------------------------------------------------------------------------
 # The cells' fanout limit of 8 holds on clock nets too.
 set cts_cluster_size    8
-set cts_buffer_distance 160.0
 set cts_max_skew        0.20
 
 # The memories' clocks lead the registers, which eases their address and

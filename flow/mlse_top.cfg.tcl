@@ -82,3 +82,44 @@ set sync_first_stage {*.stage\[0\]*}
 # ----------------------------------------------------------------------------
 set place_density 0.60
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The cells' fanout limit of 8 holds on clock nets too. The partitions'
+# clock pins are balanced by the insertion delay that their views state.
+set cts_cluster_size    8
+set cts_max_skew        0.20
+
+# The memories' clocks lead the registers, which eases their address and
+# data hold and adds read time.
+set memory_lead   0.50
+set memory_buffer sg13g2_buf_8
+set memory_step   0.10
+set memory_stages 8
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set hold_margin 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Sparing the lower layers in global routing keeps the detailed router
+# out of crowded Metal2, which costs it most of its time.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+set diode_cell     sg13g2_antennanp
+set diode_pin      A
+set port_diodes    0
+set antenna_margin 10
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# Hold into the memories needs this margin at sign-off, whose fast corner
+# takes the wires about 11% lighter than nominal.
+set eco_hold_margin 0.10
+set eco_rounds      3
