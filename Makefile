@@ -181,17 +181,29 @@ $(eval $(call level_rules,mlse_branch,,,,,))
 $(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok,$(BUILD)/mlse_branch/final/final.gds))
 
 # ----------------------------------------------------------------------------
-# Partition views
+# Views of routed levels
 # ----------------------------------------------------------------------------
-# Each corner's Liberty is written from the routed partition in a session
-# of its own, from the functional constraints without their driving cells.
-$(BRANCH_VIEWS)/views.ok: $(BUILD)/mlse_branch/gds.ok FORCE
-	@mkdir -p $(BRANCH_VIEWS)
-	grep -v set_driving_cell constraints/mlse_branch.func.sdc > $(BRANCH_VIEWS)/views.sdc
-	$(call guard,$@,$(BUILD)/mlse_branch/final/final.odb $(BUILD)/mlse_branch/final/final.spef $(BRANCH_VIEWS)/views.sdc flow/views.tcl $(call FLOW_COMMON,mlse_branch),$(call views_cmd,mlse_branch))
+# Each corner's Liberty is written from the routed level in a session of
+# its own, from the functional constraints without their driving cells.
+# The top reads the partition's; the top's own go to the hand-off.
+TOP_VIEWS := $(BUILD)/mlse_top/views
 
-.PHONY: mlse_branch-views views
-mlse_branch-views: $(BRANCH_VIEWS)/views.ok
+# $(1) level, $(2) folder of its views
+define views_rules
+$(2)/views.ok: $(BUILD)/$(1)/gds.ok FORCE
+	@mkdir -p $(2)
+	grep -v set_driving_cell constraints/$(1).func.sdc > $(2)/views.sdc
+	$$(call guard,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(2)/views.sdc flow/views.tcl $(call FLOW_COMMON,$(1)),$$(call views_cmd,$(1)))
+
+.PHONY: $(1)-views
+$(1)-views: $(2)/views.ok
+endef
+
+$(eval $(call views_rules,mlse_branch,$(BRANCH_VIEWS)))
+$(eval $(call views_rules,mlse_top,$(TOP_VIEWS)))
+
+.PHONY: views
+views: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
 views: $(BRANCH_VIEWS)/views.ok
 
 # ----------------------------------------------------------------------------
@@ -232,7 +244,7 @@ HANDOFF := $(BUILD)/handoff
 LEVELS  := mlse_branch mlse_top
 
 .PHONY: handoff
-handoff: $(BUILD)/mlse_branch/gds.ok $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
+handoff: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level && \
@@ -242,13 +254,15 @@ handoff: $(BUILD)/mlse_branch/gds.ok $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/vi
 	  cp $(BUILD)/$$level/final/final.def  $(HANDOFF)/$$level/$$level.def && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
-	cp $(BRANCH_VIEWS)/mlse_branch.lef $(BRANCH_VIEWS)/mlse_branch_*.lib $(HANDOFF)/mlse_branch/
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # One whole sign-off at a time, every level from its own fresh layout.
 # It takes about an hour a level and stays out of CI.
 .PHONY: signoff
-signoff: $(BUILD)/mlse_branch/gds.ok $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
+signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 	signoff run signoff/mlse_branch.toml --out $(BUILD)/signoff/mlse_branch
 	signoff run signoff/mlse_top.toml --out $(BUILD)/signoff/mlse_top
 
@@ -280,5 +294,5 @@ help:
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
-	@echo "  make views | handoff | signoff"
+	@echo "  make LEVEL-views | views | handoff | signoff"
 	@echo "  make check-floorplan-cases | sim"
