@@ -153,10 +153,13 @@ $(BUILD)/$(1)/eq.ok: $(BUILD)/$(1)/5_stitch.ok FORCE
 $(BUILD)/$(1)/eq_place.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/6_place.v,$(RTL),$(2),eq_place))
 
+$(BUILD)/$(1)/eq_final.ok: $(BUILD)/$(1)/final.ok FORCE
+	$$(call guard,$$@,$(BUILD)/$(1)/final/final.v $(RTL),$$(call eq_cmd,$(1),$(BUILD)/$(1)/final/final.v,$(RTL),$(2),eq_final))
+
 $(BUILD)/$(1)/image.ok: $(BUILD)/$(1)/6_place.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/6_place.def flow/image.tcl,$$(call image_cmd,$(1),6_place))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-shift $(1)-eq $(1)-eq-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-stitch $(1)-place $(1)-shift $(1)-eq $(1)-eq-place $(1)-eq-final
 .PHONY: $(1)-image $(1)-check $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-final-image
 $(1)-synth:     $(BUILD)/$(1)/synth.ok
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.ok
@@ -166,6 +169,7 @@ $(1)-place:     $(BUILD)/$(1)/6_place.ok
 $(1)-shift:     $(BUILD)/$(1)/shift.ok
 $(1)-eq:        $(BUILD)/$(1)/eq.ok
 $(1)-eq-place:  $(BUILD)/$(1)/eq_place.ok
+$(1)-eq-final:  $(BUILD)/$(1)/eq_final.ok
 $(1)-image:     $(BUILD)/$(1)/image.ok
 $(1)-cts:       $(BUILD)/$(1)/7_cts.ok
 $(1)-groute:    $(BUILD)/$(1)/8_groute.ok
@@ -292,7 +296,7 @@ sim:
 help:
 	@echo "Levels: mlse_branch mlse_top"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
-	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-image | LEVEL-check"
+	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff"
 	@echo "  make check-floorplan-cases | sim"
