@@ -2,3 +2,9 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-23,mlse_branch,synthesis,cce6355,,,,,,605889,2026-12-23_first_synthesis.rst
 2026-12-23,mlse_branch,placement,5bbf756,0.370,0.0,-0.59,,,605889,2026-12-23_placement.rst
 2026-12-23,mlse_top,placement,5bbf756,0.329,0.0,-0.84,,,,2026-12-23_placement.rst
+2026-12-23,mlse_branch,cts,006698c,0.274,0.0,0.10,,,705098,2026-12-23_mlse_branch_cts.rst
+2026-12-23,mlse_branch,eco,22159e1,0.220,0.0,0.137,0,0,709117,2026-12-23_mlse_branch_eco.rst
+2026-12-23,mlse_branch,final,c3f2b4c,0.220,0.0,0.130,0,0,709117,2026-12-23_mlse_branch_final.rst
+2026-12-23,mlse_top,cts,22159e1,-0.615,-1.12,0.10,,,6456594,2026-12-23_mlse_top_cts.rst
+2026-12-23,mlse_top,cts,c7f3f3d,0.748,0.0,0.10,,,6470300,2026-12-23_mlse_top_cts.rst
+2026-12-23,mlse_top,final,c3f2b4c,0.505,0.0,0.086,0,0,6477548,2026-12-23_mlse_top_final.rst
