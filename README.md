@@ -37,6 +37,7 @@ parasitics.
 | Partition size | 17,000 cells planned | 17,617 cells with LANES = 4 | runs/2026-12-23_first_synthesis.rst |
 | Symbol period | 64 x 8 / LANES + 16 cycles | 144 cycles at LANES = 4 (0.95 Msym/s) | testbench `workload` |
 | Static IR drop | 3% per rail, 1.5% per level | not yet measured | - |
+| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 | `signoff run --only bench,coverage,mutants`, 6e0c758 |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | runs/2026-12-23_sky130_reference.rst |
 | DRC, LVS, antennas | clean | not yet: no routed layout | - |
 
