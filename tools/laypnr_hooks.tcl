@@ -4,8 +4,37 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Routed repair
+# Floorplan and placement
 # ----------------------------------------------------------------------------
+# Tracks laid by make_tracks are moved into step with the rows where they
+# miss the cells' pins.
+proc align_layer_tracks {} { align_tracks }
+
+# Ports under case analysis (scan_en, test_mode) keep all their loads
+# unless asked for.
+proc repair_design_ports {} { repair_design -case_ports }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder spends skew on timing unless -max_skew bounds it.
+proc build_clock_tree {} {
+    global cts_cluster_size cts_max_skew
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+        -max_skew $cts_max_skew -apply_ndr none
+}
+
+# ----------------------------------------------------------------------------
+# Routed level
+# ----------------------------------------------------------------------------
+# The router's own check, which leaves out the false markers at the edges
+# of its tiles.
+proc route_markers {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    count_markers $report
+}
+
 # repair_routed_timing extracts, repairs, routes and extracts again in one
 # call, and takes back a round that made timing worse.
 proc repair_routed {} {

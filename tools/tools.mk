@@ -36,7 +36,7 @@ pnr_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # Timing of the placed level in another mode
 # $(1) level, $(2) mode
 mode_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MODE=$(2) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MODE=$(2) PNR_HOOKS=$(PNR_HOOKS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/report_$(2).log flow/report_mode.tcl > /dev/null
 
@@ -44,7 +44,7 @@ mode_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # $(1) level
 views_cmd = $(foreach corner,slow fast typ,\
     env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(corner) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(corner) PNR_HOOKS=$(PNR_HOOKS) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/views_$(corner).log flow/views.tcl > /dev/null &&) true
 
