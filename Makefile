@@ -94,7 +94,7 @@ SCRIPT_9_route     := detail_route
 SCRIPT_10_eco      := eco
 SCRIPT_final       := final
 
-FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc
+FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(PNR_HOOKS)
 
 # $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs,
 # $(5) stages of other levels that the floorplan needs, $(6) layouts of
@@ -133,7 +133,7 @@ $(BUILD)/$(1)/9_route.ok: $(BUILD)/$(1)/8_groute.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/8_groute.odb $(call FLOW_COMMON,$(1)) flow/detail_route.tcl,$$(call pnr_cmd,$(1),detail_route,9_route))
 
 $(BUILD)/$(1)/10_eco.ok: $(BUILD)/$(1)/9_route.ok FORCE
-	$$(call guard,$$@,$(BUILD)/$(1)/9_route.odb $(call FLOW_COMMON,$(1)) flow/eco.tcl $(PNR_HOOKS),$$(call pnr_cmd,$(1),eco,10_eco))
+	$$(call guard,$$@,$(BUILD)/$(1)/9_route.odb $(call FLOW_COMMON,$(1)) flow/eco.tcl,$$(call pnr_cmd,$(1),eco,10_eco))
 
 $(BUILD)/$(1)/final.ok: $(BUILD)/$(1)/10_eco.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/10_eco.odb $(call FLOW_COMMON,$(1)) flow/final.tcl flow/report.tcl,$$(call pnr_cmd,$(1),final,final))

@@ -193,3 +193,44 @@ proc macros_of {master} {
         string compare -nocase [$a getName] [$b getName]
     }}} $found
 }
+
+# ----------------------------------------------------------------------------
+# Steps that a tool hook may replace
+# ----------------------------------------------------------------------------
+# These are written with OpenROAD's commands. The file that PNR_HOOKS names
+# puts the layout tool's own commands in their place.
+proc align_layer_tracks {} {}
+
+proc repair_design_ports {} { repair_design }
+
+proc build_clock_tree {} {
+    global cts_cluster_size
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none
+}
+
+# Router markers on the routed level, written to report and counted
+proc route_markers {report} {
+    file delete $report
+    drt::check_drc -output_file $report
+    count_markers $report
+}
+
+# Repair of a routed level, which reroute routes and extracts again
+proc repair_routed {} {
+    global eco_hold_margin
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $eco_hold_margin
+    reroute
+}
+
+proc count_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }

@@ -31,8 +31,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -max_skew $cts_max_skew -apply_ndr none
+build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

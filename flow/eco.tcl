@@ -44,16 +44,6 @@ proc reroute {} {
     extract $spef
 }
 
-# Plain repair on the routed level. A tool hook may put its own in place.
-proc repair_routed {} {
-    global eco_hold_margin
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $eco_hold_margin
-    reroute
-}
-if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
 extract $spef
 note_slacks routed

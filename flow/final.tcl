@@ -21,15 +21,7 @@ write_verilog -include_pwr_gnd $final/final.pg.v
 # ----------------------------------------------------------------------------
 # Router and antenna check
 # ----------------------------------------------------------------------------
-set drc $build/reports/final.drc.rpt
-file delete $drc
-detailed_route -check_only -output_drc $drc
-set markers 0
-if {[file exists $drc]} {
-    set file [open $drc]
-    set markers [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
+set markers  [route_markers $build/reports/final.drc.rpt]
 set antennas [check_antennas -report_file $build/reports/final.antenna.rpt]
 puts "final: $markers router markers, $antennas antenna violations"
 if {$markers || $antennas} {

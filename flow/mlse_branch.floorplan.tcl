@@ -46,7 +46,7 @@ initialize_floorplan -site CoreSite \
     -core_area [list $core_margin_x $core_margin_y \
                     [expr {$die_w - $core_margin_x}] [expr {$die_h - $core_margin_y}]]
 make_layer_tracks
-align_tracks
+align_layer_tracks
 
 # ----------------------------------------------------------------------------
 # Tap memories

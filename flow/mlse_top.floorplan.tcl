@@ -52,7 +52,7 @@ initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_w $die_h] \
     -core_area [list $side_margin $south_margin [expr {$die_w - $side_margin}] [expr {$die_h - $row_h}]]
 make_layer_tracks
-align_tracks
+align_layer_tracks
 
 # ----------------------------------------------------------------------------
 # Partitions

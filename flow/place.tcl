@@ -18,7 +18,7 @@ buffer_ports
 
 # The scan enable and test mode stay under case analysis in both modes, so
 # their nets are only buffered when asked for.
-repair_design -case_ports
+repair_design_ports
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement
