@@ -15,7 +15,7 @@ file mkdir $final
 # router's patches.
 write_db  $final/final.odb
 write_def $final/final.def
-write_verilog $final/final.v
+write_verilog -remove_cells $fill_cells $final/final.v
 write_verilog -include_pwr_gnd $final/final.pg.v
 
 # ----------------------------------------------------------------------------
