@@ -17,9 +17,9 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # Port diodes
 # ----------------------------------------------------------------------------
-# A hardened level's abstract states no antenna values, so the wires that
-# the next level leads to its inputs are judged against nothing. Each
-# input gets a diode beside its pin.
+# The next level's wires to a hardened level's inputs can be long, and the
+# kit's stricter antenna deck does not count a gate inside the block as
+# protected by its abstract. Each input gets a diode beside its pin.
 if {$port_diodes} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster $diode_cell]
@@ -31,7 +31,7 @@ if {$port_diodes} {
         set inst [odb::dbInst_create $block $diode port_diode_$count]
         $inst setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
         $inst setPlacementStatus PLACED
-        [$inst findITerm [lindex $diode_pin 0]] connect $net
+        [$inst findITerm $diode_pin] connect $net
         incr count
     }
     puts "diodes: $count input ports"
