@@ -86,6 +86,7 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.clear_cells()
     save.add_cell(top.cell_index())
     layout.write(args.out, save)
