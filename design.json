@@ -60,6 +60,9 @@
   "bench": {
     "top": "mlse_tb",
     "files": [
+      "tb/mlse_tb_pkg.sv",
+      "tb/mlse_tb_clocks.sv",
+      "tb/mlse_tb_fabric.sv",
       "tb/mlse_tb.sv"
     ],
     "inc": [],

@@ -115,5 +115,5 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 # Directed runs for the design review cases
 [[extra_bench]]
 top      = "mlse_review_tb"
-files    = ["tb/mlse_review_tb.sv"]
+files    = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb_clocks.sv", "tb/mlse_tb_fabric.sv", "tb/mlse_review_tb.sv"]
 plusargs = ["+test=step_carry", "+test=fe_reset", "+test=fabric_reset"]

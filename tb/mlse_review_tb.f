@@ -23,4 +23,7 @@ rtl/common/mlse_acs.sv
 rtl/common/mlse_survivor.sv
 rtl/common/mlse_decision_queue.sv
 rtl/common/mlse_top.sv
+tb/mlse_tb_pkg.sv
+tb/mlse_tb_clocks.sv
+tb/mlse_tb_fabric.sv
 tb/mlse_review_tb.sv

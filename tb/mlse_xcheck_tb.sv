@@ -7,14 +7,11 @@
 
 module mlse_xcheck_tb;
 
+  import mlse_tb_pkg::*;
+
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam real CLK_PERIOD  = 7.30;
-  localparam real FE_PERIOD   = 16.276;
-  localparam real HCLK_PERIOD = 10.0;
-  localparam real RESET_MIN   = 70.0;
-  localparam real DRIVE_DELAY = 1.0;
   localparam int  SCAN_CHAINS = 48;
   localparam int  PRINT_LIMIT = 50;
 
@@ -26,53 +23,59 @@ module mlse_xcheck_tb;
   localparam int CFG_SEED0    = 5;
   localparam int CFG_COUNT    = 19;
 
-  localparam logic [7:0] A_CTRL     = 8'h00;
-  localparam logic [7:0] A_STEP     = 8'h04;
-  localparam logic [7:0] A_DEPTH    = 8'h08;
-  localparam logic [7:0] A_RELSHIFT = 8'h0C;
-  localparam logic [7:0] A_STATUS   = 8'h10;
-  localparam logic [7:0] A_SEED0    = 8'h40;
-
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  logic clk    = 1'b0;
-  logic fe_clk = 1'b0;
-  logic hclk   = 1'b0;
+  logic clk;
+  logic fe_clk;
+  logic hclk;
 
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
-
-  initial begin
-    #1.3;
-    forever #(FE_PERIOD / 2.0) fe_clk = ~fe_clk;
-  end
-
-  initial begin
-    #2.1;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
-  end
+  mlse_tb_clocks clocks (
+    .clk    (clk),
+    .fe_clk (fe_clk),
+    .hclk   (hclk)
+  );
 
   // ==========================================================================
   // Device under test
   // ==========================================================================
   logic                   rst_n        = 1'b0;
   logic                   fe_rst_n     = 1'b0;
-  logic                   hresetn      = 1'b0;
+  logic                   hresetn;
   logic                   smp_valid    = 1'b0;
   logic [83:0]            smp_data     = '0;
   logic                   dec_valid;
   logic                   dec_ready    = 1'b0;
   logic [11:0]            dec_data;
-  logic                   ahb_sel      = 1'b0;
-  logic [7:0]             ahb_addr     = '0;
-  logic [1:0]             ahb_trans    = 2'b00;
-  logic                   ahb_write    = 1'b0;
-  logic [2:0]             ahb_size     = 3'b010;
-  logic [31:0]            ahb_wdata    = '0;
+  logic                   ahb_sel;
+  logic [7:0]             ahb_addr;
+  logic [1:0]             ahb_trans;
+  logic                   ahb_write;
+  logic [2:0]             ahb_size;
+  logic [31:0]            ahb_wdata;
   logic                   ahb_readyout;
   logic [31:0]            ahb_rdata;
   logic                   ahb_resp;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  // The detector is the only slave, and reads carry no write data
+  mlse_tb_fabric #(
+    .RESET_START (1'b1),
+    .READ_WDATA  (32'h0)
+  ) host (
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .ahb_sel     (ahb_sel),
+    .ahb_addr    (ahb_addr),
+    .ahb_trans   (ahb_trans),
+    .ahb_write   (ahb_write),
+    .ahb_size    (ahb_size),
+    .ahb_wdata   (ahb_wdata),
+    .ahb_ready   (ahb_readyout),
+    .ahb_rdata   (ahb_rdata),
+    .bus_own     (),
+    .other_ready ()
+  );
 
   mlse_top dut (
     .clk          (clk),
@@ -140,30 +143,16 @@ module mlse_xcheck_tb;
   end
 
   // ==========================================================================
-  // AHB-Lite master, one transfer at a time
+  // Register transfers
   // ==========================================================================
   task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
-    int guard;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    ahb_sel   = 1'b1;
-    ahb_trans = 2'b10;
-    ahb_write = write;
-    ahb_addr  = addr;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    ahb_sel   = 1'b0;
-    ahb_trans = 2'b00;
-    ahb_write = 1'b0;
-    ahb_wdata = write ? wdata : 32'h0;
-    guard = 0;
-    do begin
-      @(posedge hclk);
-      guard = guard + 1;
-    end while (ahb_readyout !== 1'b1 && guard < 2000);
-    if (!write) begin
+    logic [31:0] rdata;
+    if (write) begin
+      host.reg_write(addr, wdata);
+    end else begin
+      host.reg_read(addr, rdata);
       reads = reads + 1;
-      if ($isunknown(ahb_rdata)) report_unknown($sformatf("ahb_rdata@%02h", addr), ahb_rdata);
+      if ($isunknown(rdata)) report_unknown($sformatf("ahb_rdata@%02h", addr), rdata);
     end
   endtask
 
@@ -212,9 +201,7 @@ module mlse_xcheck_tb;
     #0.4;
     rst_n    = 1'b1;
     fe_rst_n = 1'b1;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hresetn = 1'b1;
+    host.release_reset();
     repeat (8) @(posedge clk);
     read_all();
 
@@ -237,14 +224,12 @@ module mlse_xcheck_tb;
     // Every reset again in traffic, then reads
     rst_n    = 1'b0;
     fe_rst_n = 1'b0;
-    hresetn  = 1'b0;
+    host.assert_reset();
     #(RESET_MIN);
     #0.4;
     rst_n    = 1'b1;
     fe_rst_n = 1'b1;
-    @(posedge hclk);
-    #(DRIVE_DELAY);
-    hresetn = 1'b1;
+    host.release_reset();
     repeat (20) @(posedge clk);
     read_all();
 
