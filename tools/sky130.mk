@@ -106,22 +106,24 @@ $(SKY130_BUILD)/models/$(SKY130_MACRO).v: $(SKY130_SRAM)/verilog/$(SKY130_MACRO)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
+GATESIM_BENCH := tb/mlse_tb_pkg.sv tb/mlse_tb_clocks.sv tb/mlse_tb_fabric.sv tb/mlse_tb.sv
+
 # The sky130 cells run without their specify blocks. The IHP cells keep
 # theirs, because the kit's clock gate and flip-flops take their inputs
 # through the delayed copies that the timing checks drive.
 # $(1) run folder, $(2) netlist, $(3) models and options, $(4) test
 gatesim_cmd = mkdir -p $(1) && start=$$(date +%s.%N) && \
     if $(POPPY) sim --top mlse_tb --timescale 1ns/1ps --threads $(THREADS) --cache $(1)/cache \
-         rtl/common/mlse_pkg.sv $(2) tb/mlse_tb.sv $(3) +test=$(4) +print_decisions \
+         rtl/common/mlse_pkg.sv $(2) $(GATESIM_BENCH) $(3) +test=$(4) +print_decisions \
          > $(1)/$(4).log.run 2>&1; \
     then mv $(1)/$(4).log.run $(1)/$(4).log; \
     else mv $(1)/$(4).log.run $(1)/$(4).log.failed; echo "simulator failed: $(1)/$(4).log.failed"; exit 1; fi && \
     echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(1)/$(4).seconds
 
-$(SKY130_BUILD)/gatesim/%.log: $(SKY130_NETLIST) $(SKY130_BUILD)/models/$(SKY130_MACRO).v tb/mlse_tb.sv
+$(SKY130_BUILD)/gatesim/%.log: $(SKY130_NETLIST) $(SKY130_BUILD)/models/$(SKY130_MACRO).v $(GATESIM_BENCH)
 	$(call gatesim_cmd,$(@D),$(SKY130_NETLIST),-DFUNCTIONAL -DUNIT_DELAY= -nospecify $(SKY130_MODELS),$*)
 
-$(SKY130_BUILD)/ihp/gatesim/%.log: $(IHP_NETLIST) tb/mlse_tb.sv
+$(SKY130_BUILD)/ihp/gatesim/%.log: $(IHP_NETLIST) $(GATESIM_BENCH)
 	$(call gatesim_cmd,$(@D),$(IHP_NETLIST),-DFUNCTIONAL $(IHP_MODELS),$*)
 
 SKY130_GATE_LOGS := $(foreach test,$(GATESIM_TESTS),$(SKY130_BUILD)/gatesim/$(test).log)
