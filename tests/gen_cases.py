@@ -68,12 +68,17 @@ class Channel:
         return [t * gain * turn for t in taps]
 
     def seeds(self, rng, error=0.0):
-        words = []
-        for r in range(4):
-            for tap in self.taps(r, 0):
-                tap = tap * (1 + error * (2 * rng.random() - 1)) * cmath.exp(1j * error * (2 * rng.random() - 1))
-                words.append(tap_word(round(16 * tap.real), round(16 * tap.imag)))
-        return words
+        return seed_words(rng, [self.taps(r, 0) for r in range(4)], error)
+
+
+def seed_words(rng, branches, error):
+    """Tap seeds off the given taps by up to error, in gain and in phase."""
+    words = []
+    for taps in branches:
+        for tap in taps:
+            tap = tap * (1 + error * (2 * rng.random() - 1)) * cmath.exp(1j * error * (2 * rng.random() - 1))
+            words.append(tap_word(round(16 * tap.real), round(16 * tap.imag)))
+    return words
 
 
 def clip10(v):
@@ -159,23 +164,32 @@ class Case:
         cfg[CFG_FIRST] = self.first
         cfg[CFG_NEW_VALUE] = self.new_value
         cfg[CFG_PUSHED] = self.pushed
-        with open(OUT / f"{self.name}_cfg.hex", "w") as f:
-            f.write(HEADER)
-            f.writelines(f"{w & 0xFFFFFFFF:08x}\n" for w in cfg)
-        with open(OUT / f"{self.name}_smp.hex", "w") as f:
-            f.write(HEADER)
-            f.writelines(f"{w:021x}\n" for w in self.samples)
-        with open(OUT / f"{self.name}_dec.hex", "w") as f:
-            f.write(HEADER)
-            for stream in self.streams:
-                padded = stream + [0] * (self.stride - len(stream))
-                f.writelines(f"{w:03x}\n" for w in padded)
-        errors = ""
-        if self.symbols is not None:
-            decided = [d & 7 for d in self.streams[0]]
-            wrong = sum(1 for d, x in zip(decided, self.symbols) if d != x)
-            errors = f", {wrong} symbol errors in {len(decided)}"
+        write_files(self.name, HEADER, cfg, self.samples, self.streams, self.stride)
+        errors = symbol_errors(self.streams, self.symbols)
         print(f"{self.name:14s} {len(self.samples):4d} samples, {len(self.streams)} x {self.stride} decisions{errors}")
+
+
+def write_files(name, header, cfg, samples, streams, stride):
+    """The _cfg, _smp and _dec files of a case, each stream padded to stride."""
+    with open(OUT / f"{name}_cfg.hex", "w") as f:
+        f.write(header)
+        f.writelines(f"{w & 0xFFFFFFFF:08x}\n" for w in cfg)
+    with open(OUT / f"{name}_smp.hex", "w") as f:
+        f.write(header)
+        f.writelines(f"{w:021x}\n" for w in samples)
+    with open(OUT / f"{name}_dec.hex", "w") as f:
+        f.write(header)
+        for stream in streams:
+            padded = stream + [0] * (stride - len(stream))
+            f.writelines(f"{w:03x}\n" for w in padded)
+
+
+def symbol_errors(streams, symbols):
+    if symbols is None:
+        return ""
+    decided = [d & 7 for d in streams[0]]
+    wrong = sum(1 for d, x in zip(decided, symbols) if d != x)
+    return f", {wrong} symbol errors in {len(decided)}"
 
 
 def distinct(streams):
