@@ -14,7 +14,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # ----------------------------------------------------------------------------
 XCHECK_DIR      := $(BUILD)/xcheck
 XCHECK_BENCH    := tb/mlse_tb_pkg.sv tb/mlse_tb_clocks.sv tb/mlse_tb_fabric.sv tb/mlse_xcheck_tb.sv
-XCHECK_RTL      := $(shell grep '^rtl/' tb/mlse_tb.f)
+XCHECK_RTL      := $(shell grep '^rtl/' tb/rtl.f)
 XCHECK_NETLISTS := $(BUILD)/mlse_top/synth/netlist.v $(BUILD)/mlse_branch/synth/netlist.v
 XCHECK_FIXTURE  := tests/cases/xcheck_unknown.log
 
