@@ -6,23 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    echo "== $name"
-    local start=$SECONDS
-    if "$@"; then
-        echo "   $name passed in $((SECONDS - start)) s"
-        passed=$((passed + 1))
-    else
-        echo "   $name FAILED after $((SECONDS - start)) s"
-        failed=$((failed + 1))
-        return 1
-    fi
-}
+source .ci/lib.sh
 
 # Synthesis and placement. The stitching stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, a misplaced macro or an
