@@ -61,17 +61,17 @@ $(SKY130_BUILD)/mlse_top.func.sdc: constraints/mlse_top.func.sdc
 # $(1) output folder, $(2) Liberty, $(3) technology LEF, $(4) LEFs,
 # $(5) barred cells, $(6) clock gate, $(7) sources, $(8) constraints
 whole_synth_cmd = mkdir -p $(1)/synth && \
-    env SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(THREADS) \
+    env SYNTH_TOP=mlse_top SYNTH_WHOLE=1 SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(THREADS) \
     SYNTH_LIBS="$(2)" SYNTH_TECH_LEF=$(3) SYNTH_LEFS="$(4)" \
     SYNTH_DONT_USE="$(5)" SYNTH_CLOCK_GATE=$(6) SYNTH_RTL="$(7)" \
     SYNTH_SDC="$(8)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
-    $(GATESYN) tools/synth_sky130.tcl > $(1)/synth.log 2>&1
+    $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
 
-$(SKY130_NETLIST): $(SKY130_RTL) tools/synth_sky130.tcl $(SKY130_BUILD)/mlse_top.func.sdc constraints/mlse_top.sky130.sdc
+$(SKY130_NETLIST): $(SKY130_RTL) tools/synth.tcl $(SKY130_BUILD)/mlse_top.func.sdc constraints/mlse_top.sky130.sdc
 	$(call whole_synth_cmd,$(SKY130_BUILD),$(SKY130_LIBS),$(SKY130_TECH_LEF),$(SKY130_LEFS),\
 	  $(SKY130_DONT_USE),$(SKY130_GATE),$(SKY130_RTL),$(SKY130_BUILD)/mlse_top.func.sdc constraints/mlse_top.sky130.sdc)
 
-$(IHP_NETLIST): $(IHP_RTL) tools/synth_sky130.tcl constraints/mlse_top.func.sdc
+$(IHP_NETLIST): $(IHP_RTL) tools/synth.tcl constraints/mlse_top.func.sdc
 	$(call whole_synth_cmd,$(SKY130_BUILD)/ihp,$(IHP_LIBS),$(IHP_TECH_LEF),$(IHP_LEFS),\
 	  $(IHP_DONT_USE),$(IHP_GATE),$(IHP_RTL),constraints/mlse_top.func.sdc)
 

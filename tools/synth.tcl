@@ -1,11 +1,15 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of one level at the slow corner
+# Synthesis of one level, or of the whole design
 # ============================================================================
 
-set top    $::env(SYNTH_TOP)
-set out    $::env(SYNTH_OUT)
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
 file mkdir $out
+
+# A whole-design run, for the kit comparison, writes a flat netlist and no
+# stage hints, which only the equivalence checks of the levels read.
+set whole [expr {[info exists ::env(SYNTH_WHOLE)] && $::env(SYNTH_WHOLE)}]
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -32,7 +36,9 @@ set_keep_registers
 # Sources
 # ----------------------------------------------------------------------------
 set boxes {}
-foreach module $::env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+}
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 link_design $top
 
@@ -40,14 +46,23 @@ link_design $top
 set gates [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_CLOCK_GATE)"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+    read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
+}
 
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -stages $out/stages
-write_netlist $out/netlist.v
-
-report_results               > $out/results.rpt
-report_cell_usage            > $out/cells.rpt
-report_checks -path_count 20 > $out/paths.rpt
+if {$whole} {
+    synthesize
+    write_netlist -flat $out/netlist.v
+    report_results               > $out/results.rpt
+    report_cell_usage -flat      > $out/cells.rpt
+    report_checks -path_count 10 > $out/paths.rpt
+} else {
+    synthesize -stages $out/stages
+    write_netlist $out/netlist.v
+    report_results               > $out/results.rpt
+    report_cell_usage            > $out/cells.rpt
+    report_checks -path_count 20 > $out/paths.rpt
+}
