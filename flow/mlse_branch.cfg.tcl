@@ -19,6 +19,11 @@ set macro_gap             10.0
 set edge_gap              10.0
 set macro_orients         {RM_IHPSG13_2P_256x32_c2_bm_bist {R0 R0 MX}}
 
+# Rows stop this far from a memory's sides, so that the cells' NWell keeps
+# the kit's 3.2 um from the memory's buried n-layer (NBL.c), which sign-off
+# draws up to the memory's edge.
+set row_halo 4.0
+
 set pin_layers  {Metal3 Metal4}
 set pin_end_gap 20.0
 set pin_window  500.0

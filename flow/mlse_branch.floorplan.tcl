@@ -87,7 +87,7 @@ foreach place $places {
     odb::dbBlockage_create $block {*}[lmap value $halo { dbu $value }]
 }
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -25,6 +25,11 @@ set macro_orients {
     RM_IHPSG13_1P_256x64_c2_bm_bist {R0 MX MX}
 }
 
+# Rows stop this far from a memory's sides, so that the cells' NWell keeps
+# the kit's 3.2 um from the memory's buried n-layer (NBL.c), which sign-off
+# draws up to the memory's edge.
+set row_halo 4.0
+
 set pin_layers     {Metal3 Metal4}
 set pin_pitch      1.44
 set north_pin_span 140.0

@@ -119,7 +119,7 @@ foreach {master from} {RM_IHPSG13_2P_256x32_c2_bm_bist west RM_IHPSG13_1P_256x64
     }
 }
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
 # ----------------------------------------------------------------------------
 # Pins
