@@ -47,6 +47,12 @@ output_ns = [0.0, 24.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition takes its reset already synchronized by the top, so it has no synchronizer for test mode to bypass; the port keeps the partition's interface the same as the plan's"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
