@@ -79,7 +79,7 @@ output_ns = [0.0, 12.0]
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_buffer.write_gray", "u_sample_buffer.read_gray", "u_sample_buffer.overflow_toggle", "u_config_cdc.request", "u_config_cdc.acknowledge", "hresetn"]
+from   = ["u_sample_buffer.written_gray", "u_sample_buffer.read_gray", "u_sample_buffer.overflow_toggle", "u_config_cdc.request", "u_config_cdc.acknowledge", "hresetn"]
 reason = "Gray pointers of the sample buffer and toggles of the register handshake and overflow event, each through a three-stage synchronizer; the fabric reset, synchronous to hclk, enters the core through a two-stage synchronizer"
 
 [[crossing]]
