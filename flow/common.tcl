@@ -183,6 +183,26 @@ proc clock_of_port {port} {
     error "no clock on port $port"
 }
 
+# Port nets that hold one buffer, antenna diodes aside, and those buffers
+# are kept out of repairs while keep is 1. Diodes and the router's antenna
+# cures need them free.
+proc keep_port_buffers {keep} {
+    global diode_cell
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $diode_cell} { lappend cells $inst }
+        }
+        if {[llength $cells] != 1} continue
+        if {![string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} continue
+        $net setDoNotTouch $keep
+        [lindex $cells 0] setDoNotTouch $keep
+    }
+}
+
 # Block masters of one name, sorted by instance name
 proc macros_of {master} {
     set found {}

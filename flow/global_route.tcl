@@ -21,6 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
 # kit's stricter antenna deck does not count a gate inside the block as
 # protected by its abstract. Each input gets a diode beside its pin.
 if {$port_diodes} {
+    keep_port_buffers 0
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster $diode_cell]
     set count 0
@@ -35,6 +36,7 @@ if {$port_diodes} {
         incr count
     }
     puts "diodes: $count input ports"
+    keep_port_buffers 1
     connect_supplies
     detailed_placement
 }
@@ -59,7 +61,9 @@ global_route -end_incremental -guide_file $build/8_groute.guide \
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+keep_port_buffers 0
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+keep_port_buffers 1
 connect_supplies
 check_placement
 check_antennas -report_file $build/reports/8_groute.antenna.rpt

@@ -16,6 +16,10 @@ estimate_parasitics -placement
 # for and which keeps the outside load off the logic.
 buffer_ports
 
+# Later repairs could hang logic on a port's own net beside its buffer, or
+# take the buffer out, which sign-off fails.
+keep_port_buffers 1
+
 # The scan enable and test mode stay under case analysis in both modes, so
 # their nets are only buffered when asked for.
 repair_design_ports
