@@ -203,6 +203,14 @@ proc keep_port_buffers {keep} {
     }
 }
 
+# Centre of the boxes of pins or ports, in microns
+proc centre_of {objects} {
+    set xs [lmap item $objects { expr {([[$item getBBox] xMin] + [[$item getBBox] xMax]) / 2} }]
+    set ys [lmap item $objects { expr {([[$item getBBox] yMin] + [[$item getBBox] yMax]) / 2} }]
+    list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+         [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Block masters of one name, sorted by instance name
 proc macros_of {master} {
     set found {}

@@ -38,16 +38,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Memory branches
 # ----------------------------------------------------------------------------
-proc centre_of {objects} {
-    set xs [lmap item $objects { expr {([[$item getBBox] xMin] + [[$item getBBox] xMax]) / 2} }]
-    set ys [lmap item $objects { expr {([[$item getBBox] yMin] + [[$item getBBox] yMax]) / 2} }]
-    list [microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
-         [microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
 
-# The first buffer of a branch stands at the clock port, the others beside
-# the memory, one at a time until the memory's clock arrives memory_lead
-# ahead of the registers' mean at the slow corner.
+# The first buffer of a branch stands at the clock port and drives the
+# long wire, the others stand beside the memory, one at a time until the
+# memory's clock arrives memory_lead ahead of the registers' mean at the
+# slow corner. Every branch has at least one beside the memory, because
+# the port's buffer alone left the memory's clock pins with 210 to 250 ps
+# of slew.
 set report [open $build/reports/memory_clocks.txt w]
 set index 0
 dict for {key pins} $branches {
@@ -70,7 +67,8 @@ dict for {key pins} $branches {
         incr stages
         estimate_parasitics -placement
         set latency [pin_latency [lindex $loads 0] slow]
-        if {$latency >= $target - $memory_step / 2 || $stages >= $memory_stages} break
+        if {$stages >= 2 && $latency >= $target - $memory_step / 2} break
+        if {$stages >= $memory_stages} break
         set at [centre_of $iterms]
     }
     puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \

@@ -53,7 +53,9 @@ note_slacks routed
 # ----------------------------------------------------------------------------
 # The branches were cut to length on estimated wires. A branch whose lead
 # on extracted wires is off by more than memory_step loses or gains the
-# stages that bring it nearest memory_lead. Its first stage stays.
+# stages that bring it nearest memory_lead. It keeps its first stage, at
+# the port, and one beside the memory, and new stages stand beside the
+# memory.
 set branches {}
 foreach inst [$block getInsts] {
     if {[regexp {^clk_memory_(\d+)_(\d+)_} [$inst getName] -> branch stage]} {
@@ -74,7 +76,7 @@ dict for {branch stages} $branches {
     set lead  [expr {[register_latency $clock slow] - $end}]
     set count [expr {int(round(($lead - $memory_lead) / $stage))}]
     if {abs($lead - $memory_lead) <= $memory_step} { set count 0 }
-    set count [expr {max($count, 1 - [llength $chain])}]
+    set count [expr {max($count, 2 - [llength $chain])}]
     note [format "branch %s: %d stages of %.3f ns, lead %.3f ns, %+d stages" \
         $branch [llength $chain] $stage $lead $count]
     if {$count} { dict set edits $branch [list $count $chain $loads] }
@@ -89,12 +91,16 @@ if {[dict size $edits]} {
             remove_buffers [get_cells [lmap inst [lrange $chain end+[expr {$count + 1}] end] { $inst getName }]]
             continue
         }
-        lassign [[lindex $chain end] getLocation] x y
+        set pins {}
+        foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins $iterm }
+        }
+        set at [centre_of $pins]
         for {set added 0} {$added < $count} {incr added} {
             set stage [expr {[llength $chain] + $added}]
             insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
                 -buffer_name clk_memory_${branch}_${stage}_ -net_name clk_memory_${branch}_${stage}_ \
-                -location [list [microns $x] [microns $y]]
+                -location $at
         }
     }
     reroute
