@@ -55,6 +55,7 @@ EQ_EXTRA_mlse_top     := "control_rule: off"
 include tools/tools.mk
 include tools/sky130.mk
 -include tools/verify.mk
+-include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -11,11 +11,16 @@ source .ci/lib.sh
 # Reference model
 step "model self-test" python3 -m model.mlse_model
 
-# Lock, design and bench, mutants at the top
-step "top lock, design, bench, mutants" \
-    signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
-step "partition lock, design, bench" \
-    signoff run signoff/mlse_branch.toml --only lock,design,bench -j 8 --out build/signoff/ci_branch
+# Lock, design, bench, coverage and mutants
+step "top lock, design, bench, coverage, mutants" \
+    signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+step "partition lock, design, bench, coverage" \
+    signoff run signoff/mlse_branch.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_branch
+
+# The project's own checks, each on inputs that must fail it
+step "flat timing and scan checker cases" make checks-cases
+step "four-state checker case" make xcheck-fixture
+step "stream comparison cases" make check-stream-cases
 
 # Partition flow through global placement, equivalence, floorplan
 step "partition flow" bash .ci/flow.sh
