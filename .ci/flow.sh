@@ -25,7 +25,7 @@ fi
 # violations left behind.
 if [ $status -eq 0 ]; then
     step "partition route and stream" make mlse_branch-final || status=1
-    step "partition views" make views || status=1
+    step "partition views" make mlse_branch-views || status=1
 fi
 step "floorplan checker cases" make check-floorplan-cases || status=1
 
