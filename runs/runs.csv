@@ -8,3 +8,7 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-23,mlse_top,cts,22159e1,-0.615,-1.12,0.10,,,6456594,2026-12-23_mlse_top_cts.rst
 2026-12-23,mlse_top,cts,c7f3f3d,0.748,0.0,0.10,,,6470300,2026-12-23_mlse_top_cts.rst
 2026-12-23,mlse_top,final,c3f2b4c,0.505,0.0,0.086,0,0,6477548,2026-12-23_mlse_top_final.rst
+2026-12-23,mlse_branch,drc,1bce702,0.463,0.0,0.123,0,0,706985,2026-12-23_mlse_branch_drc.rst
+2026-12-23,mlse_top,electrical,1056d77,0.928,0.0,0.090,0,0,6460711,2026-12-23_mlse_top_electrical.rst
+2026-12-23,mlse_branch,final,1056d77,0.499,0.0,0.137,0,0,705190,2026-12-23_mlse_branch_final.rst
+2026-12-23,mlse_top,final,1056d77,0.928,0.0,0.090,0,0,6460711,2026-12-23_mlse_top_final.rst
