@@ -209,7 +209,6 @@ $(eval $(call views_rules,mlse_top,$(TOP_VIEWS)))
 
 .PHONY: views
 views: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
-views: $(BRANCH_VIEWS)/views.ok
 
 # ----------------------------------------------------------------------------
 # Pictures
