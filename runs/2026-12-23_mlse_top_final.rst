@@ -26,14 +26,16 @@ The three clocks have trees of their own, as in the clock tree record.
 The partitions' clock pins are reached early by their views' insertion
 delay, so the top's own registers sit at about 1.9 ns.
 
-The following table gives the trees and the memories' branches.
+The following table gives the trees, and the memories' lead on the final
+extracted wires at the slow corner. On the routed wires before the routed
+repair the memories on clk led by 0.75 to 0.87 ns, and each branch got two
+stages more.
 
 ======= ======== ========= ========= ================= ==================
 Clock   Sinks    Buffers   Depth     Latency, est.     Memory lead, ext.
 ======= ======== ========= ========= ================= ==================
-clk     4,742    977       6 to 15   0.89 to 2.02 ns   0.75 to 0.87 ns,
-                                                       then +2 stages
-fe_clk  151      31        3 to 5    0.56 to 0.57 ns   0.13 to 0.26 ns
+clk     4,742    977       6 to 15   0.89 to 2.02 ns   0.56 to 0.65 ns
+fe_clk  151      31        3 to 5    0.56 to 0.57 ns   0.13 to 0.24 ns
 hclk    430      109       7 to 8    1.07 to 1.09 ns   -
 ======= ======== ========= ========= ================= ==================
 
