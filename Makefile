@@ -267,8 +267,17 @@ handoff: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
 # It takes about an hour a level and stays out of CI.
 .PHONY: signoff
 signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
-	signoff run signoff/mlse_branch.toml --out $(BUILD)/signoff/mlse_branch
-	signoff run signoff/mlse_top.toml --out $(BUILD)/signoff/mlse_top
+	status=0; \
+	signoff run signoff/mlse_branch.toml --out $(BUILD)/signoff/mlse_branch || status=1; \
+	signoff run signoff/mlse_top.toml --out $(BUILD)/signoff/mlse_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# The targets that the sign-off command does not measure. Flat timing reads
+# the parasitics that the sign-off runs extract.
+.PHONY: own-checks
+own-checks: flat-timing xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare
+	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
