@@ -18,8 +18,11 @@ FLAT_CORNERS := slow fast
 FLAT_MODES   := func shift
 FLAT         := $(CHECKS)/flat
 
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+
 FINAL_NETLIST = $(BUILD)/$(1)/final/final.v
-SIGNOFF_SPEF  = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+SIGNOFF_SPEF  = $(BUILD)/signoff/$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
 
 FLAT_FINAL_FILES := $(foreach level,mlse_branch mlse_top,$(call FINAL_NETLIST,$(level)) \
     $(foreach corner,$(FLAT_CORNERS),$(call SIGNOFF_SPEF,$(level),$(corner))))
