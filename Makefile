@@ -276,7 +276,8 @@ signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 # The targets that the sign-off command does not measure. Flat timing reads
 # the parasitics that the sign-off runs extract.
 .PHONY: own-checks
-own-checks: flat-timing xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare
+own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare
+	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 
 # ----------------------------------------------------------------------------
