@@ -11,7 +11,7 @@ LMS update and is placed four times under the top `mlse_top`, which holds
 the sample buffer, combiner, compare-select, survivor memory and registers.
 There are 18 SRAM macros. sky130 is kept as a synthesized reference.
 
-![Top level, placed](runs/mlse_top_placed.png)
+![Top level, routed](runs/mlse_top_final.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, and the plan's review findings are in
@@ -19,35 +19,45 @@ doc/design_review.rst.
 
 ## Targets and results
 
-The design is **not signed off**. The following table gives each target of
-the requirements against the latest measured figure, with the run that made
-it. Timing figures before the clock tree rest on ideal clocks and estimated
-parasitics.
+Both levels passed a whole run of the sign-off command (SIGNOFF PASS), and
+the project's own checks passed on the same layouts. The following table
+gives each target of the requirements against the measured figure, with
+the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
+derates and extracted parasitics unless the row says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.30 ns, setup met | partition +0.370 ns, top +0.329 ns WNS (placed) | runs/2026-12-23_placement.rst, 5bbf756 |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | +3.826 ns and +0.778 ns WNS (placed) | runs/2026-12-23_placement.rst, 5bbf756 |
-| Hold, slow and fast | 50 ps uncertainty, met | not yet: no clock tree | - |
-| Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | constraints pass the early sign-off run | `signoff run --early`, both levels |
-| Modes | func, and shift at 25 MHz | both timed; shift +12.6 ns (partition), +22.1 ns (top) | runs/2026-12-23_placement.rst |
-| Scan | full scan, chains of at most 500 | partition 8 chains of 460; top 16 chains of at most 430 | runs/2026-12-23_placement.rst |
-| Utilization per partition | 52% | 51.9% | runs/2026-12-23_placement.rst |
-| Channels between partitions | at most 30 um | 30 um | scripts/check_floorplan.py |
-| Partition size | 17,000 cells planned | 17,617 cells with LANES = 4 | runs/2026-12-23_first_synthesis.rst |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/2026-12-24_mlse_branch_signoff.rst, 7c236b3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/2026-12-24_mlse_top_signoff.rst, 7c236b3 |
+| Core clock | 7.30 ns, setup met | partition +0.424 ns, top +0.752 ns, flat +0.424 ns | sign-off runs; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.650 ns and +1.049 ns | `make flat-timing` |
+| Hold, slow and fast | met with 50 ps uncertainty | partition +0.114 ns, top +0.108 ns, flat +0.106 ns (fast) | sign-off runs; `make flat-timing` |
+| Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in both modes at every corner | sign-off `sdc`, `slack` |
+| Modes | func, and shift at 25 MHz | both met; shift setup +22.8 ns flat | `make flat-timing` |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 460; top 14 of 339 (clk), 151 (fe_clk), 430 (hclk); every chain shifts | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
+| Utilization per partition | 52% | 51.9% placed, 53% routed | runs/2026-12-23_placement.rst; runs/2026-12-23_mlse_branch_final.rst |
+| Channels between partitions | at most 30 um | 30 um | `make mlse_top-check` |
+| Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | sign-off `routing` |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.16%, top 0.38% (fed over every top strap, a lower bound) | sign-off `ir` |
+| Partition size | 17,000 cells planned | 17,614 cells with LANES = 4 | runs/2026-12-23_first_synthesis.rst |
 | Symbol period | 64 x 8 / LANES + 16 cycles | 144 cycles at LANES = 4 (0.95 Msym/s) | testbench `workload` |
-| Static IR drop | 3% per rail, 1.5% per level | not yet measured | - |
-| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 | `signoff run --only bench,coverage,mutants`, 6e0c758 |
-| sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | runs/2026-12-23_sky130_reference.rst |
-| DRC, LVS, antennas | clean | not yet: no routed layout | - |
+| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs and 3 directed runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Four-state after reset | no unknown control output | none, on the RTL and the synthesized netlists | `make xcheck-rtl xcheck-netlist` |
+| sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare`; runs/2026-12-23_sky130_reference.rst |
+| Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances matched | `make remap-check` |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations at both levels | sign-off `drc`, `lvs`, `antenna` |
+
+The SDCs set no limit on clock-path slew, so the project has no clock slew
+script of its own. The sign-off command's limit of 150 ps at the registers'
+clock pins holds at both levels.
 
 ## Status
 
-The RTL, the testbench (12 runs) and a second bench of directed runs for the
-plan review's cases pass. Both levels are placed with setup met at the slow
-corner. Open items are listed in signoff/pending with their figures; among
-them are the clock trees, routing, GDS and the whole sign-off runs of both
-levels.
+The RTL is frozen at commit 1b7abc6 (runs/2026-12-23_rtl_freeze.rst). The
+sign-off runs above were made on the working build. `make signoff` rebuilds
+both levels from a clean checkout and runs the command and the own checks,
+and its last result is recorded in runs/. Open points are listed in
+signoff/pending and in doc/design_review.rst.
 
 ## Building and testing
 
