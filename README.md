@@ -13,9 +13,9 @@ There are 18 SRAM macros. sky130 is kept as a synthesized reference.
 
 ![Top level, routed](runs/mlse_top_final.png)
 
-The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, and the plan's review findings are in
-doc/design_review.rst.
+The specification, the description of the ports and registers, and the
+findings of the plan's review are in doc/. The tools and the step each one
+runs are listed in tools/README.rst.
 
 ## Targets and results
 
