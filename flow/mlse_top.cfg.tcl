@@ -25,11 +25,6 @@ set macro_orients {
     RM_IHPSG13_1P_256x64_c2_bm_bist {R0 MX MX}
 }
 
-# Rows stop this far from a memory's sides, so that the cells' NWell keeps
-# the kit's 3.2 um from the memory's buried n-layer (NBL.c), which sign-off
-# draws up to the memory's edge.
-set row_halo 4.0
-
 set pin_layers     {Metal3 Metal4}
 set pin_pitch      1.44
 set north_pin_span 140.0
@@ -66,14 +61,7 @@ set supply_pin_layers {TopMetal2}
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_twins {
-    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-set clock_gate_master sg13g2_slgcp_1
-set scan_chains       {
+set scan_chains {
     clk    {32 33 34 35 36 37 38 39 40 41 42 43 44 45}
     fe_clk {46}
     hclk   {47}
@@ -86,45 +74,15 @@ set sync_first_stage {*.stage\[0\]*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density 0.60
-set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The cells' fanout limit of 8 holds on clock nets too. The partitions'
-# clock pins are balanced by the insertion delay that their views state.
-set cts_cluster_size    8
-set cts_max_skew        0.20
-
-# The memories' clocks lead the registers, which eases their address and
-# data hold and adds read time.
-set memory_lead   0.50
-set memory_buffer sg13g2_buf_8
-set memory_step   0.10
-set memory_stages 8
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-set hold_margin 0.10
+# The partitions' clock pins are balanced by the insertion delay that
+# their views state.
+set cts_max_skew 0.20
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Sparing the lower layers in global routing keeps the detailed router
-# out of crowded Metal2, which costs it most of its time.
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-
-set diode_cell     sg13g2_antennanp
-set diode_pin      A
-set port_diodes    0
-set antenna_margin 10
-set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# ----------------------------------------------------------------------------
-# Routed repair
-# ----------------------------------------------------------------------------
-# Hold into the memories needs this margin at sign-off, whose fast corner
-# takes the wires about 11% lighter than nominal.
-set eco_hold_margin 0.10
-set eco_rounds      3
+set port_diodes 0
