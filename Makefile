@@ -44,7 +44,7 @@ RTL_PKG := rtl/common/mlse_pkg.sv
 RTL     := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.sv' -not -path 'rtl/sky130/*')))
 
 BRANCH_VIEWS := $(BUILD)/mlse_branch/views
-BRANCH_LIB   := $(wildcard $(BRANCH_VIEWS)/mlse_branch_slow.lib)
+BRANCH_LIB   := $(BRANCH_VIEWS)/mlse_branch_slow.lib
 
 EQ_CLOCKS_mlse_branch := clk
 EQ_CLOCKS_mlse_top    := clk fe_clk hclk
@@ -103,7 +103,7 @@ FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(PNR_
 define level_rules
 $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views)
 
-$(BUILD)/$(1)/synth.ok: FORCE
+$(BUILD)/$(1)/synth.ok: $(5) FORCE
 	$$(call guard,$$@,$(RTL) tools/synth.tcl constraints/$(1).func.sdc $(3),$$(call synth_cmd,$(1),$(RTL),$(2),$(3)))
 
 $(BUILD)/$(1)/1_floorplan.ok: $(BUILD)/$(1)/synth.ok $(5) FORCE

@@ -90,13 +90,14 @@ dict for {clock ports} $scan_chains {
 
         # A chain must not end on the first stage of a synchronizer. That
         # stage may go metastable on capture, and at a chain's end nothing
-        # stands between it and the scan output.
+        # stands between it and the scan output. Names keep the netlist's
+        # escaped brackets, so they are matched without the escapes.
         set last [expr {[llength $chain] - 1}]
         for {set turn 0} {$turn < $last} {incr turn} {
-            if {![string match $sync_first_stage [[lindex $chain end] getName]]} break
+            if {![string match $sync_first_stage [string map {\\ {}} [[lindex $chain end] getName]]]} break
             set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
         }
-        if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
+        if {[string match $sync_first_stage [string map {\\ {}} [[lindex $chain end] getName]]]} {
             error "scan: chain [lindex $ports $index] holds only synchronizer first stages"
         }
         if {[llength $chain] > $chain_max} {
