@@ -12,3 +12,6 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-23,mlse_top,electrical,1056d77,0.928,0.0,0.090,0,0,6460711,2026-12-23_mlse_top_electrical.rst
 2026-12-23,mlse_branch,final,1056d77,0.499,0.0,0.137,0,0,705190,2026-12-23_mlse_branch_final.rst
 2026-12-23,mlse_top,final,1056d77,0.928,0.0,0.090,0,0,6460711,2026-12-23_mlse_top_final.rst
+2026-12-24,mlse_branch,signoff,7c236b3,0.424,0.0,0.114,0,0,705190,2026-12-24_mlse_branch_signoff.rst
+2026-12-24,mlse_top,signoff,7c236b3,0.752,0.0,0.108,0,0,6460711,2026-12-24_mlse_top_signoff.rst
+2026-12-24,mlse_top,clean signoff,5429e1c,0.540,0.0,0.097,0,0,,2026-12-24_clean_signoff.rst
