@@ -20,7 +20,8 @@ runs are listed in tools/README.rst.
 ## Targets and results
 
 Both levels passed a whole run of the sign-off command (SIGNOFF PASS), and
-the project's own checks passed on the same layouts. The following table
+the project's own checks passed on the same layouts, also when rebuilt from
+a clean checkout. The following table
 gives each target of the requirements against the measured figure, with
 the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
 derates and extracted parasitics unless the row says otherwise.
@@ -53,11 +54,13 @@ clock pins holds at both levels.
 
 ## Status
 
-The RTL is frozen at commit 1b7abc6 (runs/2026-12-23_rtl_freeze.rst). The
-sign-off runs above were made on the working build. `make signoff` rebuilds
-both levels from a clean checkout and runs the command and the own checks,
-and its last result is recorded in runs/. Open points are listed in
-signoff/pending and in doc/design_review.rst.
+The design is signed off: `make signoff` from a clean checkout at commit
+b7a6ad9 gave SIGNOFF PASS at both levels, and every own check passed
+(runs/2026-12-24_clean_signoff.rst). The RTL is frozen at commit 1b7abc6
+(runs/2026-12-23_rtl_freeze.rst). The points that remain open for chip
+integration, such as the real supply feed points for the static drop and
+the frame mark's agreement with the deinterleaver, are listed in
+signoff/pending.
 
 ## Building and testing
 
