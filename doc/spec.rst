@@ -158,6 +158,15 @@ h1 and h2 of branch r, the error e of section 2.3 for the transition
 sat16 limits a value to -32,768 .. 32,767. The division by 2^mu is an
 arithmetic right shift. mu is 0 to 15, so the step size is 2^-mu.
 
+The taps' rotations of section 2.3 and the error's conjugate rotations here
+are the same R_k, but the partition builds them twice. The taps' rotation is
+one set of functions for 16-bit components, shared by the prediction and the
+LMS update. The error has 19-bit components, and its sign is applied after
+the shift by mu, with floor(-v / 2^mu) formed as the inverted
+floor(v / 2^mu) plus one when no bits were shifted out. The error's
+difference and sum are shifted once and then chosen for every conjugate,
+so the error's rotation is written at its own width in the LMS update.
+
 3 Symbol schedule
 =================
 

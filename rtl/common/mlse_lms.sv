@@ -32,84 +32,21 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Formats
   // --------------------------------------------------------------------------
-  localparam int PAIR_W  = TAP_W + 1;
   localparam int ERROR_W = TAP_W + 3;
   localparam int SUM_W   = TAP_W + 4;
-
-  typedef struct packed {
-    logic signed [PAIR_W-1:0] x;
-    logic signed [PAIR_W-1:0] y;
-  } pair_t;
 
   typedef struct packed {
     logic signed [ERROR_W-1:0] x;
     logic signed [ERROR_W-1:0] y;
   } wide_t;
 
-  function automatic logic signed [TAP_W-1:0] scale(input logic signed [TAP_W-1:0] value);
-    logic signed [TAP_W+7:0] product;
-    product = value * (TAP_W+8)'(SCALE_K);
-    return product[TAP_W+7:8];
-  endfunction
-
+  // The error takes the conjugate rotation at its own wider format, with
+  // the sign applied after the step shift, so it does not use the taps'
+  // rotation of the package.
   function automatic logic signed [ERROR_W-1:0] scale_wide(input logic signed [ERROR_W-1:0] value);
     logic signed [ERROR_W+7:0] product;
     product = value * (ERROR_W+8)'(SCALE_K);
     return product[ERROR_W+7:8];
-  endfunction
-
-  function automatic logic [TAP_WORD_W-1:0] scale_word(input logic [TAP_WORD_W-1:0] word);
-    return {scale(word[TAP_WORD_W-1:TAP_W]), scale(word[TAP_W-1:0])};
-  endfunction
-
-  // Tap pair for a symbol's parity: the tap itself, or the difference and sum
-  // of its scaled components
-  function automatic pair_t tap_pair(input logic [TAP_WORD_W-1:0] word,
-                                     input logic [TAP_WORD_W-1:0] scaled,
-                                     input logic                  odd);
-    logic signed [TAP_W-1:0] tap_x;
-    logic signed [TAP_W-1:0] tap_y;
-    logic signed [TAP_W-1:0] scaled_x;
-    logic signed [TAP_W-1:0] scaled_y;
-    pair_t                   result;
-    tap_x    = word[TAP_W-1:0];
-    tap_y    = word[TAP_WORD_W-1:TAP_W];
-    scaled_x = scaled[TAP_W-1:0];
-    scaled_y = scaled[TAP_WORD_W-1:TAP_W];
-    if (odd) begin
-      result.x = PAIR_W'(scaled_x) - PAIR_W'(scaled_y);
-      result.y = PAIR_W'(scaled_x) + PAIR_W'(scaled_y);
-    end else begin
-      result.x = PAIR_W'(tap_x);
-      result.y = PAIR_W'(tap_y);
-    end
-    return result;
-  endfunction
-
-  // Minus a rotation by a quarter turn, as inverted words and carries, so
-  // that it adds into a sum without a separate negation
-  typedef struct packed {
-    logic signed [PAIR_W-1:0] x;
-    logic signed [PAIR_W-1:0] y;
-    logic                     carry_x;
-    logic                     carry_y;
-  } minus_t;
-
-  function automatic minus_t minus_quarter(input pair_t value, input logic [1:0] turn);
-    logic                     negative_x;
-    logic                     negative_y;
-    logic signed [PAIR_W-1:0] source_x;
-    logic signed [PAIR_W-1:0] source_y;
-    minus_t                   result;
-    negative_x     = turn == 2'd1 || turn == 2'd2;
-    negative_y     = turn == 2'd2 || turn == 2'd3;
-    source_x       = turn[0] ? value.y : value.x;
-    source_y       = turn[0] ? value.x : value.y;
-    result.x       = negative_x ? source_x : ~source_x;
-    result.y       = negative_y ? source_y : ~source_y;
-    result.carry_x = !negative_x;
-    result.carry_y = !negative_y;
-    return result;
   endfunction
 
   // Error scaled by 2^-mu, with a flag for bits shifted out
@@ -242,7 +179,7 @@ module mlse_lms
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
-      l1_minus[tap] = minus_quarter(tap_pair(l1_taps[tap], l1_scaled[tap], l1_symbol[tap][0]),
+      l1_minus[tap] = minus_quarter(l1_symbol[tap][0] ? odd_pair(l1_scaled[tap]) : even_pair(l1_taps[tap]),
                                     l1_symbol[tap][2:1]);
     end
     error.x = ERROR_W'($signed({l1_sample[9:0], 4'b0000}))

@@ -64,4 +64,72 @@ package mlse_pkg;
     seed:      '0
   };
 
+  // ---------------------------------------------------------------------------
+  // Tap rotation
+  // ---------------------------------------------------------------------------
+  // A tap times a symbol of the constellation is formed from the tap itself
+  // for even symbols, or from the difference and sum of its components
+  // scaled by 1/sqrt(2) for odd ones, then turned by quarter turns. The
+  // predictor and the LMS update share these.
+  localparam int PAIR_W = TAP_W + 1;
+
+  typedef struct packed {
+    logic signed [PAIR_W-1:0] x;
+    logic signed [PAIR_W-1:0] y;
+  } pair_t;
+
+  // Minus a quarter-turn rotation, as inverted words and carries, so that
+  // it adds into a sum without a separate negation
+  typedef struct packed {
+    logic signed [PAIR_W-1:0] x;
+    logic signed [PAIR_W-1:0] y;
+    logic                     carry_x;
+    logic                     carry_y;
+  } minus_t;
+
+  function automatic logic signed [TAP_W-1:0] scale(input logic signed [TAP_W-1:0] value);
+    logic signed [TAP_W+7:0] product;
+    product = value * (TAP_W+8)'(SCALE_K);
+    return product[TAP_W+7:8];
+  endfunction
+
+  function automatic logic [TAP_WORD_W-1:0] scale_word(input logic [TAP_WORD_W-1:0] word);
+    return {scale(word[TAP_WORD_W-1:TAP_W]), scale(word[TAP_W-1:0])};
+  endfunction
+
+  function automatic pair_t even_pair(input logic [TAP_WORD_W-1:0] word);
+    pair_t result;
+    result.x = PAIR_W'($signed(word[TAP_W-1:0]));
+    result.y = PAIR_W'($signed(word[TAP_WORD_W-1:TAP_W]));
+    return result;
+  endfunction
+
+  function automatic pair_t odd_pair(input logic [TAP_WORD_W-1:0] scaled);
+    logic signed [TAP_W-1:0] scaled_x;
+    logic signed [TAP_W-1:0] scaled_y;
+    pair_t                   result;
+    scaled_x = scaled[TAP_W-1:0];
+    scaled_y = scaled[TAP_WORD_W-1:TAP_W];
+    result.x = PAIR_W'(scaled_x) - PAIR_W'(scaled_y);
+    result.y = PAIR_W'(scaled_x) + PAIR_W'(scaled_y);
+    return result;
+  endfunction
+
+  function automatic minus_t minus_quarter(input pair_t value, input logic [1:0] turn);
+    logic                     negative_x;
+    logic                     negative_y;
+    logic signed [PAIR_W-1:0] source_x;
+    logic signed [PAIR_W-1:0] source_y;
+    minus_t                   result;
+    negative_x     = turn == 2'd1 || turn == 2'd2;
+    negative_y     = turn == 2'd2 || turn == 2'd3;
+    source_x       = turn[0] ? value.y : value.x;
+    source_y       = turn[0] ? value.x : value.y;
+    result.x       = negative_x ? source_x : ~source_x;
+    result.y       = negative_y ? source_y : ~source_y;
+    result.carry_x = !negative_x;
+    result.carry_y = !negative_y;
+    return result;
+  endfunction
+
 endpackage

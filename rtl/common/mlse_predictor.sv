@@ -27,7 +27,6 @@ module mlse_predictor
   // --------------------------------------------------------------------------
   // Formats
   // --------------------------------------------------------------------------
-  localparam int PAIR_W    = TAP_W + 1;
   localparam int ERROR_W   = TAP_W + 3;
   localparam int ROUND_W   = ERROR_W - 4;
 
@@ -35,66 +34,9 @@ module mlse_predictor
   localparam int MAG_LIMIT = 181;
 
   typedef struct packed {
-    logic signed [PAIR_W-1:0] x;
-    logic signed [PAIR_W-1:0] y;
-  } pair_t;
-
-  typedef struct packed {
     logic signed [ROUND_W-1:0] q;
     logic signed [ROUND_W-1:0] i;
   } round_t;
-
-  function automatic logic signed [TAP_W-1:0] scale(input logic signed [TAP_W-1:0] value);
-    logic signed [TAP_W+7:0] product;
-    product = value * (TAP_W+8)'(SCALE_K);
-    return product[TAP_W+7:8];
-  endfunction
-
-  // Symbol parity: even symbols use the tap itself, odd ones its scaled
-  // difference and sum
-  function automatic pair_t even_pair(input logic [TAP_WORD_W-1:0] word);
-    pair_t result;
-    result.x = PAIR_W'($signed(word[TAP_W-1:0]));
-    result.y = PAIR_W'($signed(word[TAP_WORD_W-1:TAP_W]));
-    return result;
-  endfunction
-
-  function automatic pair_t odd_pair(input logic [TAP_WORD_W-1:0] word);
-    logic signed [TAP_W-1:0] scaled_x;
-    logic signed [TAP_W-1:0] scaled_y;
-    pair_t                   result;
-    scaled_x = scale(word[TAP_W-1:0]);
-    scaled_y = scale(word[TAP_WORD_W-1:TAP_W]);
-    result.x = PAIR_W'(scaled_x) - PAIR_W'(scaled_y);
-    result.y = PAIR_W'(scaled_x) + PAIR_W'(scaled_y);
-    return result;
-  endfunction
-
-  // Minus a rotation by a quarter turn, as inverted words and carries, so
-  // that it adds into a sum without a separate negation
-  typedef struct packed {
-    logic signed [PAIR_W-1:0] x;
-    logic signed [PAIR_W-1:0] y;
-    logic                     carry_x;
-    logic                     carry_y;
-  } minus_t;
-
-  function automatic minus_t minus_quarter(input pair_t value, input logic [1:0] turn);
-    logic                     negative_x;
-    logic                     negative_y;
-    logic signed [PAIR_W-1:0] source_x;
-    logic signed [PAIR_W-1:0] source_y;
-    minus_t                   result;
-    negative_x     = turn == 2'd1 || turn == 2'd2;
-    negative_y     = turn == 2'd2 || turn == 2'd3;
-    source_x       = turn[0] ? value.y : value.x;
-    source_y       = turn[0] ? value.x : value.y;
-    result.x       = negative_x ? source_x : ~source_x;
-    result.y       = negative_y ? source_y : ~source_y;
-    result.carry_x = !negative_x;
-    result.carry_y = !negative_y;
-    return result;
-  endfunction
 
   // Sum of two squares from folded partial products
   function automatic logic [16:0] square_sum(input logic [7:0] mag_i, input logic [7:0] mag_q);
@@ -201,9 +143,9 @@ module mlse_predictor
       s3_slice   <= 1'b0;
     end else begin
       s3_h0_even <= even_pair(taps[0]);
-      s3_h0_odd  <= odd_pair(taps[0]);
-      s3_h1      <= s2_state[3] ? odd_pair(taps[1]) : even_pair(taps[1]);
-      s3_h2      <= s2_state[0] ? odd_pair(taps[2]) : even_pair(taps[2]);
+      s3_h0_odd  <= odd_pair(scale_word(taps[0]));
+      s3_h1      <= s2_state[3] ? odd_pair(scale_word(taps[1])) : even_pair(taps[1]);
+      s3_h2      <= s2_state[0] ? odd_pair(scale_word(taps[2])) : even_pair(taps[2]);
       s3_turn1   <= s2_state[5:4];
       s3_turn2   <= s2_state[2:1];
       s3_slice   <= s2_slice;

@@ -101,13 +101,11 @@ module mlse_tap_hold
       s1_group.sample <= issue_sample;
       s1_group.step   <= issue_step;
       s1_group.page   <= ~issue_page;
-      group_load      <= '0;
-      if (issue_first) begin
-        group_load[next_slot(issue_slot)] <= 1'b1;
-      end
-      entry_load <= '0;
-      if (s1_read) begin
-        entry_load[5'(issue_slot) * 8 + 5'(s1_pred)] <= 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        group_load[slot] <= issue_first && next_slot(issue_slot) == 2'(slot);
+        for (int pred = 0; pred < 8; pred++) begin
+          entry_load[slot*8+pred] <= s1_read && issue_slot == 2'(slot) && s1_pred == 3'(pred);
+        end
       end
       s2_slot <= issue_slot;
       s3_slot <= s2_slot;
@@ -144,7 +142,7 @@ module mlse_tap_hold
   // --------------------------------------------------------------------------
   // Tap entries
   // --------------------------------------------------------------------------
-  logic [2:0][TAP_WORD_W-1:0] entry_q [ENTRIES];
+  logic [2:0][TAP_WORD_W-1:0] entry_q [SLOTS][8];
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                       entry_clk;
@@ -165,18 +163,36 @@ module mlse_tap_hold
       end
     end
 
-    assign entry_q[entry] = stored;
+    assign entry_q[entry/8][entry%8] = stored;
   end
 
   // --------------------------------------------------------------------------
   // Read ports
   // --------------------------------------------------------------------------
-  group_t fetch_group;
+  // Slots are chosen by comparison, so that a pointer value past the last
+  // slot selects slot 0 and no read leaves the arrays.
+  group_t                     issue_group;
+  group_t                     fetch_group;
+  logic [2:0][TAP_WORD_W-1:0] fetch_row [8];
 
-  assign issue_group_sample = group_q[s3_slot].sample;
+  always_comb begin
+    issue_group = group_q[0];
+    fetch_group = group_q[0];
+    fetch_row   = entry_q[0];
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      if (s3_slot == 2'(slot)) begin
+        issue_group = group_q[slot];
+      end
+      if (fetch_slot == 2'(slot)) begin
+        fetch_group = group_q[slot];
+        fetch_row   = entry_q[slot];
+      end
+    end
+  end
 
-  assign fetch_taps   = entry_q[5'(fetch_slot) * 8 + 5'(fetch_pred)];
-  assign fetch_group  = group_q[fetch_slot];
+  assign issue_group_sample = issue_group.sample;
+
+  assign fetch_taps   = fetch_row[fetch_pred];
   assign fetch_sample = fetch_group.sample;
   assign fetch_step   = fetch_group.step;
   assign fetch_page   = fetch_group.page;
