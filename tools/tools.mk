@@ -68,9 +68,8 @@ sim_cmd = mkdir -p $(BUILD)/flow/sim && \
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses links and inputs in its own folder, so it runs in the
-# real folder of the level with its inputs one folder below. The reference
-# holds x where the RTL reads an array past its end (the tap hold buffer),
-# so an x there may take any value, which needs free registers.
+# real folder of the level with its inputs one folder below. Nothing of the
+# reference is left free: an x in it would fail the proof.
 # $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes,
 # $(5) name of the run's folder
 eq_dir = $(realpath $(BUILD))/$(1)/$(2)
@@ -91,7 +90,6 @@ eq_cmd = rm -rf $(call eq_dir,$(1),$(5)) && mkdir -p $(call eq_dir,$(1),$(5))/in
       "verilog_design2_top: '$(1)'" \
       "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
       "mode: replace" \
-      "golden_x: dont_care" \
       "coarse_cells: true" \
       "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS_$(1)))]" \
       "constants: {scan_en: 0}" \
