@@ -79,19 +79,19 @@ dict set macro_suffix fast fast_1p32V_m55C
 dict set macro_suffix typ  typ_1p20V_25C
 
 proc macro_lefs {} {
-    global sram macro_names partitions
+    global sram macro_names partitions build
     set files [lmap name $macro_names { file join $sram lef $name.lef }]
-    foreach name $partitions { lappend files build/$name/views/$name.lef }
+    foreach name $partitions { lappend files [file join [file dirname $build] $name views $name.lef] }
     return $files
 }
 
 proc corner_libs {corner} {
-    global sram macro_names macro_suffix cell_libs partitions
+    global sram macro_names macro_suffix cell_libs partitions build
     set files [list [dict get $cell_libs $corner]]
     foreach name $macro_names {
         lappend files [file join $sram lib ${name}_[dict get $macro_suffix $corner].lib]
     }
-    foreach name $partitions { lappend files build/$name/views/${name}_$corner.lib }
+    foreach name $partitions { lappend files [file join [file dirname $build] $name views ${name}_$corner.lib] }
     return $files
 }
 
