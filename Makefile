@@ -219,11 +219,12 @@ image_cmd = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
     openroad -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1
 
-# Routed levels are drawn small, for the run records.
+# Routed levels are drawn small, for the run records. The labels and display
+# controls need the GUI, which runs offscreen and without saved settings.
 final_image_cmd = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/$(1) IMAGE=$(BUILD)/$(1)/final/final.png \
-    IMAGE_WIDTH=560 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    IMAGE_WIDTH=$(if $(filter mlse_top,$(1)),800,720) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
-    openroad -no_splash -exit flow/final_image.tcl > $(BUILD)/$(1)/logs/final_image.log 2>&1 && \
+    openroad -no_splash -no_settings -gui -exit flow/final_image.tcl > $(BUILD)/$(1)/logs/final_image.log 2>&1 && \
     cp $(BUILD)/$(1)/final/final.png runs/$(1)_final.png
 
 # ----------------------------------------------------------------------------
