@@ -47,6 +47,7 @@ estimate_parasitics -placement
 # of slew.
 set report [open $build/reports/memory_clocks.txt w]
 set index 0
+set built {}
 dict for {key pins} $branches {
     lassign $key name net_name
     set inst   [$block findInst $name]
@@ -73,7 +74,61 @@ dict for {key pins} $branches {
     }
     puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \
         $name $clock $stages $latency $target]
+    dict set built $index [list $name $clock $loads $iterms $stages]
     incr index
+}
+
+# ----------------------------------------------------------------------------
+# Delayed register trees
+# ----------------------------------------------------------------------------
+# A clock whose register tree is shallower than two branch stages gets a
+# chain of buffers at the root of that tree, one at a time until its latest
+# memory leads the registers by memory_lead at the slow corner. Its other
+# memories then get stages beside them as in the first pass.
+if {![info exists root_delay_clocks]} { set root_delay_clocks {} }
+foreach clock $root_delay_clocks {
+    set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+    set roots {}
+    foreach iterm [[$port getNet] getITerms] {
+        if {![$iterm isInputSignal] || [string match clk_memory_* [[$iterm getInst] getName]]} continue
+        lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set members [dict filter $built script {index record} { expr {[lindex $record 1] eq $clock} }]
+    if {![llength $roots] || ![dict size $members]} {
+        error "cts: $clock has no register tree or no memory branch to delay against"
+    }
+
+    set stages 0
+    while {1} {
+        set latest [tcl::mathfunc::max {*}[lmap record [dict values $members] {
+            pin_latency [lindex $record 2 0] slow }]]
+        set registers [register_latency $clock slow]
+        if {$registers - $latest >= $memory_lead - $memory_step / 2} break
+        if {$stages >= $memory_stages} break
+        insert_buffer -buffer_cell $memory_buffer -load_pins $roots \
+            -buffer_name clk_root_${clock}_${stages}_ -net_name clk_root_${clock}_${stages}_ \
+            -location [centre_of [list $port]]
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts $report [format "%-48s %-6s %2d stages, registers at %.3f ns" \
+        "register tree" $clock $stages $registers]
+
+    set target [expr {$registers - $memory_lead}]
+    dict for {index record} $members {
+        lassign $record name - loads iterms stages
+        set latency [pin_latency [lindex $loads 0] slow]
+        while {$latency < $target - $memory_step / 2 && $stages < $memory_stages} {
+            insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
+                -buffer_name clk_memory_${index}_${stages}_ -net_name clk_memory_${index}_${stages}_ \
+                -location [centre_of $iterms]
+            incr stages
+            estimate_parasitics -placement
+            set latency [pin_latency [lindex $loads 0] slow]
+        }
+        puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \
+            $name $clock $stages $latency $target]
+    }
 }
 close $report
 

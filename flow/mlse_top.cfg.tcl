@@ -82,6 +82,11 @@ set place_density 0.60
 # their views state.
 set cts_max_skew 0.20
 
+# The sample buffer's memories are written on fe_clk, whose register tree
+# is shallower than their branches. Its root is delayed so that they lead
+# its registers as the core's memories lead theirs.
+set root_delay_clocks {fe_clk}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
