@@ -56,6 +56,7 @@ include tools/tools.mk
 include tools/sky130.mk
 -include tools/verify.mk
 -include tools/checks.mk
+-include tools/clocks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
