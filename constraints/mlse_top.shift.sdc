@@ -100,21 +100,27 @@ set_input_delay {*}$core  -min 0.0 [get_ports rst_n]
 set_input_delay {*}$front -max 0.0 [get_ports fe_rst_n]
 set_input_delay {*}$front -min 0.0 [get_ports fe_rst_n]
 
+set clear_pins [get_pins */RESET_B]
+set partition_resets [get_pins u_branch*/rst_n]
+
 # test_mode takes both resets straight from their ports past the
-# synchronizers. The tester holds them inactive while it shifts, so one
-# shift period bounds them.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports fe_rst_n]
-set_false_path -hold -from [get_ports fe_rst_n]
+# synchronizers to the clear pins, and rst_n on to the partitions. The
+# tester holds them inactive while it shifts, so one shift period bounds
+# them. The first stages of the reset synchronizers in the other domains
+# keep the bounds of the crossings below.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [concat $clear_pins $partition_resets]
+set_false_path -hold -from [get_ports rst_n] -to [concat $clear_pins $partition_resets]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports fe_rst_n] -to $clear_pins
+set_false_path -hold -from [get_ports fe_rst_n] -to $clear_pins
 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Every chain holds the flip-flops of one clock, so no shift path crosses
 # between clocks. The functional crossings keep a bound of one shift period,
-# and their trees are not balanced against each other for hold.
-foreach {from to} {fe_clk clk clk fe_clk hclk clk clk hclk fe_clk hclk hclk fe_clk} {
+# and their trees are not balanced against each other for hold. Nothing
+# crosses from hclk to fe_clk.
+foreach {from to} {fe_clk clk clk fe_clk hclk clk clk hclk fe_clk hclk} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
