@@ -57,6 +57,8 @@ include tools/sky130.mk
 -include tools/verify.mk
 -include tools/checks.mk
 -include tools/clocks.mk
+-include tools/exceptions.mk
+-include tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -246,24 +248,8 @@ gds_cmd = $(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final/final.def \
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-LEVELS  := mlse_branch mlse_top
-
-.PHONY: handoff
-handoff: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final/final.gds  $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(BUILD)/$$level/final/final.v    $(HANDOFF)/$$level/$$level.v && \
-	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $(BUILD)/$$level/final/final.def  $(HANDOFF)/$$level/$$level.def && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+# The hand-off set is built by tools/handoff.mk from the routed levels, their
+# views and sign-off's parasitics.
 
 # One whole sign-off at a time, every level from its own fresh layout.
 # It takes about an hour a level and stays out of CI.
