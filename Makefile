@@ -251,6 +251,28 @@ gds_cmd = $(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final/final.def \
 # The hand-off set is built by tools/handoff.mk from the routed levels, their
 # views and sign-off's parasitics.
 
+# ----------------------------------------------------------------------------
+# Edge-fed static drop
+# ----------------------------------------------------------------------------
+# The feed points come from the layouts that the configurations judge, which
+# lie under build/ whatever BUILD is.
+.PHONY: edge-ir
+edge-ir:
+	rm -f signoff/mlse_top_edge.sources.toml signoff/mlse_branch_edge.*.sources.toml
+	$(PYTHON) scripts/feed_points.py \
+	    --top-def build/mlse_top/final/final.def --block-def build/mlse_branch/final/final.def \
+	    --top-out signoff/mlse_top_edge.sources.toml \
+	    --block-out 'signoff/mlse_branch_edge.{instance}.sources.toml'
+	status=0; \
+	for sources in signoff/mlse_branch_edge.*.sources.toml; do \
+	  instance=$$(basename $$sources .sources.toml); instance=$${instance#mlse_branch_edge.}; \
+	  signoff run signoff/mlse_branch_edge.toml -D instance=$$instance --only power,ir -j $(THREADS) \
+	      --out build/signoff/mlse_branch_edge_$$instance || status=1; \
+	done; \
+	signoff run signoff/mlse_top_edge.toml --only power,ir -j $(THREADS) \
+	    --out build/signoff/mlse_top_edge || status=1; \
+	exit $$status
+
 # One whole sign-off at a time, every level from its own fresh layout.
 # It takes about an hour a level and stays out of CI.
 .PHONY: signoff
@@ -296,5 +318,5 @@ help:
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
-	@echo "  make LEVEL-views | views | handoff | signoff"
+	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
 	@echo "  make check-floorplan-cases | sim"
