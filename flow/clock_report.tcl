@@ -277,7 +277,7 @@ mean [ns $mean] against [ns [dict get $means $clock]] at the top's own registers
 # Clock pin slew
 # ----------------------------------------------------------------------------
 puts $report "Clock pin slew, worst, ns"
-puts $report "# The specification's limit of 0.150 ns holds at the typical corner only. No SDC limits clock slew."
+puts $report "# Sign-off limits the slew at registers' clock pins to 0.150 ns at the typical corner only. No SDC limits clock slew."
 set kinds {register gate memory partition buffer}
 puts $report [format "%-8s %8s %8s %8s %9s %8s  %s" clock {*}$kinds worst]
 foreach clock $clocks {

@@ -73,8 +73,8 @@ mlse_top    fe_clk  0.064 0.029 0.106 0.046 0.049 0.023 none        0.189 0.108
 mlse_top    hclk    0.067 0.030 0.092 0.042 none        none        0.195 0.085
 =========== ======= =========== =========== =========== =========== ===========
 
-The specification's limit of 150 ps on clock-pin slew holds at the typical
-corner only, and no constraint limits clock slew. The worst buffer figures
+Sign-off limits the slew at the registers' clock pins to 150 ps at the
+typical corner only, and no constraint limits clock slew. The worst buffer figures
 are at the second stage of a memory branch, which the first stage drives
 from the clock port over the long wire. A report run by hand at the typical
 corner gave 0.193 ns there in the partition and 0.222 ns at the top, while
