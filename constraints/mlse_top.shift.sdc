@@ -100,18 +100,18 @@ set_input_delay {*}$core  -min 0.0 [get_ports rst_n]
 set_input_delay {*}$front -max 0.0 [get_ports fe_rst_n]
 set_input_delay {*}$front -min 0.0 [get_ports fe_rst_n]
 
-set clear_pins [get_pins */RESET_B]
-set partition_resets [get_pins u_branch*/rst_n]
-
 # test_mode takes both resets straight from their ports past the
-# synchronizers to the clear pins, and rst_n on to the partitions. The
-# tester holds them inactive while it shifts, so one shift period bounds
-# them. The first stages of the reset synchronizers in the other domains
-# keep the bounds of the crossings below.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [concat $clear_pins $partition_resets]
-set_false_path -hold -from [get_ports rst_n] -to [concat $clear_pins $partition_resets]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports fe_rst_n] -to $clear_pins
-set_false_path -hold -from [get_ports fe_rst_n] -to $clear_pins
+# synchronizers to every clear pin of their domains, and rst_n on to the
+# partitions' reset inputs. Each also feeds the first stage of the
+# synchronizers that take it into the other domains. The tester holds them
+# inactive while it shifts, so one shift period bounds them. The endpoints
+# are left open (no -to), because the partitions' clear pins are inside
+# them in flat timing and their reset inputs are the endpoints at this
+# level.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports fe_rst_n]
+set_false_path -hold -from [get_ports fe_rst_n]
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -88,10 +88,12 @@ partitions' reset inputs. The table below gives the shift exceptions before
 and after this run.
 
 =======================================  ======  =====  ==========================================
-Exception                                Before  After  Endpoints after
+Exception                                Before  After  Endpoints
 =======================================  ======  =====  ==========================================
-max delay and hold false path, rst_n     4,744   4,742  4,738 clear pins, 4 partition ``rst_n``
-max delay and hold false path, fe_rst_n  153     151    151 clear pins (149 in ``u_sample_buffer``)
+max delay and hold false path, rst_n     4,744   4,744  4,738 clear pins, 4 partition ``rst_n``,
+                                                        2 first stages of foreign synchronizers
+max delay and hold false path, fe_rst_n  153     153    151 clear pins (149 in ``u_sample_buffer``),
+                                                        2 first stages of foreign synchronizers
 fe_clk to clk pair                       10      10     as in the functional mode
 clk to fe_clk pair                       10      10     as in the functional mode
 hclk to clk pair                         404     404    as in the functional mode
@@ -101,12 +103,21 @@ hclk to fe_clk pair                      0       none   removed
 =======================================  ======  =====  ==========================================
 
 Each count holds once for the maximum delay and once for the hold false path.
-Before the change the two reset pairs also reached the first stages of the
-foreign reset synchronizers (two D pins each), which the comment of the shift
-reset exceptions does not name. Both pairs now carry a ``-to`` of the clear
-pins (``*/RESET_B``), and the rst_n pair also of ``u_branch*/rst_n``. The
-synchronizer inputs keep the shift bound of one period through the crossing
-pairs, which reach them from the clock of the reset's input delay.
+The two reset pairs also reach the first stages of the foreign reset
+synchronizers (two D pins each), which their comment did not name. A ``-to``
+of the clear pins (``*/RESET_B``) and of ``u_branch*/rst_n`` was tried first
+and met sign-off, but the flat timing check then failed in shift mode with
+eight warnings, because the partitions' reset inputs are hierarchical pins
+there and no path can end at them (STA-3440), and ``*/RESET_B`` does not
+reach the partitions' clear pins::
+
+    FAIL build/checks/flat/extracted/slow.shift.rpt (slow, shift): 8 warnings from the constraints
+    FAIL build/checks/flat/extracted/fast.shift.rpt (fast, shift): 8 warnings from the constraints
+
+The pairs were therefore left open at the endpoints, and their comment now
+names every endpoint they reach: the clear pins, the partitions' reset
+inputs and the first stages of the synchronizers in the other domains. The
+flat timing check then passed in both modes.
 
 The hclk to fe_clk pair of the crossing loop matched no path, because nothing
 crosses that way, and the table of the previous constraints failed on it (exit status 1)::
@@ -120,33 +131,19 @@ It was taken out of the loop, and the comment above the loop says why.
 4. Sign-off
 -----------
 
-Sign-off was run on the changed constraints with ``--only
-sdc,constrained,exceptions,slack``, once for each level. The figures of the
-top compare as follows.
-
-==========================  ============  ===========
-Figure                      Before        After
-==========================  ============  ===========
-exceptions                  25            25
-excepted endpoints          11,528        11,520
-setup slack, func slow      0.751905 ns   0.751905 ns
-hold slack, all corners     0.107645 ns   0.107645 ns
-setup slack, shift slow     22.839501 ns  22.839501 ns
-==========================  ============  ===========
-
-All four checks passed at the top (sdc 22 of 22, constrained 19 of 19,
-exceptions 3 of 3, slack 48 of 48 items). Sign-off's own count of the shift
-exceptions equals the table's (4,742 and 151). The partition passed the same
-four checks (sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, slack 42 of
-42 items), with 4 exceptions and no excepted endpoint, and its slack is as
-before (setup 0.42351 ns, hold 0.11437 ns).
+Sign-off was run with ``--only sdc,constrained,exceptions,slack`` on the
+final constraints and the rebuilt top, and all four checks passed (sdc 22 of
+22, constrained 19 of 19, exceptions 3 of 3, slack 48 of 48 items). It
+counts 25 exceptions and 11,528 excepted endpoints, as before, since the
+removed pair covered none. The partition passed the same four checks with 4
+exceptions and no excepted endpoint.
 
 5. Open points
 --------------
 
 * In the functional mode sign-off counts 5 endpoints under each reset pair,
   where the table finds 4 (874 against 878 in all). The fifth endpoint was not
-  identified. The shift counts agree exactly.
+  identified.
 * The partition's constraints have no path exception, so its two tables are
   empty and were not changed.
 * Whether each exception's paths are truly false or bounded is argued by the
