@@ -16,3 +16,5 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-24,mlse_top,signoff,7c236b3,0.752,0.0,0.108,0,0,6460711,2026-12-24_mlse_top_signoff.rst
 2026-12-24,mlse_top,clean signoff,5429e1c,0.540,0.0,0.097,0,0,,2026-12-24_clean_signoff.rst
 2026-12-24,both,clean signoff,b7a6ad9,0.424,0.0,0.108,0,0,,2026-12-24_clean_signoff.rst
+2026-12-24,mlse_branch,signoff,98cc1ed,0.217,0.0,0.116,0,0,707264,2026-12-24_closure_signoff.rst
+2026-12-24,mlse_top,signoff,98cc1ed,0.993,0.0,0.110,0,0,6453372,2026-12-24_closure_signoff.rst
