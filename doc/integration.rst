@@ -1,0 +1,458 @@
+.. ===========================================================================
+.. integration.rst
+.. Integration notes of the detector's hard block
+.. ===========================================================================
+
+====================================
+MLSE Detector: Integration Notes
+====================================
+
+1 Design
+========
+
+``mlse_top`` is a four-branch diversity maximum-likelihood sequence detector
+for 8-PSK on IHP SG13G2 (specification, section 1). Sample words enter on the
+front-end clock ``fe_clk``, decisions leave with valid/ready on the core clock
+``clk``, and an AHB-Lite slave on the fabric clock ``hclk`` holds the
+settings. The block contains four copies of the hardened partition
+``mlse_branch`` (``u_branch0`` to ``u_branch3``) and 18 SRAM macros. It is
+handed over as one hard block with its own supply grid, clock trees and 48
+scan chains.
+
+The layouts handed over are those of release 1.0, built from the RTL of
+commit 46d3a5e. Both levels gave SIGNOFF PASS on them
+(runs/2026-12-24_closure_signoff.rst, layouts built at commit 98cc1ed), and
+``make signoff`` from a clean checkout of the release commit rebuilt them
+and passed again (runs/2026-12-24_release_1.0.rst). Figures are from the
+top's sign-off run at the slow corner on extracted wires unless a table
+names another run.
+
+The corners of the views are given in the following table. Sign-off takes
+the wires about 11% heavier at the slow corner than the flow's nominal
+extraction (runs/2026-12-23_mlse_branch_final.rst), and lighter at fast.
+
+======= ================ ================ ===========
+Corner  Standard cells   Memories         Wires
+======= ================ ================ ===========
+slow    1.08 V, 125 C    1.08 V, 125 C    max RC
+typ     1.20 V, 25 C     1.20 V, 25 C     nominal
+fast    1.32 V, -40 C    1.32 V, -55 C    min RC
+======= ================ ================ ===========
+
+2 Views
+=======
+
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL/`` from the routed databases, with the README, these
+notes and the sky130 synthesis report beside them, a manifest
+(``MANIFEST.rst``) that names every file, its use and the commit that built
+it, and ``SHA256SUMS``. The scripts of every stage are the repository
+itself, which the manifest points to. Chip integration needs the
+``mlse_top`` files. The views are given in the following table.
+
+=================== ================================ =========================================
+View                File                             Use
+=================== ================================ =========================================
+GDS                 ``LEVEL.gds``                    layout with its cells, memories and
+                                                     partitions, pins on datatype 2
+LEF abstract        ``LEVEL.lef``                    outline, pins with antenna data, supply
+                                                     straps, obstructions
+Liberty             ``LEVEL_slow.lib``,              timing model of the routed level, one
+                    ``LEVEL_typ.lib``,               corner each, with clock insertion delays
+                    ``LEVEL_fast.lib``
+Netlist             ``LEVEL.v``                      routed level with its scan chains
+SPEF                ``LEVEL.slow_1p08V_125C.spef``,  sign-off's extraction of the routed
+                    ``LEVEL.typ_1p20V_25C.spef``,    level at each RC corner: max RC, nominal,
+                    ``LEVEL.fast_1p32V_m40C.spef``   min RC
+SDC                 ``LEVEL.func.sdc``,              constraints of each mode with every port
+                    ``LEVEL.shift.sdc``              delay resolved to a number and its
+                                                     reference pin stated, generated from the
+                                                     working constraints by
+                                                     ``flow/handoff_sdc.tcl``
+=================== ================================ =========================================
+
+The generated constraints read back in a fresh session and give the
+working constraints' worst setup and hold slack at the slow corner within
+1 ps, which ``make handoff`` checks for each level and mode. The working
+constraints in ``constraints/`` compute the port delays from the mean
+clock arrival with a procedure of the sign-off installation, so they serve
+only on a machine that has it.
+
+The routed netlists were proved equal to the RTL (``make mlse_branch-eq-final``
+and ``make mlse_top-eq-final``, the latter with the partitions and memories
+as boxes).
+
+Some figures rest on an abstract or on a model of one corner, and they are
+estimates. They are listed in the following table with the figure measured
+in their place.
+
+========================================= ============================ ========================================
+Estimate                                  Rests on                     Measured in its place
+========================================= ============================ ========================================
+top's sign-off timing across the          the partition's Liberty      ``make flat-timing`` in the closing
+partition boundary                        abstract                     sign-off, setup +0.217 ns (clk),
+                                                                       +3.554 ns (fe_clk), +1.183 ns (hclk)
+                                                                       slow, hold +0.110 ns fast
+Liberty views and their insertion delays  one nominal extraction       sign-off timing of each level with its
+                                                                       extraction per corner
+memory clock slew of 24 to 31 ps,         typical corner               ``make clock-report``: at most 0.049 ns
+runs/2026-12-23_mlse_top_electrical.rst                                at the memories' pins, slow corner
+static drop (section 4)                   a source on every top strap  edge-fed, 0.11% and 0.57%
+sky130 figures (section 10)               typical corner, synthesis    not measured
+========================================= ============================ ========================================
+
+3 Outline
+=========
+
+3.1 Sizes and pins
+------------------
+
+The sizes of both levels are given in the following table, against the
+outline goals locked in the sign-off limits, from the closing sign-off.
+
+=============== ============================ ============================
+Figure          mlse_branch                  mlse_top
+=============== ============================ ============================
+Die             1869.60 x 721.98 um          3779.04 x 1878.66 um
+Die area        1,349,814 um2                7,099,531 um2
+Goal            at most 1,380,000 um2        at most 7,260,000 um2
+=============== ============================ ============================
+
+The pins are given by edge in the following table, as the LEF abstracts
+place them. Every signal pin is 0.20 um wide and 0.72 um deep on the die
+edge, and the pitch is the least distance between pin centres. The
+partition's supply pins are its 24 ``VDD`` and 25 ``VSS`` TopMetal1 straps.
+
+============= ========= ===== ======================= ======= ====================================
+Edge          Layer     Pins  Span                    Pitch   Ports
+============= ========= ===== ======================= ======= ====================================
+top, north    Metal4    86    x = 1820.64-1958.88 um  1.44 um ``ahb_*``, ``hclk``, ``hresetn``,
+                                                              ``clk``, ``rst_n``
+top, west     Metal3    137   y = 735.84-1130.64 um   1.68 um ``smp_*``, ``fe_clk``,
+                                                              ``fe_rst_n``, ``scan_en``,
+                                                              ``test_mode``, ``scan_in``
+top, east     Metal3    62    y = 735.84-1130.64 um   1.68 um ``dec_*``, ``scan_out``
+top, supply   TopMetal2 2     25 straps per net       75.6 um ``VDD``, ``VSS`` (section 4)
+partition, S  Metal4    181   x = 1663.58-1850.78 um  0.96 um every signal port, in R0
+============= ========= ===== ======================= ======= ====================================
+
+3.2 Keep-outs, layers and diodes
+--------------------------------
+
+The top's abstract obstructs Metal1 to TopMetal2 over the whole outline,
+and the partition's obstructs Metal1 to TopMetal1, so the chip routes
+nothing over the block and reaches its pins at the edges only. No halo
+around the outline was set. Inside, the channel between the partitions
+(x = 1874.40 to 1904.16 um) and the 15 um north strip hold no cells, and
+the memories keep 40 um halos on their pin edges.
+
+Signals are held to Metal1 to Metal5 at both levels, which the sign-off
+routing check confirms, and the router left no signal wire on Metal1. The
+partition's grid uses Metal5 and TopMetal1, and the top adds TopMetal2.
+
+A diode (``sg13g2_antennanp``) stands beside each of the partition's 107
+signal inputs, every input but ``clk``, for the top's long wires to them
+(runs/2026-12-23_mlse_branch_final.rst). The top puts no diode at its own
+ports. Its LEF gives the gate area of every input and the diffusion area of
+every output, and of each input where the router placed a diode, against
+which the chip's router must check its wires into the block. Both levels
+have no antenna violation at sign-off.
+
+4 Power
+=======
+
+4.1 Supplies and grid
+---------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+memories' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them
+inside. The grid is given in the following table, from the layout settings
+and the final DEF of each level.
+
+=========== =========== ======== ============== ===================================
+Layer       Direction   Width    Pitch per net  Where
+=========== =========== ======== ============== ===================================
+Metal1      along rows  0.44 um  every row      both levels, rails
+Metal5      east-west   2.2 um   20.0 um        both levels, over the memories
+TopMetal1   north-south 2.2 um   75.6 um        both levels, the partition's pins
+TopMetal2   east-west   2.2 um   75.6 um        top, edge to edge, the block's pins
+=========== =========== ======== ============== ===================================
+
+The chip grid must meet the 50 TopMetal2 straps of the top. The first
+``VSS`` strap is centred at y = 17.38 um and the first ``VDD`` strap at
+y = 55.18 um, and each net repeats every 75.6 um up to y = 1831.78 um
+(``VSS``) and 1869.58 um (``VDD``). TopMetal2 is the kit's top metal and
+the abstract obstructs it over the block, so the chip feeds the straps at
+their ends on the west and east edges or at bumps placed on them.
+
+4.2 Static drop
+---------------
+
+The specification shares its 3% static drop as 1.5% in the partition and
+1.5% in the top, since their drops add, so the chip's own grid up to the
+straps is outside that budget. The drop is given in the following table
+for the two feeds.
+
+==================== ================ ================ ========== ========================
+Feed                 mlse_branch      mlse_top         Sum        Run
+==================== ================ ================ ========== ========================
+every top strap      0.10% (1.22 mV)  0.38% (4.60 mV)  0.48%      closing sign-off
+edge-fed             0.11% (1.28 mV)  0.57% (6.79 mV)  0.67%      ``make edge-ir``, closing
+limit                1.5%             1.5%             3%         specification
+==================== ================ ================ ========== ========================
+
+The first feed puts a source on every top strap, because the chip's bumps
+are not placed at this level, and its figures are a lower bound. The
+edge-fed run feeds the top only at both ends of each TopMetal2 strap, and
+each partition where the top's TopMetal2 straps cross its TopMetal1. The
+chip must give the feed points it will provide (bump positions on the
+straps, or connections at their ends), and the drop of both levels must
+then be computed again from those points.
+
+5 Clocks
+========
+
+The three clocks are asynchronous to each other, and every crossing
+passes a synchronizer (specification, section 5.4), bound by one core or
+fabric cycle with no hold check. In shift mode all three ports carry the
+25 MHz tester clock. The clocks are given in the following table, with a
+setup uncertainty of 3% of the period (1.2 ns in shift mode).
+
+========= ====== ======================= ======= ============ ========== ===================
+Clock     Edge   Period, func            Shift   Setup unc.   Hold unc.  Domain
+========= ====== ======================= ======= ============ ========== ===================
+clk       north  7.30 ns (137 MHz)       40 ns   0.219 ns     0.05 ns    core, partitions
+fe_clk    west   16.276 ns (61.44 MHz)   40 ns   0.488 ns     0.05 ns    sample buffer write
+hclk      north  10.0 ns (100 MHz)       40 ns   0.30 ns      0.05 ns    AHB-Lite registers
+========= ====== ======================= ======= ============ ========== ===================
+
+The insertion delay from each clock port to the registers' clock pins, and
+the skew between those pins, are given in the following table. The
+partitions' registers are sinks of ``clk``.
+
+================= ======= ============== ============== ============ ==========
+Sinks             Corner  Delay, least   Delay, most    Skew         Sinks
+================= ======= ============== ============== ============ ==========
+clk, top          slow    2.014 ns       2.199 ns       0.185 ns     4,738
+clk, partitions   slow    1.994 ns       2.104 ns       0.110 ns     4 x 3,678
+fe_clk            slow    0.981 ns       1.022 ns       0.041 ns     151
+hclk              slow    1.183 ns       1.218 ns       0.034 ns     430
+clk, top          fast    0.835 ns       0.935 ns       0.100 ns     4,738
+clk, partitions   fast    0.866 ns       0.925 ns       0.059 ns     4 x 3,678
+fe_clk            fast    0.405 ns       0.430 ns       0.025 ns     151
+hclk              fast    0.487 ns       0.507 ns       0.020 ns     430
+================= ======= ============== ============== ============ ==========
+
+The figures come from ``make clock-report`` on the layouts of the closing
+sign-off, with sign-off's extraction of each corner. The partitions' clock
+pins are reached within 1 ps of each other (0.686 ns slow, 0.304 ns fast),
+and their registers then sit 1.31 to 1.42 ns (slow) behind the pin. The
+worst slew at a register's clock pin is 0.105 ns at the slow corner.
+
+The memories' clock pins have branches of their own that arrive ahead of
+the registers' mean, which adds read time and eases the macros' address
+and data hold (specification, section 6). The lead at the slow corner on
+extracted wires is given in the following table, from the same report.
+The register tree of ``fe_clk`` is delayed at its root so that its memories
+lead as the core's do.
+
+===================================== ======= ============= ============================================
+Memories                              Clock   Lead          Run
+===================================== ======= ============= ============================================
+tap memories, 3 per partition         clk     0.53-0.61 ns  clock report, closing sign-off
+survivor and sample buffer read side  clk     0.63-0.71 ns  clock report, closing sign-off
+sample buffer write side              fe_clk  0.49-0.57 ns  clock report, closing sign-off
+===================================== ======= ============= ============================================
+
+The block builds its trees from its clock ports, where the chip's tree
+ends. At each clock pin the chip must give the following.
+
+* A drive at least as strong as ``sg13g2_buf_4``, which the constraints put
+  on every input. The slow Liberty gives the pins 153 fF (``clk``), 38 fF
+  (``fe_clk``) and 102 fF (``hclk``), estimates.
+* An edge balanced against the block's registers, whose insertion delay the
+  Liberty views state. Any difference from the block's mean arrival adds to
+  or takes from the budgets of section 8.
+* Jitter within the uncertainty that the block was signed off with.
+
+6 Resets and test inputs
+========================
+
+Each domain has an active-low reset, given in the following table
+(specification, section 5.3).
+
+========== ======== ============================== ==========================================
+Reset      Domain   Assertion and release          Effect
+========== ======== ============================== ==========================================
+rst_n      clk      asynchronous, released by a    clears the core, the partitions and the
+                    two-stage synchronizer         sample buffer's read side
+fe_rst_n   fe_clk   asynchronous, released by a    empties the sample buffer
+                    two-stage synchronizer
+hresetn    hclk     released synchronously to      resets the AHB-Lite registers and the
+                    hclk by the fabric             core's copy of them
+========== ======== ============================== ==========================================
+
+The resets follow these rules.
+
+* Every reset must be held low for at least 70 ns in ``func`` mode, four
+  cycles of ``fe_clk``. The clocks must run meanwhile, because that time
+  covers the two-stage synchronizers of every domain the reset reaches.
+* ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+  requires, and the slave accepts a transfer in the first cycle after.
+* The resets may be applied alone or together, in any order. The register
+  set is sent to the core once after the later release of ``rst_n`` and
+  ``hresetn``.
+* After ``rst_n`` or ``hresetn`` the detector starts no symbol before a
+  write of 1 to CTRL.LOAD (Ports, Registers and Rules, section 4). A start
+  whose transfer a core reset cuts is lost and must be requested again.
+* No port accepts a transfer while the logic behind it is in reset, and
+  samples offered then are dropped without an overflow. After ``fe_rst_n``
+  rises, the first word taken is the one offered at the third ``fe_clk``
+  edge.
+
+The test inputs are given in the following table. Both are constant within
+a mode and meet logic at the port without a buffer
+(runs/2026-12-23_mlse_top_electrical.rst). The slow Liberty gives
+``test_mode`` 0.49 pF and ``scan_en`` 23 fF (estimates).
+
+=========== ====== ======= ======================================================
+Input       func   shift   Effect at 1
+=========== ====== ======= ======================================================
+test_mode   0      1       takes ``rst_n`` and ``fe_rst_n`` past their own reset
+                           synchronizers, straight to the clear pins
+scan_en     0      1       selects every flip-flop's scan input and opens every
+                           clock gate
+=========== ====== ======= ======================================================
+
+7 Scan
+======
+
+Every flip-flop of the block, 20,031 in all, is on one of 48 chains, and
+each chain holds the flip-flops of one clock. Chain n runs from
+``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. The
+chains are given in the following table, from the stitching reports of
+both levels. The scan shift of the routed netlists in the closing sign-off
+(``make scan-shift-branch scan-shift-top SCAN_STAGE=final``)
+measured every length as listed.
+
+============ ========= =============== ==============================================
+Chains       Clock     Length          Flip-flops
+============ ========= =============== ==============================================
+0 to 31      clk       459 or 460      partition r holds chains 8r to 8r+7, of
+                                       which 8r and 8r+4 hold 459
+32 to 45     clk       338 or 339      top, core domain
+46           fe_clk    151             top, sample buffer write side
+47           hclk      430             top, AHB-Lite registers
+============ ========= =============== ==============================================
+
+No chain ends on a synchronizer's first stage. The memories are not on the
+chains, and their BIST ports are tied off inside the block (README, section
+Memory and clock-cell map).
+
+The shift mode is constrained as given in the following table. Sign-off of
+the top found +23.22 ns of setup slack and +0.110 ns of hold slack in it.
+
+========================= =====================================================
+Item                      Value
+========================= =====================================================
+Shift clock               40 ns (25 MHz) into ``clk``, ``fe_clk`` and ``hclk``
+scan_en, test_mode        1 for the whole shift
+Resets                    inactive (high) for the whole shift
+Scan ports                12.0 ns in and out, 30% of the period
+Other ports               their functional budgets (section 8)
+Longest chain             460 flip-flops, 18.4 us a load
+========================= =====================================================
+
+A chip-level test tool should take the 48 chains as they are stitched, with
+the lengths above, and not reorder them. The trees of the three clocks are
+not balanced against each other, so a lockup latch must stand wherever the
+tool joins chains of different clocks, or a block chain to a chip chain on
+another clock. A capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
+not a mode of the constraints and was not timed. The tool should pulse one
+clock per capture, or mask the flip-flops that receive a crossing between
+clocks.
+
+8 Port timing
+=============
+
+Each budget is the part of the period that the outside may use, counted
+from the mean clock arrival at the block's registers of that clock. The
+minimum is the earliest that the outside may change a signal after that
+arrival. The budgets are given in the following table, and sign-off of the
+top met all of them in both modes at every corner.
+
+===================== ================================ ======== ====== ========= ======
+Interface             Ports                            Clock    Mode   Max       Min
+===================== ================================ ======== ====== ========= ======
+samples, in           ``smp_valid``, ``smp_data``      fe_clk   both   7.3 ns    0 ns
+decisions, in         ``dec_ready``                    clk      both   4.75 ns   0 ns
+decisions, out        ``dec_valid``, ``dec_data``      clk      both   4.75 ns   0 ns
+AHB-Lite, in          ``ahb_*`` inputs, ``hresetn``    hclk     both   5.0 ns    0 ns
+AHB-Lite, out         ``ahb_*`` outputs                hclk     both   5.0 ns    0 ns
+scan, chains 0 to 45  ``scan_in``, ``scan_out``        clk      func   2.19 ns   0 ns
+scan, chain 46        ``scan_in``, ``scan_out``        fe_clk   func   4.883 ns  0 ns
+scan, chain 47        ``scan_in``, ``scan_out``        hclk     func   3.0 ns    0 ns
+scan, every chain     ``scan_in``, ``scan_out``        chain's  shift  12.0 ns   0 ns
+===================== ================================ ======== ====== ========= ======
+
+``rst_n`` and ``fe_rst_n`` are asynchronous and have no budget. The
+constraints bound their path inside the block, from the port to the
+synchronizers, by one core cycle (7.30 ns), or one shift period in shift
+mode. The path of ``hresetn`` into the core domain is bound by one fabric
+cycle from the port (runs/2026-12-23_mlse_top_cts.rst).
+
+The mean clock arrival at the top's registers, from which the budgets
+count, is given in the following table as the top's closing sign-off run
+measured it.
+
+========= =========== =========== ===========
+Clock     slow        typ         fast
+========= =========== =========== ===========
+clk       2.089 ns    1.318 ns    0.877 ns
+fe_clk    0.995 ns    0.627 ns    0.423 ns
+hclk      1.200 ns    0.751 ns    0.497 ns
+========= =========== =========== ===========
+
+The budgets hold with every input driven by ``sg13g2_buf_4`` and every
+output loaded with 10 fF. The Liberty views give each pin's capacitance,
+up to 0.29 pF on ``ahb_wdata`` with the block's wire to its port buffer,
+and a limit of 0.30 pF on the outputs. A chip that drives or loads the
+ports otherwise must time the interfaces again with the views and its own
+wires.
+
+9 Open points
+=============
+
+The open points listed with the sign-off configuration
+(``signoff/pending``) are given in the following table by their keys.
+
+================ ==========================================================================
+Key              Reason
+================ ==========================================================================
+ir-sources       The chip's bumps are not placed at this level, so the static drop is
+                 bounded on both sides: fed over every top strap, and fed only at the
+                 TopMetal2 strap ends on the die edge and at the strap crossings over the
+                 partitions (section 4.2). Chip integration must feed every TopMetal2
+                 strap of both nets at its two ends or nearer the middle of the die, and
+                 compute the drop again from its own feed points.
+frame-mark       The frame mark is set on the first training symbol of each preamble
+                 (specification, section 4.4). The deinterleaver that takes the decisions
+                 must still agree to that meaning.
+================ ==========================================================================
+
+10 sky130 reference
+===================
+
+sky130 is kept as a synthesized reference of the whole design and is not
+handed over. The same RTL is synthesized flat for both kits with per-kit
+wrappers for the memories and clock gates, sky130 only at its typical
+corner, where its memory macro alone is characterized. The testbench runs
+at gate level on both netlists without delays, and ``make stream-compare``
+compares their decision streams decision by decision. ``make remap-check``
+matches every memory and clock-gate instance of both netlists to one row of
+the map and checks that every IHP BIST pin is tied to 0, and
+``make sky130-reference`` runs all of it (runs/2026-12-23_sky130_reference.rst,
+RTL of commit 3a86cb5). In the closing sign-off the streams
+were equal in all 11 runs that give decisions, and every instance matched.
+The map by role, with cells and counts on each kit, is kept in the README
+(section Memory and clock-cell map).

@@ -19,48 +19,59 @@ runs are listed in tools/README.rst.
 
 ## Targets and results
 
-Both levels passed a whole run of the sign-off command (SIGNOFF PASS), and
-the project's own checks passed on the same layouts, also when rebuilt from
-a clean checkout. The following table
-gives each target of the requirements against the measured figure, with
-the run that made it. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and extracted parasitics unless the row says otherwise.
+This is release 1.0. Both levels passed a whole run of the sign-off command
+(SIGNOFF PASS), and the project's own checks passed on the same layouts,
+which were built at commit 98cc1ed and signed off in
+runs/2026-12-24_closure_signoff.rst. `make signoff` from a clean checkout
+of the release commit rebuilt them and passed again
+(runs/2026-12-24_release_1.0.rst). The following table gives each target of
+the requirements against the measured figure, with the run that made it.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and extracted
+parasitics unless the row says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/2026-12-24_mlse_branch_signoff.rst, 7c236b3 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/2026-12-24_mlse_top_signoff.rst, 7c236b3 |
-| Core clock | 7.30 ns, setup met | partition +0.424 ns, top +0.752 ns, flat +0.424 ns | sign-off runs; `make flat-timing` |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.650 ns and +1.049 ns | `make flat-timing` |
-| Hold, slow and fast | met with 50 ps uncertainty | partition +0.114 ns, top +0.108 ns, flat +0.106 ns (fast) | sign-off runs; `make flat-timing` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closing sign-off |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing sign-off |
+| Core clock | 7.30 ns, setup met | partition +0.217 ns, top +0.993 ns, flat +0.217 ns | sign-off; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.554 ns and +1.183 ns | `make flat-timing` |
+| Hold, slow and fast | met with 50 ps uncertainty | partition +0.116 ns, top +0.110 ns, flat +0.110 ns (fast) | sign-off; `make flat-timing` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in both modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, and shift at 25 MHz | both met; shift setup +22.8 ns flat | `make flat-timing` |
+| Modes | func, and shift at 25 MHz | both met; shift setup +23.19 ns flat | `make flat-timing` |
 | Scan | full scan, chains of at most 500 | partition 8 chains of 460; top 14 of 339 (clk), 151 (fe_clk), 430 (hclk); every chain shifts | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
-| Utilization per partition | 52% | 51.9% placed, 53% routed | runs/2026-12-23_placement.rst; runs/2026-12-23_mlse_branch_final.rst |
+| Utilization per partition | 52% | 51.9% placed at the first placement, 53.2% routed | runs/2026-12-23_placement.rst; sign-off `placement` |
+| Outline | at most 1,380,000 um2 (partition) and 7,260,000 um2 (top) | 1,349,814 um2 and 7,099,531 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.16%, top 0.38% (fed over every top strap, a lower bound) | sign-off `ir` |
-| Partition size | 17,000 cells planned | 17,614 cells with LANES = 4 | runs/2026-12-23_first_synthesis.rst |
+| Static IR drop | 1.5% per level, 3% in all | fed over every top strap: partition 0.10%, top 0.38%; edge-fed: partition 0.11%, top 0.57% | sign-off `ir`; `make edge-ir` |
+| Power, workload | none set | partition 19.38 mW, top 93.61 mW with four partitions | sign-off `power` |
+| Partition size | 17,000 cells planned | 17,524 cells with LANES = 4 | sign-off `size` |
 | Symbol period | 64 x 8 / LANES + 16 cycles | 144 cycles at LANES = 4 (0.95 Msym/s) | testbench `workload` |
-| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs and 3 directed runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 | sign-off `bench`, `coverage`, `mutants` |
+| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs and 3 directed runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | sign-off `bench`, `coverage`, `mutants`; runs/2026-12-24_mutants.rst |
 | Four-state after reset | no unknown control output | none, on the RTL and the synthesized netlists | `make xcheck-rtl xcheck-netlist` |
-| sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare`; runs/2026-12-23_sky130_reference.rst |
+| sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances matched | `make remap-check` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations at both levels | sign-off `drc`, `lvs`, `antenna` |
 
-The SDCs set no limit on clock-path slew, so the project has no clock slew
-script of its own. The sign-off command's limit of 150 ps at the registers'
-clock pins holds at both levels.
+The clock trees are measured by `make clock-report` (runs/2026-12-24_clock_trees.rst).
+At the slow corner the core clock reaches the top's registers at 2.09 ns on
+average with 0.185 ns of skew, and the partition's at 1.37 ns with 0.109 ns.
+The memories lead their registers by 0.49 to 0.71 ns. The SDCs set no
+limit on clock-path slew, so the project has no clock slew check of its
+own. The sign-off command's limit of 150 ps at the registers' clock pins
+holds at both levels.
 
 ## Status
 
-The design is signed off: `make signoff` from a clean checkout at commit
-b7a6ad9 gave SIGNOFF PASS at both levels, and every own check passed
-(runs/2026-12-24_clean_signoff.rst). The RTL is frozen at commit 1b7abc6
-(runs/2026-12-23_rtl_freeze.rst). The points that remain open for chip
-integration, such as the real supply feed points for the static drop and
-the frame mark's agreement with the deinterleaver, are listed in
-signoff/pending.
+Release 1.0 is signed off at both levels. The RTL was frozen at commit
+1b7abc6 and changed once since, for the review of the signed-off levels
+(runs/2026-12-24_rtl_review.rst). doc/release_notes.rst lists every change
+since the freeze with its reason. Two points remain open for chip
+integration, as signoff/pending lists them: the real supply feed points,
+against which the static drop must be computed again, and the agreement of
+the frame mark's definition with the deinterleaver. doc/integration.rst
+gives the views, outline, power, clocks, resets, scan and port timing for
+placing the block on a chip.
 
 ## Building and testing
 
@@ -71,7 +82,13 @@ The checks of every landing run with
 which runs the reference model's self-test, the lock, design, testbench and
 mutant checks of the sign-off command, the partition's flow through
 placement with its equivalence proof and floorplan check, and the early
-constraint checks of both levels. `make help` lists the flow's targets.
+constraint checks of both levels. `make signoff` rebuilds both levels from
+a clean checkout to GDS and runs both whole sign-offs and the project's own
+checks, and `make handoff` then writes the hand-off set under
+build/handoff with a manifest and checksums. `make edge-ir`,
+`make clock-report` and `make exceptions` give the edge-fed drop, the clock
+trees and the endpoints of every timing exception. `make help` lists the
+flow's targets.
 
 Tools needed: the installed sign-off command `signoff` (its verdict
 SIGNOFF PASS alone means signed off), and the synthesis, layout, simulation
