@@ -59,7 +59,10 @@ HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) \
 # of the DEF it extracted equals that DEF, because a rerun of the final
 # stage rewrites the same DEF with a new date.
 .PHONY: handoff
-handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py
+# The views' rules stand later in the Makefile, so their stamps are named
+# here in full.
+handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) \
+    $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/views/views.ok)
 	@status=0; for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "missing $$file"; status=1; }; \
 	done; exit $$status
