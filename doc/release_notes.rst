@@ -10,9 +10,9 @@ MLSE Detector: Release Notes
 1 Release 1.0
 =============
 
-Release 1.0 is the commit that adds this note. Both levels gave SIGNOFF PASS
-in a ``make signoff`` from a clean checkout of that commit, and ``make handoff``
-built the hand-off set from the same build (runs/2026-12-24_release_1.0.rst).
+Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both
+levels gave SIGNOFF PASS in a ``make signoff`` from a clean checkout of that
+commit, and ``make handoff`` built the hand-off set from the same build.
 The RTL was frozen at commit 1b7abc6. The changes since the freeze are
 listed in the following table with their reasons.
 
@@ -38,6 +38,8 @@ edd1f2b   the hand-off set carries the SPEF of each RC   the hand-off held one n
           corner and self-contained constraints          that need the sign-off installation
 e50cb03   the reset_fe run resets the core with the      two control mutants of the partition survived
           clocks stopped in test mode                    (runs/2026-12-24_mutants.rst)
+0cf0780   make handoff waits for both levels' views      a clean build's hand-off found the top's views
+          and the sky130 synthesis report                missing (runs/2026-12-24_release_1.0.rst)
 ========= ============================================== ==================================================
 
 The open points of the release are those of the pending list of the
