@@ -440,6 +440,10 @@ frame-mark       The frame mark is set on the first training symbol of each prea
                  must still agree to that meaning.
 ================ ==========================================================================
 
+The sign-off DRC runs of both levels leave out the kit's density rules,
+and the layouts carry no metal fill, so the chip must fill the block's area
+and check density on the chip.
+
 10 sky130 reference
 ===================
 

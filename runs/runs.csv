@@ -18,3 +18,6 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-24,both,clean signoff,b7a6ad9,0.424,0.0,0.108,0,0,,2026-12-24_clean_signoff.rst
 2026-12-24,mlse_branch,signoff,98cc1ed,0.217,0.0,0.116,0,0,707264,2026-12-24_closure_signoff.rst
 2026-12-24,mlse_top,signoff,98cc1ed,0.993,0.0,0.110,0,0,6453372,2026-12-24_closure_signoff.rst
+2026-12-24,both,clean signoff,547b969,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst
+2026-12-24,both,clean signoff and hand-off,6b68c2a,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst
+2026-12-24,both,release,6b68c2a,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst

@@ -51,7 +51,7 @@ parasitics unless the row says otherwise.
 | Four-state after reset | no unknown control output | none, on the RTL and the synthesized netlists | `make xcheck-rtl xcheck-netlist` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances matched | `make remap-check` |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean, 0 antenna violations at both levels | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations at both levels; density rules not run, no metal fill | sign-off `drc`, `lvs`, `antenna` |
 
 The clock trees are measured by `make clock-report` (runs/2026-12-24_clock_trees.rst).
 At the slow corner the core clock reaches the top's registers at 2.09 ns on
@@ -63,15 +63,18 @@ holds at both levels.
 
 ## Status
 
-Release 1.0 is signed off at both levels. The RTL was frozen at commit
-1b7abc6 and changed once since, for the review of the signed-off levels
-(runs/2026-12-24_rtl_review.rst). doc/release_notes.rst lists every change
-since the freeze with its reason. Two points remain open for chip
-integration, as signoff/pending lists them: the real supply feed points,
-against which the static drop must be computed again, and the agreement of
-the frame mark's definition with the deinterleaver. doc/integration.rst
-gives the views, outline, power, clocks, resets, scan and port timing for
-placing the block on a chip.
+Release 1.0 is commit 6b68c2a, and it is signed off at both levels. A clean
+checkout of it gave SIGNOFF PASS at both levels in `make signoff` and in
+`signoff run --release`, every own check passed, and `make handoff` built
+the hand-off set (runs/2026-12-24_release_1.0.rst). The RTL was frozen at
+commit 1b7abc6 and changed once since, for the review of the signed-off
+levels (runs/2026-12-24_rtl_review.rst). doc/release_notes.rst lists every
+change since the freeze with its reason. Two points remain open for chip
+integration, as signoff/pending lists them. The chip must give the real
+supply feed points, against which the static drop is computed again, and
+the frame mark's definition must be agreed with the deinterleaver.
+doc/integration.rst gives the views, outline, power, clocks, resets, scan
+and port timing for placing the block on a chip.
 
 ## Building and testing
 
