@@ -96,14 +96,16 @@ set_input_delay {*}$front -min 0.0 [get_ports fe_rst_n]
 
 # rst_n is asserted asynchronously and released through the core's
 # two-stage reset synchronizer, so it reaches only the clear pins of that
-# synchronizer and the first stages of the synchronizers that take it into
-# the fe_clk and hclk domains. The bound keeps the assertion within one core
+# synchronizer, the first stages of the synchronizers that take it into the
+# fe_clk and hclk domains, and the synchronizer's test-mode bypass mux, where
+# case analysis stops it. The bound keeps the assertion within one core
 # cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# fe_rst_n reaches only the front end's reset synchronizer and the first
-# stages of the synchronizers in the clk and hclk domains, in the same way.
+# fe_rst_n reaches only the front end's reset synchronizer with its bypass
+# mux and the first stages of the synchronizers in the clk and hclk domains,
+# in the same way.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports fe_rst_n]
 set_false_path -hold -from [get_ports fe_rst_n]
 

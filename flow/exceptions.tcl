@@ -33,7 +33,7 @@ proc sdc_line {} {
 }
 
 foreach command {set_max_delay set_false_path set_multicycle_path} {
-    rename ::sta::$command {}
+    rename ::sta::$command ::sta::held_$command
     if {[info commands ::$command] ne ""} { rename ::$command {} }
     proc ::sta::$command {args} [format {
         lappend ::exceptions [list [::sdc_line] %s $args]
@@ -58,7 +58,7 @@ set ::sta_gated_clock_checks_enabled 1
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
-set kinds {reset D scan gate_enable memory partition port other}
+set kinds {reset D scan gate_enable memory partition port stopped other}
 
 proc pin_kind {pin} {
     if {[$pin is_top_level_port]} { return port }
@@ -73,7 +73,8 @@ proc pin_kind {pin} {
         D               { return D }
         SCD - SCE       { return scan }
     }
-    return other
+    if {![$pin is_load]} { return other }
+    return stopped
 }
 
 proc pin_module {pin} {
@@ -130,6 +131,20 @@ foreach exception $exceptions {
             set pin [[$end path] pin]
             dict set found [get_full_name $pin] $pin
         }
+    }
+
+    # Case analysis can stop a path short of any check, as at the test-mode
+    # bypass of a reset synchronizer. Such a pin ends the exception's paths
+    # too, but only a path delay shows it, so one is set for the search.
+    if {[lsort -unique [dict keys $points]] eq "-from"} {
+        ::sta::held_set_max_delay 1000 {*}$points
+        set ends [find_timing_paths -path_delay max {*}$points \
+            -group_path_count 10000000 -endpoint_path_count 1]
+        foreach end $ends {
+            set pin [[$end path] pin]
+            if {[pin_kind $pin] eq "stopped"} { dict set found [get_full_name $pin] $pin }
+        }
+        unset_path_exceptions {*}$points
     }
 
     set counts [dict create]
