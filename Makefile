@@ -286,9 +286,27 @@ signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 # The targets that the sign-off command does not measure. Flat timing reads
 # the parasitics that the sign-off runs extract.
 .PHONY: own-checks
-own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare
+own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare \
+    cell-count
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
+
+# ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+# Synthesized and placed cells of both levels against the estimates, with
+# the cells that layout adds counted by kind.
+CELL_COUNT := $(BUILD)/checks/cell_count.rpt
+
+.PHONY: cell-count
+cell-count: $(CELL_COUNT)
+
+$(CELL_COUNT): scripts/cell_count.py $(foreach level,mlse_branch mlse_top,\
+    $(BUILD)/$(level)/synth/netlist.v $(BUILD)/$(level)/final/final.def)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_count.py \
+	    --partition $(BUILD)/mlse_branch/synth/netlist.v $(BUILD)/mlse_branch/final/final.def \
+	    --top $(BUILD)/mlse_top/synth/netlist.v $(BUILD)/mlse_top/final/final.def -o $@ || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
@@ -319,4 +337,4 @@ help:
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
-	@echo "  make check-floorplan-cases | sim"
+	@echo "  make check-floorplan-cases | sim | cell-count"
