@@ -240,6 +240,44 @@ At 8 lanes the winners of group g reach the partition at cycle 10, one cycle
 after the first read of group g+2. The hold buffer therefore keeps the taps of
 three groups. At 4 lanes two would suffice.
 
+3.4 Tap hold slots
+------------------
+
+The three group slots of the hold buffer are taken in turn, so the slot of
+group g is loaded next by the group three places later, in the same symbol
+or the next. In the numbering of section 3.2, a group loads the sample, step
+shift and write page of its slot at cycle 1 of its first issue, and the taps
+of each predecessor at cycle 2 of that predecessor's read. The LMS update
+fetches the group's eight winners at cycles 11 to 18 of its last issue.
+
+A slot must not be loaded before the cycle of the last fetch from its
+previous group. A load in that cycle is allowed, because the fetch takes the
+old contents at the same clock edge. A group takes 64 / LANES issue cycles,
+so the slot's next load comes 3 * 64 / LANES + 1 cycles after the group's
+first issue and its last fetch 64 / LANES + 17 cycles after it. The margin
+is therefore::
+
+   M = 2 * 64 / LANES - 16
+
+M holds for the sample, step and page, and the taps have one cycle more.
+Across a symbol boundary the 16 idle cycles of section 3.1 are added. The
+following table gives a group's issue cycles and the margins in cycles at
+both settings of LANES, which agree with those measured in the tap hold
+margin record of the runs.
+
+======= ============ ============ ============ ==============
+LANES   Issue cycles Fields       Taps         Across symbols
+======= ============ ============ ============ ==============
+4       16           16           17           32
+8       8            0            1            16
+======= ============ ============ ============ ==============
+
+With symbols at the shortest spacing, the next symbol's first group load
+falls in the cycle of the last fetch of group 7. The fetches of the last
+groups must therefore take the sample, step and page from their slots, not
+from the issue registers. The RTL asserts the slot rule in simulation, and
+also that a slot changes only at its own loads.
+
 4 Survivors and decisions
 =========================
 

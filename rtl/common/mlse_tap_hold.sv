@@ -197,4 +197,81 @@ module mlse_tap_hold
   assign fetch_step   = fetch_group.step;
   assign fetch_page   = fetch_group.page;
 
+  // --------------------------------------------------------------------------
+  // Slot checks
+  // --------------------------------------------------------------------------
+  // The LMS update fetches a group's eight successors on consecutive cycles
+  // from fetch_first on. A slot is owed from the load of its last entry until
+  // the last of these fetches. A load may share the edge of that last fetch,
+  // which still takes the old contents.
+  logic [2:0]       fetch_left;
+  logic             fetch_last;
+  logic [SLOTS-1:0] owed;
+
+  assign fetch_last = !fetch_first && fetch_left == 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_left <= '0;
+      owed       <= '0;
+    end else begin
+      if (fetch_first) begin
+        fetch_left <= 3'd7;
+      end else if (fetch_left != 3'd0) begin
+        fetch_left <= fetch_left - 3'd1;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (entry_load[slot*8+7]) begin
+          owed[slot] <= 1'b1;
+        end else if (fetch_last && fetch_slot == 2'(slot)) begin
+          owed[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Copies of the slots on the free-running clock, loaded with the enables of
+  // the slots' own gates
+  group_t                     group_copy [SLOTS];
+  logic [2:0][TAP_WORD_W-1:0] entry_copy [ENTRIES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        group_copy[slot] <= '0;
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_copy[entry] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (group_load[slot] || scan_en) begin
+          group_copy[slot] <= s1_group;
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_load[entry] || scan_en) begin
+          entry_copy[entry] <= read_taps;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (group_load[slot] || entry_load[slot*8 +: 8] != '0) begin
+          assert (!owed[slot] || (fetch_last && fetch_slot == 2'(slot)))
+            else $error("tap hold slot %0d loaded before the last fetch of its group", slot);
+        end
+        assert (group_q[slot] === group_copy[slot])
+          else $error("tap hold slot %0d changed its group fields without a load", slot);
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        assert (entry_q[entry/8][entry%8] === entry_copy[entry])
+          else $error("tap hold slot %0d changed its entry %0d without a load", entry / 8, entry % 8);
+      end
+    end
+  end
+
 endmodule
