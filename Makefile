@@ -59,6 +59,7 @@ include tools/sky130.mk
 -include tools/clocks.mk
 -include tools/exceptions.mk
 -include tools/handoff.mk
+-include tools/views.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -98,7 +99,10 @@ SCRIPT_9_route     := detail_route
 SCRIPT_10_eco      := eco
 SCRIPT_final       := final
 
-FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(PNR_HOOKS)
+# The top's stages time the partitions by their views, so a new view
+# reruns them.
+FLOW_VIEWS_mlse_top := $(foreach corner,slow typ fast,$(BRANCH_VIEWS)/mlse_branch_$(corner).lib)
+FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(PNR_HOOKS) $(FLOW_VIEWS_$(1))
 
 # $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs,
 # $(5) stages of other levels that the floorplan needs, $(6) layouts of
@@ -192,26 +196,46 @@ $(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mls
 # Views of routed levels
 # ----------------------------------------------------------------------------
 # Each corner's Liberty is written from the routed level in a session of
-# its own, from the functional constraints without their driving cells.
-# The top reads the partition's; the top's own go to the hand-off.
+# its own, from the functional constraints without their driving cells,
+# on that corner's own extraction. The top reads the partition's; the
+# top's own go to the hand-off.
 TOP_VIEWS := $(BUILD)/mlse_top/views
 
-# $(1) level, $(2) folder of its views
+# OpenROAD extracts each RC corner from the routed DEF, as sign-off does.
+# $(1) level, $(2) LEF files of hardened blocks
+views_rc_cmd = $(foreach corner,slow fast typ,\
+    LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(corner) PLATFORM_DIR=$(PLATFORM_DIR) \
+    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS) $(2)" \
+    openroad -no_splash -exit flow/views_rc.tcl > $(BUILD)/$(1)/logs/views_rc_$(corner).log 2>&1 &&) true
+
+# $(1) level, $(2) folder of its views, $(3) LEF files of hardened blocks
 define views_rules
 $(2)/views.ok: $(BUILD)/$(1)/gds.ok FORCE
 	@mkdir -p $(2)
 	grep -v set_driving_cell constraints/$(1).func.sdc > $(2)/views.sdc
-	$$(call guard,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.spef $(2)/views.sdc flow/views.tcl $(call FLOW_COMMON,$(1)),$$(call views_cmd,$(1)))
+	$$(call guard,$$@,$(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/final.def $(3) $(2)/views.sdc flow/views_rc.tcl flow/views.tcl $(call FLOW_COMMON,$(1)),$$(call views_rc_cmd,$(1),$(3)) && $$(call views_cmd,$(1)))
 
 .PHONY: $(1)-views
 $(1)-views: $(2)/views.ok
 endef
 
-$(eval $(call views_rules,mlse_branch,$(BRANCH_VIEWS)))
-$(eval $(call views_rules,mlse_top,$(TOP_VIEWS)))
+$(eval $(call views_rules,mlse_branch,$(BRANCH_VIEWS),))
+$(eval $(call views_rules,mlse_top,$(TOP_VIEWS),$(BRANCH_VIEWS)/mlse_branch.lef))
 
 .PHONY: views
 views: $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
+
+# Each corner's parasitics against sign-off's extraction of the same
+# layout, net by net, once a sign-off run has left them in the build.
+SIGNOFF_RC_slow := slow_1p08V_125C
+SIGNOFF_RC_typ  := typ_1p20V_25C
+SIGNOFF_RC_fast := fast_1p32V_m40C
+
+.PHONY: views-spef
+views-spef:
+	$(PYTHON) scripts/views_compare.py spef --tolerance 1e-4 \
+	  $(foreach level,mlse_branch mlse_top,$(foreach corner,slow typ fast,--pair \
+	  $(BUILD)/$(level)/views/$(level)_$(corner).spef $(BUILD)/signoff/$(level)/parasitics/$(SIGNOFF_RC_$(corner)).spef))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -287,7 +311,7 @@ signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 # the parasitics that the sign-off runs extract.
 .PHONY: own-checks
 own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare \
-    cell-count
+    cell-count views-spef views-compare views-top
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 

@@ -58,8 +58,8 @@ GDS                 ``LEVEL.gds``                    layout with its cells, memo
 LEF abstract        ``LEVEL.lef``                    outline, pins with antenna data, supply
                                                      straps, obstructions
 Liberty             ``LEVEL_slow.lib``,              timing model of the routed level, one
-                    ``LEVEL_typ.lib``,               corner each, with clock insertion delays
-                    ``LEVEL_fast.lib``
+                    ``LEVEL_typ.lib``,               corner each, from that corner's own
+                    ``LEVEL_fast.lib``               extraction, with clock insertion delays
 Netlist             ``LEVEL.v``                      routed level with its scan chains
 SPEF                ``LEVEL.slow_1p08V_125C.spef``,  sign-off's extraction of the routed
                     ``LEVEL.typ_1p20V_25C.spef``,    level at each RC corner: max RC, nominal,
@@ -78,6 +78,31 @@ constraints in ``constraints/`` compute the port delays from the mean
 clock arrival with a procedure of the sign-off installation, so they serve
 only on a machine that has it.
 
+Each corner's Liberty view is written from that corner's own extraction of
+the routed level. OpenROAD extracts the routed DEF with the platform's rules
+and the technology LEF's via resistances, and scales every capacitance by
+1.12 at the slow corner and by 0.88 at the fast one, resistance unchanged,
+as sign-off does. The router then writes the view from that SPEF, one corner
+a session. The following table compares these views with those of the
+earlier flow, which took every corner from the router's one nominal
+extraction. The figures were measured on the layouts of release 1.0 (Run
+record: timing views from each corner's extraction, sections 3 to 5).
+
+================================================ =================== ===================
+Comparison                                       Nominal extraction  Corner extraction
+================================================ =================== ===================
+each net's capacitance and resistance against    3% more C and 23%   within 1e-5 of
+sign-off's, ``make views-spef``                  of R in total (typ) each net
+partition's slow view against the routed         up to 0.045 ns      within 0.001 ns
+partition on sign-off's slow extraction, setup
+requirement of each port group,
+``make views-compare``
+same, clock-to-output delay of each port group   up to 0.180 ns      within 0.002 ns
+top through the partition views against flat     up to 0.065 ns      within 0.003 ns
+timing, paths between registers across the
+partitions, slow and fast, ``make views-top``
+================================================ =================== ===================
+
 The routed netlists were proved equal to the RTL (``make mlse_branch-eq-final``
 and ``make mlse_top-eq-final``, the latter with the partitions and memories
 as boxes).
@@ -93,8 +118,6 @@ top's sign-off timing across the          the partition's Liberty      ``make fl
 partition boundary                        abstract                     sign-off, setup +0.217 ns (clk),
                                                                        +3.554 ns (fe_clk), +1.183 ns (hclk)
                                                                        slow, hold +0.110 ns fast
-Liberty views and their insertion delays  one nominal extraction       sign-off timing of each level with its
-                                                                       extraction per corner
 memory clock slew of 24 to 31 ps,         typical corner               ``make clock-report``: at most 0.049 ns
 runs/2026-12-23_mlse_top_electrical.rst                                at the memories' pins, slow corner
 static drop (section 4)                   a source on every top strap  edge-fed, 0.11% and 0.57%

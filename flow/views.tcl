@@ -10,14 +10,14 @@ set views  $build/views
 file mkdir $views
 
 # Behind the tree the port budgets follow the registers, as in the level's
-# own sign-off.
+# own sign-off. The parasitics are this corner's own extraction.
 set ::clock_tree_built 1
 read_db $build/final/final.odb
 read_corner $corner
 read_sdc $views/views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_spef $build/final/final.spef
+read_spef $views/${level}_$corner.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
