@@ -332,6 +332,16 @@ $(CELL_COUNT): scripts/cell_count.py $(foreach level,mlse_branch mlse_top,\
 	    --partition $(BUILD)/mlse_branch/synth/netlist.v $(BUILD)/mlse_branch/final/final.def \
 	    --top $(BUILD)/mlse_top/synth/netlist.v $(BUILD)/mlse_top/final/final.def -o $@ || { rm -f $@; exit 1; }
 
+# Each report of the view and cell count checks under tests/cases must give
+# the listed faults.
+.PHONY: report-cases
+report-cases:
+	$(call run_cases,$(wildcard tests/cases/views_arcs_*),$(PYTHON) scripts/views_compare.py arcs \
+	  --level $$case/level.rpt --view $$case/view.rpt --tolerance 0.005)
+	$(call run_cases,$(wildcard tests/cases/cell_count_*),$(PYTHON) scripts/cell_count.py \
+	  --partition $$case/partition.v $$case/partition.def --top $$case/top.v $$case/top.def \
+	  -o /dev/null)
+
 # ----------------------------------------------------------------------------
 # Floorplan checker
 # ----------------------------------------------------------------------------

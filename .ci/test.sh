@@ -21,6 +21,7 @@ step "partition lock, design, bench, coverage" \
 step "flat timing and scan checker cases" make checks-cases
 step "four-state checker case" make xcheck-fixture
 step "stream comparison cases" make check-stream-cases
+step "view and cell count cases" make report-cases
 
 # Partition flow through global placement, equivalence, floorplan
 step "partition flow" bash .ci/flow.sh
