@@ -333,7 +333,9 @@ ends before the next one starts.
 
 The reliability of the decision made after symbol n is
 min(255, margin >> rs), where rs is the reliability shift taken at symbol n's
-first issue.
+first issue. When the sample of symbol n carries the training flag and the
+taps have converged, the margin is close to the training penalty of section
+2.4, so the decision reads 255 at any reliability shift below 9.
 
 The frame mark is set on the decision for symbol m when the sample of
 symbol m carries the training flag and either m is the first symbol after the

@@ -274,13 +274,19 @@ def main():
     OUT.mkdir(parents=True, exist_ok=True)
     cases = []
 
+    # Each case's reliability shift keeps most margins inside the 8-bit range,
+    # so that a metric error in one branch shows in the reliabilities. Cases
+    # whose preambles are a large part of the run take 9. Once the taps have
+    # converged, a margin taken in training is close to the training penalty
+    # and reads 255 at any lower shift.
+
     # Sustained traffic over three frames
     workload = plain("workload", 101, [(32, 120), (24, 110), (16, 100)], 5, 32, 7, seed_error=0.3)
     workload.expect()
     cases.append(workload)
 
     # Flat channel of amplitude 400, zero seeds, step shift 6
-    training = plain("training", 102, [(120, 100)], 6, 16, 5, zero_seeds=True, noise=8.0,
+    training = plain("training", 102, [(120, 100)], 6, 16, 9, zero_seeds=True, noise=8.0,
                      channel_args={"flat": 400, "spin": 0})
     training.expect()
     cases.append(training)
@@ -296,19 +302,19 @@ def main():
     cases.append(backpressure)
 
     # Each reset alone in mid-traffic
-    for name, seed in (("core", 110), ("fe", 112)):
-        first = plain(f"{name}_a", seed, [(24, 96)], 5, 16, 7)
+    for name, seed, relshift in (("core", 110, 7), ("fe", 112, 8)):
+        first = plain(f"{name}_a", seed, [(24, 96)], 5, 16, relshift)
         first.trigger = 40
         first.expect()
         # The registers keep their values through these resets
-        second = plain(f"{name}_b", seed + 1, [(20, 40)], 5, 16, 7)
+        second = plain(f"{name}_b", seed + 1, [(20, 40)], 5, 16, relshift)
         second.seeds = first.seeds
         second.expect()
         cases += [first, second]
     fabric_a = plain("fabric_a", 114, [(24, 96)], 5, 16, 7)
     fabric_a.trigger = 60
     fabric_a.expect()
-    fabric_b = continuation("fabric_b", fabric_a, 60, 68, 52, 9, plain("fabric_new", 115, [(20, 40)], 4, 20, 3))
+    fabric_b = continuation("fabric_b", fabric_a, 60, 68, 52, 9, plain("fabric_new", 115, [(20, 40)], 4, 20, 9))
     cases += [fabric_a, fabric_b]
 
     # Minimum-length resets: traffic, then recovery with the same or new settings
@@ -318,16 +324,16 @@ def main():
     min_b1 = plain("min_b1", 121, [(12, 12)], 5, 8, 7)
     min_b1.seeds = min_a.seeds
     min_b1.expect()
-    min_b2 = plain("min_b2", 121, [(12, 12)], 4, 10, 3)
+    min_b2 = plain("min_b2", 121, [(12, 12)], 4, 10, 9)
     min_b2.expect()
     min_bv = continuation("min_bv", min_a, len(min_a.samples), len(min_a.samples), 9,
                           len(min_a.samples) - 8, min_b2)
     cases += [min_a, min_b1, min_b2, min_bv]
 
     # Handshake sweep: two settings on one short stream
-    sweep_a = plain("sweep_a", 130, [(8, 6)], 5, 8, 3)
+    sweep_a = plain("sweep_a", 130, [(8, 6)], 5, 8, 8)
     sweep_a.expect()
-    sweep_b = plain("sweep_b", 130, [(8, 6)], 7, 8, 6)
+    sweep_b = plain("sweep_b", 130, [(8, 6)], 7, 8, 7)
     sweep_b.samples = sweep_a.samples
     sweep_b.seeds = sweep_a.seeds
     sweep_b.expect()
@@ -337,7 +343,7 @@ def main():
     cases.append(shift_change("midrun_step", 140, "step", 6, 1, 40, 8, 12))
     # A traceback this deep is still running when the next symbol's first
     # group is written
-    cases.append(shift_change("midrun_rel", 141, "relshift", 6, 9, 40, 8, 40))
+    cases.append(shift_change("midrun_rel", 141, "relshift", 8, 7, 40, 8, 40))
     depth = plain("midrun_depth", 142, [(24, 76)], 5, 12, 7)
     depth.trigger = 40
     depth.new_value = 40
@@ -347,7 +353,7 @@ def main():
     cases += [depth, depth2]
 
     # Frame marks: preambles at the start, of one symbol, back to back, at the end
-    frames = plain("frames", 150, [(1, 9), (6, 1), (1, 1), (3, 20), (12, 30), (1, 0), (2, 12), (5, 0)], 5, 8, 7)
+    frames = plain("frames", 150, [(1, 9), (6, 1), (1, 1), (3, 20), (12, 30), (1, 0), (2, 12), (5, 0)], 5, 8, 9)
     frames.expect()
     cases.append(frames)
 
