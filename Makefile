@@ -311,7 +311,7 @@ signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 # the parasitics that the sign-off runs extract.
 .PHONY: own-checks
 own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare \
-    cell-count views-spef views-compare views-top
+    cell-count views-spef views-compare views-top clock-slew
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 
@@ -371,4 +371,4 @@ help:
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
-	@echo "  make check-floorplan-cases | sim | cell-count"
+	@echo "  make check-floorplan-cases | sim | cell-count | clock-slew | report-cases"

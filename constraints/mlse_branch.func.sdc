@@ -12,6 +12,9 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
 set_clock_uncertainty -hold  0.05                    [get_clocks clk]
 
+# Clock network slew limit (specification, section 5.6)
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -22,6 +22,9 @@ foreach {clock period} [list clk $core_period fe_clk $front_period hclk $fabric_
     set_clock_uncertainty -hold  0.05                    [get_clocks $clock]
 }
 
+# Clock network slew limit (specification, section 5.6)
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

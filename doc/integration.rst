@@ -272,6 +272,14 @@ pins are reached within 1 ps of each other (0.686 ns slow, 0.304 ns fast),
 and their registers then sit 1.31 to 1.42 ns (slow) behind the pin. The
 worst slew at a register's clock pin is 0.105 ns at the slow corner.
 
+The constraints now limit the slew at every pin of the clock networks to
+0.25 ns at every corner (specification, section 5.6). With sign-off's
+extraction the layouts handed over break it at the slow corner on the first
+wires of the memory branches, with up to 0.355 ns, and at the foot of the
+``clk`` port at the top, with 0.277 ns. Trees rebuilt with repeaters on those
+wires stay at 0.224 ns or less at the slow corner, and they have not been
+signed off (Run record: clock slew limit, section 4).
+
 The memories' clock pins have branches of their own that arrive ahead of
 the registers' mean, which adds read time and eases the macros' address
 and data hold (specification, section 6). The lead at the slow corner on
@@ -292,7 +300,9 @@ ends. At each clock pin the chip must give the following.
 
 * A drive at least as strong as ``sg13g2_buf_4``, which the constraints put
   on every input. The slow Liberty gives the pins 153 fF (``clk``), 38 fF
-  (``fe_clk``) and 102 fF (``hclk``), estimates.
+  (``fe_clk``) and 102 fF (``hclk``), estimates. With that drive the rebuilt
+  trees see 0.19 to 0.22 ns of slew at the slow corner where the ``clk`` and
+  ``hclk`` wires enter the band (Run record: clock slew limit, section 4).
 * An edge balanced against the block's registers, whose insertion delay the
   Liberty views state. Any difference from the block's mean arrival adds to
   or takes from the budgets of section 8.

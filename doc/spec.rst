@@ -473,6 +473,57 @@ While ``hresetn`` is low, as seen through the core's two-stage synchronizer,
 the detector forgets its start and drops a start that is still pending. A
 seed load that it interrupts completes, but the detector stays stopped.
 
+5.6 Clock slew
+--------------
+
+The slew at every pin of the clock networks, from a clock port through the
+buffers, inverters and clock gates to the clock pins of the registers,
+memories and partitions, must be at most 0.25 ns at the slow corner. The
+constraints of both levels carry it in both modes as a clock-path limit on
+every clock. The following table gives what the limit protects, with the
+kit's slow-corner Liberty figures.
+
+======================== ========================================================
+Clock pin or path        Effect of a slow clock edge
+======================== ========================================================
+register                 The flip-flops' setup and hold are characterised at
+                         0.019 and 0.516 ns of clock slew only and interpolated
+                         between them. Sign-off holds their clock pins to
+                         0.150 ns at the typical corner, which is 0.23 ns at
+                         the slow corner for an edge that a cell drives.
+memory                   The hold required at the address and enable pins grows
+                         by up to 0.14 ns from 0.05 to 0.20 ns of clock slew and
+                         by up to 0.18 ns at 0.25 ns, against a memory lead of
+                         0.50 ns (section 6).
+clock gate               The minimum pulse width at the clock pin grows from
+                         0.36 ns at a sharp edge to 0.59 ns at 0.25 ns, against
+                         a high phase of 3.65 ns. The tree's buffers and
+                         inverters delay rising and falling edges within 7 ps
+                         of each other up to 0.35 ns of slew, so duty-cycle
+                         distortion does not bind.
+insertion delay          A lightly loaded buffer's delay grows by 0.33 ns per ns
+                         of input slew at the slow corner and by 0.16 ns at the
+                         fast corner, so a slow edge shifts the memory lead
+                         between corners and between the router's and
+                         sign-off's extraction.
+clock port at the top    The ports of ``clk`` and ``hclk`` reach the band down a
+                         channel of about 750 um that holds no cells, so their
+                         slew there is set by the chip's driver, which the
+                         constraints take as ``sg13g2_buf_4``.
+======================== ========================================================
+
+The limit keeps the memories' hold growth under half their lead and the
+registers near sign-off's typical figure, and it leaves the port wires at the
+top room for the assumed driver.
+
+The constraints hold the same 0.25 ns at the typical and fast corners, so the
+slow corner binds. A cell's output transition at the typical and fast corners
+is 0.65 and 0.42 of that at the slow corner (``sg13g2_buf_8`` at 0.19 pF), and
+a wire's part of the slew changes by about 11% between the RC corners, so a
+network that meets the limit at the slow corner lies below about 0.22 ns at
+the typical corner and 0.20 ns at the fast corner. Registers must in addition
+meet sign-off's 0.150 ns at the typical corner.
+
 6 Memories
 ==========
 

@@ -49,8 +49,9 @@ proc lib_cell {inst} {
 }
 
 # Clock pins reached from a port through buffers, inverters and clock gates,
-# sorted by kind: register, gate, memory, partition, buffer. Any other cell
-# on a clock net stops the report, since its pins would go unmeasured.
+# sorted by kind: register, gate, memory, partition, buffer. Antenna diodes
+# are passed over. Any other cell on a clock net stops the report, since its
+# pins would go unmeasured.
 proc clock_network {port} {
     global partitions
     set network [dict create register {} gate {} memory {} partition {} buffer {}]
@@ -62,6 +63,7 @@ proc clock_network {port} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             set cell   [lib_cell $inst]
+            if {$master eq $::diode_cell} continue
             if {[[$inst getMaster] isBlock]} {
                 set kind [expr {$master in $partitions ? "partition" : "memory"}]
             } elseif {[get_property [sta_pin $iterm] is_register_clock]} {
@@ -277,7 +279,7 @@ mean [ns $mean] against [ns [dict get $means $clock]] at the top's own registers
 # Clock pin slew
 # ----------------------------------------------------------------------------
 puts $report "Clock pin slew, worst, ns"
-puts $report "# Sign-off limits the slew at registers' clock pins to 0.150 ns at the typical corner only. No SDC limits clock slew."
+puts $report "# The constraints limit the slew at every clock-path pin to 0.250 ns, which make clock-slew measures at every corner and mode."
 set kinds {register gate memory partition buffer}
 puts $report [format "%-8s %8s %8s %8s %9s %8s  %s" clock {*}$kinds worst]
 foreach clock $clocks {

@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# Where the constraints set a clock-path limit, the tree builder aims the
+# tree's slews at a share of it on its own estimate of the wires. The tree
+# is built to cts_slew_limit, which leaves room for sign-off's heavier
+# extraction, and the constraints' own limit is read again before the repair.
+set_max_transition -clock_path $cts_slew_limit [all_clocks]
 build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -38,13 +43,55 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Memory branches
 # ----------------------------------------------------------------------------
+# Place of the first load on a port's net, which after the tree is its
+# root, where the tree builder found room near the port
+proc root_place {net} {
+    global diode_cell
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+            return [centre_of [list $iterm]]
+        }
+    }
+    centre_of [$net getBTerms]
+}
 
-# The first buffer of a branch stands at the clock port and drives the
-# long wire, the others stand beside the memory, one at a time until the
-# memory's clock arrives memory_lead ahead of the registers' mean at the
-# slow corner. Every branch has at least one beside the memory, because
-# the port's buffer alone left the memory's clock pins with 210 to 250 ps
-# of slew.
+# Places at most memory_hop apart on the way from one place to another,
+# first along y and then along x, the ends left out
+proc way_points {from to} {
+    global memory_hop
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set rise  [expr {abs($y1 - $y0)}]
+    set run   [expr {abs($x1 - $x0)}]
+    set count [expr {int(ceil(($rise + $run) / $memory_hop))}]
+    set points {}
+    for {set step 1} {$step < $count} {incr step} {
+        set way [expr {($rise + $run) * $step / $count}]
+        if {$way <= $rise} {
+            lappend points [list $x0 [expr {$y1 > $y0 ? $y0 + $way : $y0 - $way}]]
+        } else {
+            set across [expr {$way - $rise}]
+            lappend points [list [expr {$x1 > $x0 ? $x0 + $across : $x0 - $across}] $y1]
+        }
+    }
+    return $points
+}
+
+# A branch starts beside the tree's root with the buffer that drives the
+# way to the memory, ahead of it memory_port_buffer where a level sets one.
+# Repeaters follow at most memory_hop apart, because one buffer on the
+# whole way left up to 0.36 ns of slew at its far end. The other stages
+# stand beside the memory, one at a time until its clock arrives
+# memory_lead ahead of the registers' mean at the slow corner, and every
+# branch has at least one there.
+if {![info exists memory_port_buffer]} { set memory_port_buffer {} }
+
+set feet [dict create]
+dict for {key pins} $branches {
+    set net_name [lindex $key 1]
+    if {![dict exists $feet $net_name]} { dict set feet $net_name [root_place [$block findNet $net_name]] }
+}
+
 set report [open $build/reports/memory_clocks.txt w]
 set index 0
 set built {}
@@ -58,9 +105,23 @@ dict for {key pins} $branches {
     foreach iterm $iterms { $iterm connect $net }
     set loads  [lmap pin $pins { get_pins $name/$pin }]
 
-    set port [lindex [$net getBTerms] 0]
+    set foot  [dict get $feet $net_name]
+    set way   [concat [list $foot] [way_points $foot [centre_of $iterms]]]
+    set cells [lrepeat [llength $way] $memory_buffer]
+    if {$memory_port_buffer ne ""} {
+        set way   [concat [list $foot] $way]
+        set cells [concat [list $memory_port_buffer] $cells]
+    }
+    set along [expr {[llength $way] - 1}]
     set stages 0
-    set at [centre_of [list $port]]
+    foreach at $way cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins $loads \
+            -buffer_name clk_memory_${index}_${stages}_ -net_name clk_memory_${index}_${stages}_ \
+            -location $at
+        incr stages
+    }
+
+    set at [centre_of $iterms]
     while {1} {
         insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
             -buffer_name clk_memory_${index}_${stages}_ -net_name clk_memory_${index}_${stages}_ \
@@ -68,13 +129,12 @@ dict for {key pins} $branches {
         incr stages
         estimate_parasitics -placement
         set latency [pin_latency [lindex $loads 0] slow]
-        if {$stages >= 2 && $latency >= $target - $memory_step / 2} break
-        if {$stages >= $memory_stages} break
-        set at [centre_of $iterms]
+        if {$latency >= $target - $memory_step / 2} break
+        if {$stages - $along >= $memory_stages} break
     }
-    puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \
-        $name $clock $stages $latency $target]
-    dict set built $index [list $name $clock $loads $iterms $stages]
+    puts $report [format "%-48s %-6s %2d stages, %d on the way, %.3f ns against %.3f" \
+        $name $clock $stages $along $latency $target]
+    dict set built $index [list $name $clock $loads $iterms $stages $along]
     incr index
 }
 
@@ -116,9 +176,9 @@ foreach clock $root_delay_clocks {
 
     set target [expr {$registers - $memory_lead}]
     dict for {index record} $members {
-        lassign $record name - loads iterms stages
+        lassign $record name - loads iterms stages along
         set latency [pin_latency [lindex $loads 0] slow]
-        while {$latency < $target - $memory_step / 2 && $stages < $memory_stages} {
+        while {$latency < $target - $memory_step / 2 && $stages - $along < $memory_stages} {
             insert_buffer -buffer_cell $memory_buffer -load_pins $loads \
                 -buffer_name clk_memory_${index}_${stages}_ -net_name clk_memory_${index}_${stages}_ \
                 -location [centre_of $iterms]
@@ -126,8 +186,8 @@ foreach clock $root_delay_clocks {
             estimate_parasitics -placement
             set latency [pin_latency [lindex $loads 0] slow]
         }
-        puts $report [format "%-48s %-6s %2d stages, %.3f ns against %.3f" \
-            $name $clock $stages $latency $target]
+        puts $report [format "%-48s %-6s %2d stages, %d on the way, %.3f ns against %.3f" \
+            $name $clock $stages $along $latency $target]
     }
 }
 close $report

@@ -115,6 +115,17 @@ if {$step eq "check"} {
     lassign [read $file] setup hold
     close $file
     set status 0
+
+    # Clock-path slew limit of every clock
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set pattern "^set_max_transition -clock_path (\\S+) \\\[get_clocks \\{$clock\\}\\\]"
+        if {[regexp -line $pattern $text -> limit]} {
+            puts [format "PASS %s %s %s clock-path slew limit: %.3f ns" $level $mode $clock $limit]
+        } else {
+            puts "FAIL $level $mode $clock: no clock-path slew limit"
+            set status 1
+        }
+    }
     foreach check {setup hold} delay {max min} {
         set working [set $check]
         set handed [worst $delay]

@@ -67,6 +67,16 @@ set place_density 0.60
 # ----------------------------------------------------------------------------
 set cts_max_skew 0.20
 
+# The tree is built to the constraints' clock-path limit divided by 1.37,
+# the most by which sign-off's extraction raised the slew of a long clock
+# wire over the router's.
+set cts_slew_limit 0.18
+
+# Longest way between two buffers of a memory branch, in microns. One
+# memory buffer drives 900 um of clock wire to about 0.13 ns at the slow
+# corner on the router's extraction.
+set memory_hop 900.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -82,6 +82,21 @@ set place_density 0.60
 # their views state.
 set cts_max_skew 0.20
 
+# The tree is built to the constraints' clock-path limit divided by 1.37,
+# the most by which sign-off's extraction raised the slew of a long clock
+# wire over the router's.
+set cts_slew_limit 0.18
+
+# Longest way between two buffers of a memory branch, in microns. One
+# memory buffer drives 900 um of clock wire to about 0.13 ns at the slow
+# corner on the router's extraction.
+set memory_hop 900.0
+
+# The clock ports' wires come down a channel that holds no cells, and the
+# chip's driver sees every load at their far end. A small first buffer on
+# each memory branch keeps that end near the slew of a port with one load.
+set memory_port_buffer sg13g2_buf_2
+
 # The sample buffer's memories are written on fe_clk, whose register tree
 # is shallower than their branches. Its root is delayed so that they lead
 # its registers as the core's memories lead theirs.
