@@ -1,6 +1,6 @@
 # ============================================================================
 # clocks.mk
-# Clock tree reports of both routed levels
+# Clock tree reports and clock slew check of both routed levels
 # ============================================================================
 
 CLOCK_CORNERS := slow fast
@@ -8,6 +8,7 @@ CLOCK_REPORTS := $(BUILD)/checks/clocks
 
 CLOCK_SPEF_NAME_slow := slow_1p08V_125C
 CLOCK_SPEF_NAME_fast := fast_1p32V_m40C
+CLOCK_SPEF_NAME_typ  := typ_1p20V_25C
 
 # The sign-off extraction of a corner where it exists, else the router's
 # $(1) level, $(2) corner
@@ -33,3 +34,41 @@ $(foreach corner,$(CLOCK_CORNERS),\
 .PHONY: clock-report
 clock-report: $(foreach level,mlse_branch mlse_top,$(foreach corner,$(CLOCK_CORNERS),\
     $(CLOCK_REPORTS)/$(level).$(corner).rpt))
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Every pin of the clock networks against the constraints' clock-path
+# limit, one session a level, corner and mode. The verdict also fails on a
+# missing report or section and on any line it cannot read.
+SLEW_CORNERS := slow typ fast
+SLEW_MODES   := func shift
+SLEW_REPORTS := $(CHECKS)/slew
+
+# The specification's limit, which no clock's constraint may exceed
+SLEW_LIMIT := 0.25
+
+# $(1) level, $(2) corner, $(3) mode
+define slew_rule
+$(SLEW_REPORTS)/$(1).$(2).$(3).rpt: $(BUILD)/$(1)/final/final.odb $(call clock_spef,$(1),$(2)) \
+    flow/clock_slew.tcl flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).$(3).sdc
+	@mkdir -p $$(@D)
+	rm -f $$@ $$@.tmp
+	$$(call level_env,$(1)) CORNER=$(2) MODE=$(3) SPEF=$(call clock_spef,$(1),$(2)) REPORT=$$@ \
+	  $$(LAYPNR) -threads $$(THREADS) -no_splash -exit \
+	  -log $$(@D)/$(1).$(2).$(3).log flow/clock_slew.tcl > /dev/null || { rm -f $$@ $$@.tmp; exit 1; }
+endef
+
+$(foreach level,mlse_branch mlse_top,$(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),\
+    $(eval $(call slew_rule,$(level),$(corner),$(mode))))))
+
+SLEW_FILES := $(foreach level,mlse_branch mlse_top,$(foreach corner,$(SLEW_CORNERS),\
+    $(foreach mode,$(SLEW_MODES),$(SLEW_REPORTS)/$(level).$(corner).$(mode).rpt)))
+
+# A session that stops leaves no report, and the verdict names it.
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(SLEW_REPORTS)
+	@status=0; $(MAKE) -k $(SLEW_FILES) || status=1; \
+	$(PYTHON) scripts/clock_slew_check.py --levels "mlse_branch mlse_top" --corners "$(SLEW_CORNERS)" \
+	  --modes "$(SLEW_MODES)" --limit $(SLEW_LIMIT) $(SLEW_FILES) | tee $(SLEW_REPORTS)/verdict.txt && exit $$status
