@@ -101,8 +101,8 @@ set_input_delay {*}$front -min 0.0 [get_ports fe_rst_n]
 # two-stage reset synchronizer, so it reaches only the clear pins of that
 # synchronizer, the first stages of the synchronizers that take it into the
 # fe_clk and hclk domains, and the synchronizer's test-mode bypass mux, where
-# case analysis stops it. The bound keeps the assertion within one core
-# cycle.
+# case analysis stops it, besides any antenna diode on its wire. The bound
+# keeps the assertion within one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

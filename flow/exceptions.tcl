@@ -58,7 +58,7 @@ set ::sta_gated_clock_checks_enabled 1
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
-set kinds {reset D scan gate_enable memory partition port stopped other}
+set kinds {reset D scan gate_enable memory partition port diode stopped other}
 
 proc pin_kind {pin} {
     if {[$pin is_top_level_port]} { return port }
@@ -68,6 +68,7 @@ proc pin_kind {pin} {
     if {[string match RM_IHPSG13_* $master]} { return memory }
     if {[get_property $inst is_macro]} { return partition }
     if {[string match *lgcp* $master]} { return gate_enable }
+    if {$master eq $::diode_cell} { return diode }
     switch -- $name {
         RESET_B - SET_B { return reset }
         D               { return D }
@@ -142,7 +143,7 @@ foreach exception $exceptions {
             -group_path_count 10000000 -endpoint_path_count 1]
         foreach end $ends {
             set pin [[$end path] pin]
-            if {[pin_kind $pin] eq "stopped"} { dict set found [get_full_name $pin] $pin }
+            if {[pin_kind $pin] in {stopped diode}} { dict set found [get_full_name $pin] $pin }
         }
         unset_path_exceptions {*}$points
     }

@@ -210,7 +210,25 @@ With mutant 14 added, the last fetches of group 7 took the next symbol's
 write page, the tap store's read and write order checks fired, and 40
 decisions were wrong.
 
-7 Weaknesses and what was not checked
+7 Gate-level runs
+=================
+
+The top's whole sign-off on the rebuilt layouts then failed its gate-level
+check in 12 of 24 items, every run of the random start state of seed 2::
+
+    [172000] %Error: mlse_tap_hold.sv:268: Assertion failed in mlse_tb.dut.u_u_branch3.u_tap_hold.unnamedblk9: tap hold slot 0 changed its group fields without a load
+
+That run simulates the top's netlist with the partitions from their RTL,
+and its cells start from random values. The first failure came 7 ns after
+the core's reset ended, before slot 0 had been loaded: a clock gate whose
+latch starts high passes one edge, and the slot takes a value that its copy
+never saw. The checks now compare a slot or entry only from its first load
+after reset on, and start only at the first reset. The hand-applied mutant
+14 still fired the holding check in every run of the main testbench
+(``tap hold slot 2 changed its group fields without a load``), and the top's
+gate-level check then passed 24 of 24 items.
+
+8 Weaknesses and what was not checked
 =====================================
 
 - Mutant 14 still survives. No stimulus of the main testbench can show it,

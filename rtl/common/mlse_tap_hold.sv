@@ -208,6 +208,16 @@ module mlse_tap_hold
   logic             fetch_last;
   logic [SLOTS-1:0] owed;
 
+  // The checks start at the first reset. Before it, in a two-state run, the
+  // slots, their copies and the flags hold unrelated values.
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
   assign fetch_last = !fetch_first && fetch_left == 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,9 +241,13 @@ module mlse_tap_hold
   end
 
   // Copies of the slots on the free-running clock, loaded with the enables of
-  // the slots' own gates
+  // the slots' own gates. A slot is compared from its first load after reset
+  // on, because a gate whose latch starts high in a two-state run passes one
+  // edge before it.
   group_t                     group_copy [SLOTS];
   logic [2:0][TAP_WORD_W-1:0] entry_copy [ENTRIES];
+  logic [SLOTS-1:0]           group_seen;
+  logic [ENTRIES-1:0]         entry_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,32 +257,38 @@ module mlse_tap_hold
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_copy[entry] <= '0;
       end
+      group_seen <= '0;
+      entry_seen <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (group_load[slot] || scan_en) begin
           group_copy[slot] <= s1_group;
+          group_seen[slot] <= 1'b1;
         end
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_load[entry] || scan_en) begin
           entry_copy[entry] <= read_taps;
+          entry_seen[entry] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && armed) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (group_load[slot] || entry_load[slot*8 +: 8] != '0) begin
           assert (!owed[slot] || (fetch_last && fetch_slot == 2'(slot)))
             else $error("tap hold slot %0d loaded before the last fetch of its group", slot);
         end
-        assert (group_q[slot] === group_copy[slot])
-          else $error("tap hold slot %0d changed its group fields without a load", slot);
+        if (group_seen[slot]) begin
+          assert (group_q[slot] === group_copy[slot])
+            else $error("tap hold slot %0d changed its group fields without a load", slot);
+        end
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        assert (entry_q[entry/8][entry%8] === entry_copy[entry])
+        if (entry_seen[entry]) assert (entry_q[entry/8][entry%8] === entry_copy[entry])
           else $error("tap hold slot %0d changed its entry %0d without a load", entry / 8, entry % 8);
       end
     end
