@@ -609,12 +609,13 @@ requirements accept, and the write-before-read margin of section 3.3 grows
 to 17 cycles. The floorplan is sized from the synthesis of this setting.
 
 The top's own logic was estimated at 16,000 cells for the planned 8 lanes.
-It synthesizes to 13,167 cells at 4 lanes, of them 5,319 flip-flops and 55
+It synthesizes to 13,180 cells at 4 lanes, of them 5,319 flip-flops and 55
 clock gates. The combiner's input sums and the compare-select lanes are as
 wide as LANES, so they halve at 4 lanes. A synthesis of the top with LANES
-set to 8 gave 14,880 cells and 5,702 flip-flops, so the lane count accounts
-for 1,713 cells of the difference. The other 1,120 cells lie below an
-estimate that was made by hand and were not broken down further.
+set to 8 and the same constraints gave 14,881 cells and 5,702 flip-flops,
+so the lane count accounts for 1,701 cells of the difference. The other
+1,119 cells lie below an estimate that was made by hand and were not broken
+down further.
 
 Layout adds clock tree, hold, repair and port buffers and the tie cells of
 the memories' unused inputs. ``make cell-count`` gives each kind of added
