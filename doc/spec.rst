@@ -432,6 +432,70 @@ four cycles of the slowest clock (fe_clk). That covers the two-stage
 synchronizers of every domain that the reset reaches and the handshake that
 it must clear.
 
+In ``test_mode`` the synchronizers of ``rst_n`` and ``fe_rst_n`` are
+bypassed, and each reaches every clear pin of its own domain directly, in
+assertion and in release. The synchronizers that carry a reset into the
+other domains are not bypassed. They take it as data on their own clocks, so
+it reaches another domain only while that domain's clock runs. The following
+table says what each reset alone does in ``test_mode``.
+
+=========== ================================================================
+Reset       Effect in test mode
+=========== ================================================================
+rst_n       Clears the core domain at once, and releases it at once. The
+            decision port holds ``dec_valid`` low from the assertion. The
+            write side of the sample buffer and the fabric end of the
+            register handshake see the reset through their synchronizers, as
+            in ``func``, and the first sample is taken at the third
+            ``fe_clk`` edge after the release. The registers are sent once
+            after the release, and no symbol starts before a seed load.
+fe_rst_n    Clears the write side of the sample buffer at once, and releases
+            it at once, so a sample presented in the first ``fe_clk`` cycle
+            after the release is written. The read side and the overflow
+            flag see the reset through their synchronizers. A symbol in
+            progress completes, and the overflow flag is not set by it.
+hresetn     As in ``func``. It has no synchronizer in its own domain in
+            either mode.
+=========== ================================================================
+
+The release of ``rst_n`` and ``fe_rst_n`` in ``test_mode`` is timed against
+one shift period only, so the tester runs every clock at the shift period or
+stops it while it applies a reset. With the clocks running, a reset alone
+must be held low for at least the length in the following table. Each length
+is four cycles of the slowest clock that takes the reset through a
+synchronizer: two synchronizer stages, the edge that clears the logic behind
+them and one more for a first sample lost to metastability. Every far end is
+then cleared before the release, which in ``test_mode`` reaches the reset's
+own domain at once. ``hresetn`` is released at an ``hclk`` edge, so its
+length is rounded up to whole ``hclk`` cycles. The lengths at the functional
+periods are the ones that the testbench applies.
+
+=========== =================== ============ ============ ====================
+Reset       Far-end clocks      Cycles       Shift clock  Functional periods
+=========== =================== ============ ============ ====================
+rst_n       hclk, fe_clk        4 of fe_clk  160 ns       70 ns (4 x 16.276)
+fe_rst_n    clk, hclk           4 of hclk    160 ns       40 ns (4 x 10.0)
+hresetn     clk                 4 of clk     160 ns       30 ns (4 x 7.3,
+                                                          3 hclk cycles)
+=========== =================== ============ ============ ====================
+
+With every clock stopped, a reset clears only its own domain, because the
+synchronizers that carry it to the other domains need their clocks. The
+three resets must then be low together. While all three are low, every
+flip-flop is cleared directly, with the clocks running or stopped. They must
+overlap for at least one shift period (40 ns), and stopped clocks stay
+stopped for one shift period after the last release, because the shift
+constraints bound each reset's path to its clear pins by that period.
+
+A shorter pulse of one reset, or one reset alone with the clocks stopped,
+can leave the domains out of step. After such a pulse of ``rst_n`` the core
+can take the register set without a request, and the read side of the sample
+buffer can act on a stale write pointer. After one of ``fe_rst_n`` the read
+side keeps its old read pointer, and OVERFLOW can be set. After one of
+``hresetn`` the core keeps its start and runs on with the registers' reset
+values. The tester must then assert all three resets together before the
+detector is used.
+
 5.4 Crossings
 -------------
 
