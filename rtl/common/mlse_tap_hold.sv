@@ -215,6 +215,8 @@ module mlse_tap_hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b1;
+    end else begin
+      armed <= armed;
     end
   end
 
