@@ -8,9 +8,10 @@ import argparse
 import re
 import sys
 
+from report_lines import figure, read_records
+
 KINDS = {"session", "limit", "pin", "worst", "unannotated", "timer", "end"}
 COMMON = ("level", "corner", "mode")
-FIELD = re.compile(r"(\w+)=(\S*)")
 VALUE = re.compile(r"^\d+\.\d+$")
 PIN_KINDS = {"port", "register", "memory", "partition", "gate_in", "gate_out",
              "buffer_in", "buffer_out", "inverter_in", "inverter_out",
@@ -22,31 +23,14 @@ PIN_KINDS = {"port", "register", "memory", "partition", "gate_in", "gate_out",
 # ----------------------------------------------------------------------------
 def read_report(path, faults):
     """Returns the records of one report as (kind, fields) pairs."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        faults.append(f"{path}: no report ({error.strerror})")
+    records = read_records(path, KINDS, COMMON, faults)
+    if records is None:
         return None
-    records = []
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        kind, _, rest = line.partition(" ")
-        fields = dict(FIELD.findall(rest))
-        if kind not in KINDS or len(fields) != len(rest.split()) \
-                or any(key not in fields for key in COMMON):
-            faults.append(f"{path}:{number}: unparsed line: {line}")
-            continue
-        records.append((kind, fields))
-    return records
+    return [(kind, fields) for _, _, kind, fields in records]
 
 
 def number(fields, key, where, faults):
-    value = fields.get(key, "")
-    if not VALUE.match(value):
-        faults.append(f"{where}: {key} '{value}' is not a slew")
-        return None
-    return float(value)
+    return figure(fields, key, VALUE, "a slew", where, faults)
 
 
 # ----------------------------------------------------------------------------

@@ -8,10 +8,11 @@ import argparse
 import re
 import sys
 
+from report_lines import figure, read_records
+
 KINDS = {"session", "constraints", "annotation", "unannotated", "clock",
          "design", "crossing", "end"}
 COMMON = ("corner", "mode", "parasitics")
-FIELD = re.compile(r"(\w+)=(\S*)")
 SLACK = re.compile(r"^-?\d+\.\d+$")
 
 
@@ -20,32 +21,12 @@ SLACK = re.compile(r"^-?\d+\.\d+$")
 # ----------------------------------------------------------------------------
 def read_report(path, faults):
     """Returns the records of one report as (kind, fields) pairs."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        faults.append(f"{path}: cannot be read ({error.strerror})")
-        return []
-    records = []
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        kind, _, rest = line.partition(" ")
-        fields = dict(FIELD.findall(rest))
-        words = rest.split()
-        if kind not in KINDS or len(fields) != len(words) \
-                or any(key not in fields for key in COMMON):
-            faults.append(f"{path}:{number}: unparsed line: {line}")
-            continue
-        records.append((kind, fields))
-    return records
+    records = read_records(path, KINDS, COMMON, faults) or []
+    return [(kind, fields) for _, _, kind, fields in records]
 
 
 def slack(fields, key, where, faults):
-    value = fields.get(key, "")
-    if not SLACK.match(value):
-        faults.append(f"{where}: {key} '{value}' is not a slack")
-        return None
-    return float(value)
+    return figure(fields, key, SLACK, "a slack", where, faults)
 
 
 # ----------------------------------------------------------------------------

@@ -9,9 +9,10 @@ import os
 import re
 import sys
 
+from report_lines import read_records
+
 KINDS = {"session", "annotation", "input", "output", "end"}
 COMMON = ("level", "model", "corner")
-FIELD = re.compile(r"(\w+)=(\S*)")
 FIGURE = re.compile(r"^-?\d+\.\d+$")
 BIT = re.compile(r"^(.+)\[\d+\]$")
 
@@ -21,21 +22,11 @@ BIT = re.compile(r"^(.+)\[\d+\]$")
 # ----------------------------------------------------------------------------
 def read_figures(path, model, faults):
     """Returns the session fields and {(direction, port): figure or None}."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        faults.append(f"{path}: cannot be read ({error.strerror})")
+    records = read_records(path, KINDS, COMMON, faults)
+    if records is None:
         return None, {}
     session, figures, kinds = None, {}, []
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        kind, _, rest = line.partition(" ")
-        fields = dict(FIELD.findall(rest))
-        if kind not in KINDS or len(fields) != len(rest.split()) \
-                or any(key not in fields for key in COMMON):
-            faults.append(f"{path}:{number}: unparsed line: {line}")
-            continue
+    for number, line, kind, fields in records:
         kinds.append(kind)
         if fields["model"] != model:
             faults.append(f"{path}:{number}: model {fields['model']}, not {model}")
@@ -142,21 +133,11 @@ TOP_KINDS = {"session", "annotation", "clock", "crossing", "end"}
 
 def read_slacks(path, model, faults):
     """Returns the corner and {(kind, check, name): slack or None}."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        faults.append(f"{path}: cannot be read ({error.strerror})")
+    records = read_records(path, TOP_KINDS, COMMON, faults)
+    if records is None:
         return None, {}
     corner, slacks, seen = None, {}, []
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        kind, _, rest = line.partition(" ")
-        fields = dict(FIELD.findall(rest))
-        if kind not in TOP_KINDS or len(fields) != len(rest.split()) \
-                or any(key not in fields for key in COMMON):
-            faults.append(f"{path}:{number}: unparsed line: {line}")
-            continue
+    for number, line, kind, fields in records:
         seen.append(kind)
         if fields["model"] != model:
             faults.append(f"{path}:{number}: model {fields['model']}, not {model}")
