@@ -19,17 +19,17 @@ settings. The block contains four copies of the hardened partition
 handed over as one hard block with its own supply grid, clock trees and 48
 scan chains.
 
-The layouts handed over are those of release 1.0, built from the RTL of
-commit 46d3a5e. Both levels gave SIGNOFF PASS on them
-(runs/2026-12-24_closure_signoff.rst, layouts built at commit 98cc1ed), and
-``make signoff`` from a clean checkout of the release commit rebuilt them
-and passed again (runs/2026-12-24_release_1.0.rst). Figures are from the
-top's sign-off run at the slow corner on extracted wires unless a table
-names another run.
+The layouts handed over are those of release 1.1. ``make signoff`` from a
+clean checkout of the release commit built them, and both levels gave
+SIGNOFF PASS on them (runs/2026-12-24_release_1.1.rst). Figures are from
+that build: from the sign-off runs at the slow corner on extracted wires,
+or from the project's checks that ``make signoff`` runs after them, unless
+a table names another run.
 
-The corners of the views are given in the following table. Sign-off takes
-the wires about 11% heavier at the slow corner than the flow's nominal
-extraction (runs/2026-12-23_mlse_branch_final.rst), and lighter at fast.
+The corners of the views are given in the following table. Sign-off
+extracts the wires once with the platform's rules and scales every
+capacitance by 1.12 at the slow corner and by 0.88 at the fast one, with
+resistance unchanged.
 
 ======= ================ ================ ===========
 Corner  Standard cells   Memories         Wires
@@ -86,7 +86,11 @@ as sign-off does. The router then writes the view from that SPEF, one corner
 a session. The following table compares these views with those of the
 earlier flow, which took every corner from the router's one nominal
 extraction. The figures were measured on the layouts of release 1.0 (Run
-record: timing views from each corner's extraction, sections 3 to 5).
+record: timing views from each corner's extraction, sections 3 to 5). On the
+layouts of release 1.1, ``make views-compare`` found the slow view within
+0.0013 ns of the routed partition at every port, and ``make views-top`` found
+the 32 path groups across the partitions within 0.003 ns of flat timing at
+the slow and fast corners.
 
 ================================================ =================== ===================
 Comparison                                       Nominal extraction  Corner extraction
@@ -114,15 +118,17 @@ in their place.
 ========================================= ============================ ========================================
 Estimate                                  Rests on                     Measured in its place
 ========================================= ============================ ========================================
-top's sign-off timing across the          the partition's Liberty      ``make flat-timing`` in the closing
-partition boundary                        abstract                     sign-off, setup +0.217 ns (clk),
-                                                                       +3.554 ns (fe_clk), +1.183 ns (hclk)
-                                                                       slow, hold +0.110 ns fast
-memory clock slew of 24 to 31 ps,         typical corner               ``make clock-report``: at most 0.049 ns
-runs/2026-12-23_mlse_top_electrical.rst                                at the memories' pins, slow corner
-static drop (section 4)                   a source on every top strap  edge-fed, 0.11% and 0.57%
+static drop (section 4)                   a source on every top strap  edge-fed, 0.09% and 0.51%
 sky130 figures (section 10)               typical corner, synthesis    not measured
 ========================================= ============================ ========================================
+
+The top's sign-off timing across the partition boundary rests on the
+partition's Liberty views, which now agree with flat timing as given above.
+``make flat-timing`` on sign-off's extraction gave +0.323 ns (``clk``),
++3.267 ns (``fe_clk``) and +1.246 ns (``hclk``) of setup slack at the slow
+corner and +0.105 ns of hold slack at the fast corner. The clock slew at the
+memories' pins, which an earlier estimate took from the typical corner, is
+now measured at every corner (section 5).
 
 3 Outline
 =========
@@ -219,8 +225,8 @@ for the two feeds.
 ==================== ================ ================ ========== ========================
 Feed                 mlse_branch      mlse_top         Sum        Run
 ==================== ================ ================ ========== ========================
-every top strap      0.10% (1.22 mV)  0.38% (4.60 mV)  0.48%      closing sign-off
-edge-fed             0.11% (1.28 mV)  0.57% (6.79 mV)  0.67%      ``make edge-ir``, closing
+every top strap      0.09% (1.11 mV)  0.10% (1.20 mV)  0.19%      sign-off
+edge-fed             0.09% (1.13 mV)  0.51% (6.16 mV)  0.60%      ``make edge-ir``
 limit                1.5%             1.5%             3%         specification
 ==================== ================ ================ ========== ========================
 
@@ -256,29 +262,29 @@ partitions' registers are sinks of ``clk``.
 ================= ======= ============== ============== ============ ==========
 Sinks             Corner  Delay, least   Delay, most    Skew         Sinks
 ================= ======= ============== ============== ============ ==========
-clk, top          slow    2.014 ns       2.199 ns       0.185 ns     4,738
-clk, partitions   slow    1.994 ns       2.104 ns       0.110 ns     4 x 3,678
-fe_clk            slow    0.981 ns       1.022 ns       0.041 ns     151
-hclk              slow    1.183 ns       1.218 ns       0.034 ns     430
-clk, top          fast    0.835 ns       0.935 ns       0.100 ns     4,738
-clk, partitions   fast    0.866 ns       0.925 ns       0.059 ns     4 x 3,678
-fe_clk            fast    0.405 ns       0.430 ns       0.025 ns     151
-hclk              fast    0.487 ns       0.507 ns       0.020 ns     430
+clk, top          slow    2.165 ns       2.373 ns       0.208 ns     4,738
+clk, partitions   slow    2.130 ns       2.274 ns       0.144 ns     4 x 3,678
+fe_clk            slow    1.072 ns       1.141 ns       0.070 ns     151
+hclk              slow    1.236 ns       1.311 ns       0.075 ns     430
+clk, top          fast    0.888 ns       0.995 ns       0.108 ns     4,738
+clk, partitions   fast    0.883 ns       0.953 ns       0.070 ns     4 x 3,678
+fe_clk            fast    0.445 ns       0.495 ns       0.050 ns     151
+hclk              fast    0.507 ns       0.537 ns       0.031 ns     430
 ================= ======= ============== ============== ============ ==========
 
-The figures come from ``make clock-report`` on the layouts of the closing
-sign-off, with sign-off's extraction of each corner. The partitions' clock
-pins are reached within 1 ps of each other (0.686 ns slow, 0.304 ns fast),
-and their registers then sit 1.31 to 1.42 ns (slow) behind the pin. The
-worst slew at a register's clock pin is 0.105 ns at the slow corner.
+The figures come from ``make clock-report`` on the layouts of release 1.1,
+with sign-off's extraction of each corner. The partitions' clock pins are
+reached within 8 ps of each other (0.649 to 0.656 ns slow, 0.265 to
+0.273 ns fast), and their registers then sit 1.48 to 1.62 ns (slow) behind
+the pin, with 0.137 ns of skew inside each partition.
 
-The constraints now limit the slew at every pin of the clock networks to
-0.25 ns at every corner (specification, section 5.6). With sign-off's
-extraction the layouts handed over break it at the slow corner on the first
-wires of the memory branches, with up to 0.355 ns, and at the foot of the
-``clk`` port at the top, with 0.277 ns. Trees rebuilt with repeaters on those
-wires stay at 0.224 ns or less at the slow corner, and they have not been
-signed off (Run record: clock slew limit, section 4).
+The constraints limit the slew at every pin of the clock networks to
+0.25 ns at every corner (specification, section 5.6). ``make clock-slew``
+measures it on the layouts handed over at every pin of the trees, at each
+corner and mode with sign-off's extraction: the worst is 0.224 ns at the
+slow corner, at the input of a repeater on a memory branch of ``clk`` at the
+top, and 0.169 ns in the partition. At the registers' clock pins the worst
+is 0.133 ns at the slow corner (Run record: clock slew limit).
 
 The memories' clock pins have branches of their own that arrive ahead of
 the registers' mean, which adds read time and eases the macros' address
@@ -290,19 +296,20 @@ lead as the core's do.
 ===================================== ======= ============= ============================================
 Memories                              Clock   Lead          Run
 ===================================== ======= ============= ============================================
-tap memories, 3 per partition         clk     0.53-0.61 ns  clock report, closing sign-off
-survivor and sample buffer read side  clk     0.63-0.71 ns  clock report, closing sign-off
-sample buffer write side              fe_clk  0.49-0.57 ns  clock report, closing sign-off
+tap memories, 3 per partition         clk     0.50-0.59 ns  clock report, release 1.1
+survivor and sample buffer read side  clk     0.59-0.66 ns  clock report, release 1.1
+sample buffer write side              fe_clk  0.48-0.52 ns  clock report, release 1.1
 ===================================== ======= ============= ============================================
 
 The block builds its trees from its clock ports, where the chip's tree
 ends. At each clock pin the chip must give the following.
 
 * A drive at least as strong as ``sg13g2_buf_4``, which the constraints put
-  on every input. The slow Liberty gives the pins 153 fF (``clk``), 38 fF
-  (``fe_clk``) and 102 fF (``hclk``), estimates. With that drive the rebuilt
-  trees see 0.19 to 0.22 ns of slew at the slow corner where the ``clk`` and
-  ``hclk`` wires enter the band (Run record: clock slew limit, section 4).
+  on every input. The slow Liberty, written from the slow extraction, gives
+  the pins 130 fF (``clk``), 23 fF (``fe_clk``) and 109 fF (``hclk``). With
+  that drive the trees see at most 0.19 ns of slew at the slow corner where
+  the ``hclk`` wire enters the band, and 0.224 ns on the memory branches of
+  ``clk`` (``make clock-slew``).
 * An edge balanced against the block's registers, whose insertion delay the
   Liberty views state. Any difference from the block's mean arrival adds to
   or takes from the budgets of section 8.
@@ -346,7 +353,7 @@ The resets follow these rules.
 The test inputs are given in the following table. Both are constant within
 a mode and meet logic at the port without a buffer
 (runs/2026-12-23_mlse_top_electrical.rst). The slow Liberty gives
-``test_mode`` 0.49 pF and ``scan_en`` 23 fF (estimates).
+``test_mode`` 0.27 pF and ``scan_en`` 47 fF.
 
 =========== ====== ======= ======================================================
 Input       func   shift   Effect at 1
@@ -364,7 +371,7 @@ Every flip-flop of the block, 20,031 in all, is on one of 48 chains, and
 each chain holds the flip-flops of one clock. Chain n runs from
 ``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. The
 chains are given in the following table, from the stitching reports of
-both levels. The scan shift of the routed netlists in the closing sign-off
+both levels. The scan shift of the routed netlists in the release build
 (``make scan-shift-branch scan-shift-top SCAN_STAGE=final``)
 measured every length as listed.
 
@@ -383,7 +390,7 @@ chains, and their BIST ports are tied off inside the block (README, section
 Memory and clock-cell map).
 
 The shift mode is constrained as given in the following table. Sign-off of
-the top found +23.22 ns of setup slack and +0.110 ns of hold slack in it.
+the top found +20.03 ns of setup slack and +0.105 ns of hold slack in it.
 
 ========================= =====================================================
 Item                      Value
@@ -435,20 +442,20 @@ mode. The path of ``hresetn`` into the core domain is bound by one fabric
 cycle from the port (runs/2026-12-23_mlse_top_cts.rst).
 
 The mean clock arrival at the top's registers, from which the budgets
-count, is given in the following table as the top's closing sign-off run
-measured it.
+count, is given in the following table as the top's sign-off run of
+release 1.1 measured it.
 
 ========= =========== =========== ===========
 Clock     slow        typ         fast
 ========= =========== =========== ===========
-clk       2.089 ns    1.318 ns    0.877 ns
-fe_clk    0.995 ns    0.627 ns    0.423 ns
-hclk      1.200 ns    0.751 ns    0.497 ns
+clk       2.258 ns    1.424 ns    0.942 ns
+fe_clk    1.117 ns    0.704 ns    0.477 ns
+hclk      1.253 ns    0.784 ns    0.521 ns
 ========= =========== =========== ===========
 
 The budgets hold with every input driven by ``sg13g2_buf_4`` and every
 output loaded with 10 fF. The Liberty views give each pin's capacitance,
-up to 0.29 pF on ``ahb_wdata`` with the block's wire to its port buffer,
+up to 0.34 pF on ``ahb_wdata`` with the block's wire to its port buffer,
 and a limit of 0.30 pF on the outputs. A chip that drives or loads the
 ports otherwise must time the interfaces again with the views and its own
 wires.

@@ -7,7 +7,71 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is the commit that runs/2026-12-24_release_1.1.rst names. It was
+built as 1.0 was, by ``make signoff`` and ``make handoff`` from a clean
+checkout. The function of the RTL is that of 1.0: the tap hold gained
+simulation checks only. The partition synthesizes to 17,524 cells as in 1.0,
+and the top's own synthesis moved from 13,167 to 13,180 cells under the new
+clock-path slew limit. The layouts of both levels changed with the rebuilt
+clock trees. The changes since 1.0 are listed in the following table with
+their reasons.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason
+========= ============================================== ==================================================
+1fdf10d   the exception table also counts path ends      the table found 874 functional endpoints where
+          that case analysis stops, and (93e9b0f)        sign-off found 878, one per reset exception at the
+          antenna diodes on a reset port's wire          reset synchronizer's bypass mux
+                                                         (runs/2026-12-24_exception_count.rst)
+e8e805e   ``make cell-count`` counts synthesized and     the README gave only the partition's synthesized
+          placed cells by kind against the estimates,    count, and the top's own count lay below its
+          and the specification says why the top's own   estimate unexplained
+          count lies below its estimate
+bcdcec2   specification section 3.4 gives the tap        partition mutant 14 rested on a margin that was
+          hold's slot rule with its margin, and the      not measured (runs/2026-12-24_tap_hold_margin.rst)
+          tap hold asserts it and that each slot holds
+          its fields between its own loads
+8e4a8c4   each corner's timing view is written from      the views came from one nominal extraction, and the
+          that corner's own extraction, with checks of   slow view was up to 0.18 ns optimistic at the
+          the views against their level and of the top   partition's outputs
+          against flat timing                            (runs/2026-12-24_corner_views.rst)
+8e4a8c4   the top's layout stages rerun on a new         a new partition view left the top's layout as it
+          partition view                                 was
+67b29e0   ten cases take new reliability shifts          most decisions of several cases read 255, so an
+                                                         error in one branch's metrics went unseen
+                                                         (runs/2026-12-24_reliability_spread.rst)
+ed8c5e0   every constraint file limits clock-path slew   the first wires of the memory clock branches had
+          to 0.25 ns, the memory branches get            up to 0.355 ns of slew at the slow corner, and no
+          repeaters, and ``make clock-slew`` measures    constraint limited clock slew
+          every clock pin at each corner and mode        (runs/2026-12-24_clock_slew.rst)
+93e9b0f   the tap hold checks compare a slot from its    the top's gate-level check failed 12 runs from a
+          first load after reset on                      random start state before any slot was loaded
+2a9858e   specification section 5.3 gives each reset's   a short test-mode reset was seen to leave the
+          minimum length in test mode, and reset_min     register handshake and the sample buffer out of
+          and reset_sweep test each reset at it          step (runs/2026-12-24_test_mode_reset.rst)
+d9e77ab   the tap hold's start flag is written as a      the mutant and register checks read the RTL with a
+          plain asynchronous load                        reader that wants an if-else for an asynchronous
+                                                         load, and stopped on the flag
+2eee20f   specification section 9 gives the top's own    the clock-path slew limit moved the top's own
+          synthesized count at 4 and 8 lanes with the    synthesis by 13 cells
+          current constraints
+797fd79   the view and cell count checks have cases      each check of the project must be seen to fail
+          that they must fail, run in CI
+6343b85   the clock slew, flat timing and view checks    the three repeated one parsing loop
+          read their reports with one shared reader
+8190f6d   the reset test's two all-reset cases share     the two cases repeated the same checks
+          one restart task
+========= ============================================== ==================================================
+
+Partition mutant 14 still survives in sign-off's mutant check, which
+simulates the partition without its assertions. At the specified symbol
+spacing it is equivalent, by the measured margin of 0 cycles at the symbol
+boundary, and the new holding check fires on it in simulation.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

@@ -19,58 +19,60 @@ runs are listed in tools/README.rst.
 
 ## Targets and results
 
-This is release 1.0. Both levels passed a whole run of the sign-off command
-(SIGNOFF PASS), and the project's own checks passed on the same layouts,
-which were built at commit 98cc1ed and signed off in
-runs/2026-12-24_closure_signoff.rst. `make signoff` from a clean checkout
-of the release commit rebuilt them and passed again
-(runs/2026-12-24_release_1.0.rst). The following table gives each target of
-the requirements against the measured figure, with the run that made it.
+This is release 1.1. `make signoff` from a clean checkout of the release
+commit built both levels, passed a whole run of the sign-off command at each
+(SIGNOFF PASS) and passed every one of the project's own checks on the same
+layouts (runs/2026-12-24_release_1.1.rst). The following table gives each
+target of the requirements against the measured figure, with the run that
+made it: "sign-off" is the sign-off command's run in that build.
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and extracted
 parasitics unless the row says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closing sign-off |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing sign-off |
-| Core clock | 7.30 ns, setup met | partition +0.217 ns, top +0.993 ns, flat +0.217 ns | sign-off; `make flat-timing` |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.554 ns and +1.183 ns | `make flat-timing` |
-| Hold, slow and fast | met with 50 ps uncertainty | partition +0.116 ns, top +0.110 ns, flat +0.110 ns (fast) | sign-off; `make flat-timing` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off |
+| Core clock | 7.30 ns, setup met | partition +0.323 ns, top +0.985 ns, flat +0.323 ns | sign-off; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.267 ns and +1.246 ns | `make flat-timing` |
+| Hold, slow and fast | met with 50 ps uncertainty | partition +0.116 ns, top +0.105 ns, flat +0.105 ns (fast) | sign-off; `make flat-timing` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in both modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, and shift at 25 MHz | both met; shift setup +23.19 ns flat | `make flat-timing` |
+| Modes | func, and shift at 25 MHz | both met; shift setup +19.99 ns flat (fe_clk) | `make flat-timing` |
 | Scan | full scan, chains of at most 500 | partition 8 chains of 460; top 14 of 339 (clk), 151 (fe_clk), 430 (hclk); every chain shifts | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
-| Utilization per partition | 52% | 51.9% placed at the first placement, 53.2% routed | runs/2026-12-23_placement.rst; sign-off `placement` |
+| Utilization per partition | 52% | 51.9% placed at the first placement, 53.0% routed | runs/2026-12-23_placement.rst; sign-off `placement` |
 | Outline | at most 1,380,000 um2 (partition) and 7,260,000 um2 (top) | 1,349,814 um2 and 7,099,531 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | fed over every top strap: partition 0.10%, top 0.38%; edge-fed: partition 0.11%, top 0.57% | sign-off `ir`; `make edge-ir` |
-| Power, workload | none set | partition 19.38 mW, top 93.61 mW with four partitions | sign-off `power` |
+| Static IR drop | 1.5% per level, 3% in all | fed over every top strap: partition 0.09%, top 0.10%; edge-fed: partition 0.09%, top 0.51% | sign-off `ir`; `make edge-ir` |
+| Power, workload | none set | partition 19.16 mW, top 92.77 mW with four partitions | sign-off `power` |
 | Partition size | 17,000 cells planned | 17,524 cells with LANES = 4 | sign-off `size` |
+| Cells in all | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,276 in all (partition 17,524, top's own 13,180); placed without fill or diodes 110,699 in all (partition 22,338, top's own 21,347), of them 3,891 clock tree, 3,423 hold, 18,394 repair, 885 port buffers and 4,272 tie cells; specification, section 9 | `make cell-count` |
 | Symbol period | 64 x 8 / LANES + 16 cycles | 144 cycles at LANES = 4 (0.95 Msym/s) | testbench `workload` |
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs and 3 directed runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | sign-off `bench`, `coverage`, `mutants`; runs/2026-12-24_mutants.rst |
 | Four-state after reset | no unknown control output | none, on the RTL and the synthesized netlists | `make xcheck-rtl xcheck-netlist` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances matched | `make remap-check` |
+| Clock-path slew | a limit in every SDC; 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.224 ns (top, slow corner, a memory branch's repeater input) over every corner and mode; at the registers' clock pins 84 ps (partition) and 86 ps (top) at the typical corner, against sign-off's 150 ps | `make clock-slew`; sign-off `clocks` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations at both levels; density rules not run, no metal fill | sign-off `drc`, `lvs`, `antenna` |
 
-The clock trees are measured by `make clock-report` (runs/2026-12-24_clock_trees.rst).
-At the slow corner the core clock reaches the top's registers at 2.09 ns on
-average with 0.185 ns of skew, and the partition's at 1.37 ns with 0.109 ns.
-The memories lead their registers by 0.49 to 0.71 ns. The SDCs set no
-limit on clock-path slew, so the project has no clock slew check of its
-own. The sign-off command's limit of 150 ps at the registers' clock pins
-holds at both levels.
+The clock trees are measured by `make clock-report` on the layouts of the
+release build. At the slow corner the core clock reaches the top's registers
+at 2.258 ns on average with 0.208 ns of skew, and the partition's at
+1.576 ns with 0.137 ns. The memories lead their registers by 0.48 to
+0.66 ns. Every SDC limits the slew at every clock-path pin to 0.25 ns, and
+`make clock-slew`, part of `make signoff`, measures it at every pin of the
+trees at each corner and mode with sign-off's extraction and fails where a
+pin is over (runs/2026-12-24_clock_slew.rst).
 
 ## Status
 
-Release 1.0 is commit 6b68c2a, and it is signed off at both levels. A clean
-checkout of it gave SIGNOFF PASS at both levels in `make signoff` and in
-`signoff run --release`, every own check passed, and `make handoff` built
-the hand-off set (runs/2026-12-24_release_1.0.rst). The RTL was frozen at
-commit 1b7abc6 and changed once since, for the review of the signed-off
-levels (runs/2026-12-24_rtl_review.rst). doc/release_notes.rst lists every
-change since the freeze with its reason. Two points remain open for chip
-integration, as signoff/pending lists them. The chip must give the real
+Release 1.1 is the commit that runs/2026-12-24_release_1.1.rst names, and
+that record gives its clean build, its release runs of the sign-off command
+and the checksums of its GDS and netlists. Release 1.0 was commit 6b68c2a
+(runs/2026-12-24_release_1.0.rst). The RTL was frozen at commit 1b7abc6 and
+changed since for the review of the signed-off levels
+(runs/2026-12-24_rtl_review.rst) and for simulation checks in the tap hold.
+doc/release_notes.rst lists every change since the freeze with its reason.
+Two points remain open for chip integration, as signoff/pending lists them. The chip must give the real
 supply feed points, against which the static drop is computed again, and
 the frame mark's definition must be agreed with the deinterleaver.
 doc/integration.rst gives the views, outline, power, clocks, resets, scan
