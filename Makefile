@@ -231,8 +231,15 @@ SIGNOFF_RC_slow := slow_1p08V_125C
 SIGNOFF_RC_typ  := typ_1p20V_25C
 SIGNOFF_RC_fast := fast_1p32V_m40C
 
+# The views' stamp writes each corner's parasitics beside the views, so a
+# rule that reads them waits for the stamp.
+VIEWS_SPEF_FILES := $(foreach level,mlse_branch mlse_top,$(foreach corner,slow typ fast,\
+    $(BUILD)/$(level)/views/$(level)_$(corner).spef))
+$(filter $(BRANCH_VIEWS)/%,$(VIEWS_SPEF_FILES)): $(BRANCH_VIEWS)/views.ok
+$(filter $(TOP_VIEWS)/%,$(VIEWS_SPEF_FILES)): $(TOP_VIEWS)/views.ok
+
 .PHONY: views-spef
-views-spef:
+views-spef: $(VIEWS_SPEF_FILES)
 	$(PYTHON) scripts/views_compare.py spef --tolerance 1e-4 \
 	  $(foreach level,mlse_branch mlse_top,$(foreach corner,slow typ fast,--pair \
 	  $(BUILD)/$(level)/views/$(level)_$(corner).spef $(BUILD)/signoff/$(level)/parasitics/$(SIGNOFF_RC_$(corner)).spef))
