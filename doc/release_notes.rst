@@ -64,6 +64,8 @@ d9e77ab   the tap hold's start flag is written as a      the mutant and register
           read their reports with one shared reader
 8190f6d   the reset test's two all-reset cases share     the two cases repeated the same checks
           one restart task
+d490947   the views' parasitics are built before the     a clean ``make signoff`` stopped its own checks
+          checks that read them                          at the missing parasitics of the top's views
 ========= ============================================== ==================================================
 
 Partition mutant 14 still survives in sign-off's mutant check, which
