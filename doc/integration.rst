@@ -19,12 +19,12 @@ settings. The block contains four copies of the hardened partition
 handed over as one hard block with its own supply grid, clock trees and 48
 scan chains.
 
-The layouts handed over are those of release 1.1. ``make signoff`` from a
-clean checkout of the release commit built them, and both levels gave
-SIGNOFF PASS on them (runs/2026-12-24_release_1.1.rst). Figures are from
-that build: from the sign-off runs at the slow corner on extracted wires,
-or from the project's checks that ``make signoff`` runs after them, unless
-a table names another run.
+The layouts handed over are those of release 1.1, commit 766bc27.
+``make signoff`` from a clean checkout of the release commit built them,
+and both levels gave SIGNOFF PASS on them (runs/2026-12-24_release_1.1.rst).
+Figures are from that build: from the sign-off runs at the slow corner on
+extracted wires, or from the project's checks that ``make signoff`` runs
+after them, unless a table names another run.
 
 The corners of the views are given in the following table. Sign-off
 extracts the wires once with the platform's rules and scales every
@@ -118,7 +118,7 @@ in their place.
 ========================================= ============================ ========================================
 Estimate                                  Rests on                     Measured in its place
 ========================================= ============================ ========================================
-static drop (section 4)                   a source on every top strap  edge-fed, 0.09% and 0.51%
+static drop (section 4)                   a source on every top strap  edge-fed, 0.09% and 0.52%
 sky130 figures (section 10)               typical corner, synthesis    not measured
 ========================================= ============================ ========================================
 
@@ -226,7 +226,7 @@ for the two feeds.
 Feed                 mlse_branch      mlse_top         Sum        Run
 ==================== ================ ================ ========== ========================
 every top strap      0.09% (1.11 mV)  0.10% (1.20 mV)  0.19%      sign-off
-edge-fed             0.09% (1.13 mV)  0.51% (6.16 mV)  0.60%      ``make edge-ir``
+edge-fed             0.09% (1.13 mV)  0.52% (6.25 mV)  0.61%      ``make edge-ir``
 limit                1.5%             1.5%             3%         specification
 ==================== ================ ================ ========== ========================
 

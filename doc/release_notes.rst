@@ -10,7 +10,7 @@ MLSE Detector: Release Notes
 1 Release 1.1
 =============
 
-Release 1.1 is the commit that runs/2026-12-24_release_1.1.rst names. It was
+Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
 built as 1.0 was, by ``make signoff`` and ``make handoff`` from a clean
 checkout. The function of the RTL is that of 1.0: the tap hold gained
 simulation checks only. The partition synthesizes to 17,524 cells as in 1.0,

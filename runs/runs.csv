@@ -21,3 +21,6 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-24,both,clean signoff,547b969,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst
 2026-12-24,both,clean signoff and hand-off,6b68c2a,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst
 2026-12-24,both,release,6b68c2a,0.217,0.0,0.110,0,0,,2026-12-24_release_1.0.rst
+2026-12-24,both,clean signoff,40408b7,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst
+2026-12-24,both,clean signoff and hand-off,766bc27,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst
+2026-12-24,both,release,766bc27,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst

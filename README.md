@@ -42,7 +42,7 @@ parasitics unless the row says otherwise.
 | Outline | at most 1,380,000 um2 (partition) and 7,260,000 um2 (top) | 1,349,814 um2 and 7,099,531 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | fed over every top strap: partition 0.09%, top 0.10%; edge-fed: partition 0.09%, top 0.51% | sign-off `ir`; `make edge-ir` |
+| Static IR drop | 1.5% per level, 3% in all | fed over every top strap: partition 0.09%, top 0.10%; edge-fed: partition 0.09%, top 0.52% | sign-off `ir`; `make edge-ir` |
 | Power, workload | none set | partition 19.16 mW, top 92.77 mW with four partitions | sign-off `power` |
 | Partition size | 17,000 cells planned | 17,524 cells with LANES = 4 | sign-off `size` |
 | Cells in all | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,276 in all (partition 17,524, top's own 13,180); placed without fill or diodes 110,699 in all (partition 22,338, top's own 21,347), of them 3,891 clock tree, 3,423 hold, 18,394 repair, 885 port buffers and 4,272 tie cells; specification, section 9 | `make cell-count` |
@@ -65,9 +65,11 @@ pin is over (runs/2026-12-24_clock_slew.rst).
 
 ## Status
 
-Release 1.1 is the commit that runs/2026-12-24_release_1.1.rst names, and
-that record gives its clean build, its release runs of the sign-off command
-and the checksums of its GDS and netlists. Release 1.0 was commit 6b68c2a
+Release 1.1 is commit 766bc27, and it is signed off at both levels. A clean
+checkout of it gave SIGNOFF PASS at both levels in `make signoff` and in
+`signoff run --release`, every own check passed, and `make handoff` built
+the hand-off set (runs/2026-12-24_release_1.1.rst, which gives the checksums
+of its GDS and netlists). Release 1.0 was commit 6b68c2a
 (runs/2026-12-24_release_1.0.rst). The RTL was frozen at commit 1b7abc6 and
 changed since for the review of the signed-off levels
 (runs/2026-12-24_rtl_review.rst) and for simulation checks in the tap hold.
