@@ -7,11 +7,35 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := help
 
-BUILD     := build
 THREADS   := 4
 CORNER    := slow
 EQ_WALL_S := 900
 PYTHON    ?= python3
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The lane count is the speed grade, and every build gives it to the RTL as
+# MLSE_LANES, which has no default. Without GRADE the four-lane grade of the
+# release builds in build/. GRADE=lanes8 builds the eight-lane grade, both
+# levels in build/lanes8/, and judges it by the configurations of its name.
+GRADE ?=
+ifeq ($(GRADE),)
+LANES        := 4
+BUILD        := build
+else ifeq ($(GRADE),lanes8)
+LANES        := 8
+BUILD        := build/lanes8
+else
+$(error GRADE=$(GRADE) is no speed grade: give GRADE=lanes8, or no GRADE for four lanes)
+endif
+GRADE_NAME   := lanes$(LANES)
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LANES_DEFINE := MLSE_LANES=$(LANES)
+
+# Sign-off configuration of a level in this grade
+# $(1) level
+config = signoff/$(1)$(GRADE_SUFFIX).toml
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -309,8 +333,8 @@ edge-ir:
 .PHONY: signoff
 signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 	status=0; \
-	signoff run signoff/mlse_branch.toml --out $(BUILD)/signoff/mlse_branch || status=1; \
-	signoff run signoff/mlse_top.toml --out $(BUILD)/signoff/mlse_top || status=1; \
+	signoff run $(call config,mlse_branch) --out $(BUILD)/signoff/mlse_branch || status=1; \
+	signoff run $(call config,mlse_top) --out $(BUILD)/signoff/mlse_top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -363,6 +387,13 @@ check-floorplan-cases:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Eight-lane grade
+# ----------------------------------------------------------------------------
+# lanes8-TARGET makes TARGET of the eight-lane grade in build/lanes8.
+lanes8-%:
+	$(MAKE) GRADE=lanes8 $*
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 SEED ?= 1
@@ -373,7 +404,7 @@ sim:
 
 .PHONY: help
 help:
-	@echo "Levels: mlse_branch mlse_top"
+	@echo "Levels: mlse_branch mlse_top; GRADE=lanes8, or a target lanes8-TARGET, for the eight-lane grade"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"

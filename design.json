@@ -23,6 +23,9 @@
     "rtl/common/mlse_top.sv"
   ],
   "inc": [],
+  "defines": [
+    "MLSE_LANES=4"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -66,6 +69,9 @@
       "tb/mlse_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MLSE_LANES=4"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -12,6 +12,9 @@
     "rtl/common/mlse_branch.sv"
   ],
   "inc": [],
+  "defines": [
+    "MLSE_LANES=4"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -44,6 +47,9 @@
       "tb/mlse_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MLSE_LANES=4"
+    ],
     "data": [
       "tests/cases"
     ],

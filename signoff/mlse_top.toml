@@ -116,4 +116,5 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 [[extra_bench]]
 top      = "mlse_review_tb"
 files    = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb_clocks.sv", "tb/mlse_tb_fabric.sv", "tb/mlse_review_tb.sv"]
+defines  = ["MLSE_LANES=4"]
 plusargs = ["+test=step_carry", "+test=fe_reset", "+test=fabric_reset"]

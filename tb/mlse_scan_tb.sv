@@ -45,7 +45,7 @@ module mlse_scan_tb;
   // ==========================================================================
 `ifdef SCAN_BRANCH
   wire        contrib_valid;
-  wire [63:0] contrib_data;
+  wire [16*`MLSE_LANES-1:0] contrib_data;
 
   mlse_branch dut (
     .clk           (shift_clk),

@@ -1,8 +1,9 @@
 // ============================================================================
 // mlse_tb.f
-// Sources of the detector and its testbench
+// Sources of the detector and its testbench, four-lane grade
 // ============================================================================
 
++define+MLSE_LANES=4
 -f tb/rtl.f
 tb/mlse_tb_pkg.sv
 tb/mlse_tb_clocks.sv

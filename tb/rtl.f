@@ -1,6 +1,7 @@
 // ============================================================================
 // rtl.f
-// Sources of the detector's RTL
+// Sources of the detector's RTL. The lists of each speed grade include
+// this one after their MLSE_LANES define, which the sources need.
 // ============================================================================
 
 rtl/common/mlse_pkg.sv

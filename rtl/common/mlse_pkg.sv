@@ -8,7 +8,9 @@ package mlse_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int LANES          = 4;
+  // The lane count is the speed grade: 4 or 8, given by the define
+  // MLSE_LANES in every file list and build, with no default.
+  localparam int LANES          = `MLSE_LANES;
   localparam int SLICES         = 8 / LANES;
   localparam int ISSUE_CYCLES   = 64 * SLICES;
   localparam int SYMBOL_CYCLES  = ISSUE_CYCLES + 16;

@@ -1,0 +1,72 @@
+# ============================================================================
+# mlse_branch_lanes8.toml
+# Sign-off configuration of the diversity branch partition, speed grade with
+# eight lanes
+# ============================================================================
+
+include = "signoff/mlse_branch_lanes8.limits.toml"
+design  = "designs/mlse_branch_lanes8.json"
+
+[files]
+synth = "build/lanes8/mlse_branch/synth/netlist.v"
+def   = "build/lanes8/mlse_branch/final/final.def"
+gds   = "build/lanes8/mlse_branch/final/final.gds"
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The survivor memory stands only in the top, where the bench tests the
+# partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mlse_branch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mlse_branch.shift.sdc"]
+
+# Port budgets. The partition keeps at most 40% of the period for itself,
+# so the top has at least 60% on each side of every boundary.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.38]
+output_ns = [0.0, 4.38]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition takes its reset already synchronized by the top, so it has no synchronizer for test mode to bypass; the port keeps the partition's interface the same as the plan's"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_slice"]
+reason = "at eight lanes every issue covers all eight transitions of a predecessor, so the sequencer holds the slice at 0 and no logic of the partition reads it; the port keeps the partition's interface the same in both speed grades"
+
+[[allow]]
+what   = "constant_output"
+names  = ["contrib_data[15]", "contrib_data[31]", "contrib_data[47]", "contrib_data[63]", "contrib_data[79]", "contrib_data[95]", "contrib_data[111]", "contrib_data[127]"]
+reason = "each lane's squared error is saturated at 32,767, so bit 15 of each 16-bit field is always 0; the field keeps the width of the four-lane grade's bus"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"

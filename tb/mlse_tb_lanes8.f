@@ -1,0 +1,11 @@
+// ============================================================================
+// mlse_tb_lanes8.f
+// Sources of the detector and its testbench, eight-lane grade
+// ============================================================================
+
++define+MLSE_LANES=8
+-f tb/rtl.f
+tb/mlse_tb_pkg.sv
+tb/mlse_tb_clocks.sv
+tb/mlse_tb_fabric.sv
+tb/mlse_tb.sv
