@@ -87,7 +87,7 @@ scan_chains  = $(BUILD)/$(1)/reports/scan_chains.txt
 # $(1) run folder, $(2) defines, $(3) netlists
 scan_sim_cmd = mkdir -p $(1) && rm -f $(1)/sim.log && \
     $(POPPY) sim --top mlse_scan_tb --timescale 1ns/1ps --threads $(THREADS) --cache $(1)/cache \
-    -DFUNCTIONAL $(2) $(SIM_MODELS) $(3) tb/mlse_scan_tb.sv > $(1)/sim.log 2>&1
+    -DFUNCTIONAL -D$(LANES_DEFINE) $(2) $(SIM_MODELS) $(3) tb/mlse_scan_tb.sv > $(1)/sim.log 2>&1
 
 # The checker runs even when the simulator fails, so that its verdict
 # tells which chains were lost.

@@ -63,7 +63,7 @@ $(SKY130_BUILD)/mlse_top.func.sdc: constraints/mlse_top.func.sdc
 whole_synth_cmd = mkdir -p $(1)/synth && \
     env SYNTH_TOP=mlse_top SYNTH_WHOLE=1 SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(THREADS) \
     SYNTH_LIBS="$(2)" SYNTH_TECH_LEF=$(3) SYNTH_LEFS="$(4)" \
-    SYNTH_DONT_USE="$(5)" SYNTH_CLOCK_GATE=$(6) SYNTH_RTL="$(7)" \
+    SYNTH_DONT_USE="$(5)" SYNTH_CLOCK_GATE=$(6) SYNTH_RTL="$(7)" SYNTH_DEFINES="$(LANES_DEFINE)" \
     SYNTH_SDC="$(8)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
     $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
 
@@ -114,7 +114,7 @@ GATESIM_BENCH := tb/mlse_tb_pkg.sv tb/mlse_tb_clocks.sv tb/mlse_tb_fabric.sv tb/
 # $(1) run folder, $(2) netlist, $(3) models and options, $(4) test
 gatesim_cmd = mkdir -p $(1) && start=$$(date +%s.%N) && \
     if $(POPPY) sim --top mlse_tb --timescale 1ns/1ps --threads $(THREADS) --cache $(1)/cache \
-         rtl/common/mlse_pkg.sv $(2) $(GATESIM_BENCH) $(3) +test=$(4) +print_decisions \
+         -D$(LANES_DEFINE) rtl/common/mlse_pkg.sv $(2) $(GATESIM_BENCH) $(3) +test=$(4) +print_decisions \
          > $(1)/$(4).log.run 2>&1; \
     then mv $(1)/$(4).log.run $(1)/$(4).log; \
     else mv $(1)/$(4).log.run $(1)/$(4).log.failed; echo "simulator failed: $(1)/$(4).log.failed"; exit 1; fi && \

@@ -39,7 +39,11 @@ set boxes {}
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
     foreach module $::env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
 }
-read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
+# The lane count of the speed grade comes as a define, which the sources
+# need: they give it no default.
+set defines {}
+foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+read_rtl -top $top {*}$boxes {*}$defines {*}$::env(SYNTH_RTL)
 link_design $top
 
 # Clock gates held open by a constant enable would otherwise be removed.

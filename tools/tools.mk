@@ -17,7 +17,7 @@ synth_cmd = env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth \
     SYNTH_LIBS="$(SLOW_LIBS) $(4)" \
     SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
-    SYNTH_BLACKBOX="$(3)" SYNTH_RTL="$(2)" \
+    SYNTH_BLACKBOX="$(3)" SYNTH_RTL="$(2)" SYNTH_DEFINES="$(LANES_DEFINE)" \
     SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
     $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1
 
@@ -52,7 +52,7 @@ views_cmd = $(foreach corner,slow fast typ,\
 # Simulation
 # ----------------------------------------------------------------------------
 # The detector's testbench on the RTL, with the kit's memory and clock gate
-# models. $(1) seed
+# models. The file list of the grade gives the lane count. $(1) seed
 SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -60,7 +60,7 @@ SIM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 sim_cmd = mkdir -p $(BUILD)/flow/sim && \
-    $(POPPY) sim -f tb/mlse_tb.f $(SIM_MODELS) -DFUNCTIONAL --timescale 1ns/1ps \
+    $(POPPY) sim -f tb/mlse_tb$(GRADE_SUFFIX).f $(SIM_MODELS) -DFUNCTIONAL --timescale 1ns/1ps \
     --top mlse_tb --seed $(1) --threads $(THREADS) \
     > $(BUILD)/flow/sim/sim_$(1).log 2>&1
 
@@ -74,7 +74,7 @@ sim_cmd = mkdir -p $(BUILD)/flow/sim && \
 # $(5) name of the run's folder
 eq_dir = $(realpath $(BUILD))/$(1)/$(2)
 eq_cmd = rm -rf $(call eq_dir,$(1),$(5)) && mkdir -p $(call eq_dir,$(1),$(5))/in && \
-    $(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+    $(GATESYN) ref --top $(1) -D $(LANES_DEFINE) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
       $(foreach box,$(4),--blackbox $(box)) \
       --remove-port scan_out \
       -o $(call eq_dir,$(1),$(5))/in/ref.v --findings $(call eq_dir,$(1),$(5))/in/ref.found $(3) \

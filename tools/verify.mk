@@ -25,7 +25,7 @@ XCHECK_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-XCHECK_SIM = $(POPPY) sim +define+FUNCTIONAL --threads 4 --top mlse_xcheck_tb --seed 1
+XCHECK_SIM = $(POPPY) sim +define+FUNCTIONAL +define+$(LANES_DEFINE) --threads 4 --top mlse_xcheck_tb --seed 1
 
 # ----------------------------------------------------------------------------
 # Targets
