@@ -17,7 +17,11 @@ WATCHED = {
     "sky130": re.compile(r"^(sky130_sram_\w+|sky130_fd_sc_hd__s?dlclkp_\w+)$"),
 }
 
-COLUMNS = ("role", "instance pattern", "ihp cell", "ihp count", "sky130 cell", "sky130 count")
+COLUMNS = ("role", "instance pattern", "ihp cell", "sky130 cell")
+
+
+def count_column(kit, lanes):
+    return f"{kit} at {lanes} lanes"
 
 
 # ----------------------------------------------------------------------------
@@ -27,8 +31,8 @@ def split_row(line):
     return [cell.strip().strip("`").strip() for cell in line.strip().strip("|").split("|")]
 
 
-def read_table(path):
-    """Rows of the first table under the map's heading."""
+def read_table(path, lanes):
+    """Rows of the first table under the map's heading, with the grade's counts."""
     lines = open(path).read().splitlines()
     start = None
     for number, line in enumerate(lines):
@@ -51,7 +55,7 @@ def read_table(path):
 
     header = [name.lower() for name in split_row(table[0])]
     places = {}
-    for name in COLUMNS:
+    for name in COLUMNS + tuple(count_column(kit, lanes) for kit in WATCHED):
         if name not in header:
             raise ValueError(f"{path}: the table has no column '{name}'")
         places[name] = header.index(name)
@@ -68,9 +72,9 @@ def read_table(path):
         }
         row["counts"] = {}
         for kit in WATCHED:
-            text = row[f"{kit} count"].replace(",", "")
+            text = row[count_column(kit, lanes)].replace(",", "")
             if not text.isdigit():
-                raise ValueError(f"{path}: count '{text}' of row {row['role']} is no number")
+                raise ValueError(f"{path}: count '{text}' of row {row['role']} at {lanes} lanes is no number")
             row["counts"][kit] = int(text)
         # Only * is special; brackets and dots are literal.
         row["match"] = re.compile("^" + ".*".join(re.escape(part) for part in row["instance pattern"].split("*")) + "$")
@@ -149,7 +153,7 @@ def is_low(connection, ties):
     return bool(parts)
 
 
-def check_kit(kit, rows, leaves):
+def check_kit(kit, rows, leaves, lanes):
     faults = []
     watched = [leaf for leaf in leaves if WATCHED[kit].match(leaf[0])]
     if not watched:
@@ -179,13 +183,13 @@ def check_kit(kit, rows, leaves):
                 if not is_low(pins[pin], ties):
                     faults.append(f"{kit}: {path} pin {pin} is not tied to 0 ({pins[pin].strip()})")
 
+    # A row may be empty in one grade, but only where its count there is 0.
     for row in rows:
-        count = found[id(row)]
-        if count == 0:
-            faults.append(f"{kit}: row {row['role']} ({row['instance pattern']}) has no instance")
-        elif count != row["counts"][kit]:
-            faults.append(f"{kit}: row {row['role']} has {count} instances, the table gives {row['counts'][kit]}")
-    return faults, len(watched)
+        count, given = found[id(row)], row["counts"][kit]
+        if count != given:
+            faults.append(f"{kit}: row {row['role']} ({row['instance pattern']}) has {count} instances, "
+                          f"the table gives {given} at {lanes} lanes")
+    return faults, len(watched), sum(found.values())
 
 
 def main():
@@ -193,12 +197,13 @@ def main():
     parser.add_argument("--table", required=True, help="Markdown file that holds the map")
     parser.add_argument("--ihp", required=True, help="IHP netlist")
     parser.add_argument("--sky130", required=True, help="sky130 netlist")
+    parser.add_argument("--lanes", required=True, type=int, help="lane count of the netlists' grade")
     parser.add_argument("--top", default="mlse_top")
     args = parser.parse_args()
 
     faults = []
     try:
-        rows = read_table(args.table)
+        rows = read_table(args.table, args.lanes)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -213,16 +218,17 @@ def main():
         except ValueError as error:
             faults.append(f"{kit}: {path}: {error}")
             continue
-        kit_faults, count = check_kit(kit, rows, leaves)
+        kit_faults, count, matched = check_kit(kit, rows, leaves, args.lanes)
         faults += kit_faults
-        print(f"{kit}: {count} memory and clock-gate instances in {path}")
+        print(f"{kit}: {count} memory and clock-gate instances in {path}, {matched} matched by one row")
 
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")
-        print(f"map does not hold: {len(faults)} faults")
+        print(f"map does not hold at {args.lanes} lanes: {len(faults)} faults")
         return 1
-    print(f"map holds: {len(rows)} rows")
+    empty = sum(1 for row in rows if not any(row["counts"].values()))
+    print(f"map holds at {args.lanes} lanes: {len(rows)} rows, {empty} of them empty in this grade")
     return 0
 
 
