@@ -163,14 +163,17 @@ check-stream-cases:
 # Memory and clock-cell map
 # ----------------------------------------------------------------------------
 .PHONY: remap-check check-remap-cases
-remap-check: $(IHP_NETLIST) $(SKY130_NETLIST)
-	$(PYTHON) scripts/remap_check.py --table README.md --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST)
+# Map check of this grade
+REMAP_CHECK := $(PYTHON) scripts/remap_check.py --lanes $(LANES) --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST)
 
-# Every table under tests/cases/remap_* must fail against the same netlists.
+remap-check: $(IHP_NETLIST) $(SKY130_NETLIST)
+	$(REMAP_CHECK) --table README.md
+
+# Every table under tests/cases/remap_* must fail against the grade's netlists.
 check-remap-cases: $(IHP_NETLIST) $(SKY130_NETLIST)
 	@status=0; for case in tests/cases/remap_*; do \
 	  echo "== $$case"; \
-	  if $(PYTHON) scripts/remap_check.py --table $$case/README.md --ihp $(IHP_NETLIST) --sky130 $(SKY130_NETLIST); then \
+	  if $(REMAP_CHECK) --table $$case/README.md; then \
 	    echo "   passed, but must fail"; status=1; \
 	  else echo "   failed as it must"; fi; \
 	done; exit $$status
