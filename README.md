@@ -50,7 +50,7 @@ parasitics unless the row says otherwise.
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | 12 runs and 3 directed runs pass; lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | sign-off `bench`, `coverage`, `mutants`; runs/2026-12-24_mutants.rst |
 | Four-state after reset | no unknown control output | none, on the RTL and the synthesized netlists | `make xcheck-rtl xcheck-netlist` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | `make stream-compare` |
-| Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances matched | `make remap-check` |
+| Memory and clock-cell map | every instance matched, in each grade | 213 IHP and 216 sky130 instances matched at 4 lanes | `make remap-check`, run per grade |
 | Clock-path slew | a limit in every SDC; 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.224 ns (top, slow corner, a memory branch's repeater input) over every corner and mode; at the registers' clock pins 84 ps (partition) and 86 ps (top) at the typical corner, against sign-off's 150 ps | `make clock-slew`; sign-off `clocks` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations at both levels; density rules not run, no metal fill | sign-off `drc`, `lvs`, `antenna` |
 
