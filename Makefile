@@ -130,7 +130,7 @@ FLOW_COMMON = flow/common.tcl flow/$(1).cfg.tcl constraints/$(1).func.sdc $(PNR_
 
 # $(1) level, $(2) black boxes, $(3) extra Liberty files, $(4) extra inputs,
 # $(5) stages of other levels that the floorplan needs, $(6) layouts of
-# hardened blocks
+# hardened blocks, $(7) their LEF views
 define level_rules
 $(shell mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views)
 
@@ -210,11 +210,11 @@ $(1)-eco:       $(BUILD)/$(1)/10_eco.ok
 $(1)-final:     $(BUILD)/$(1)/gds.ok
 $(1)-final-image: $(BUILD)/$(1)/final_image.ok
 $(1)-check:     $(BUILD)/$(1)/6_place.ok
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def $(foreach lef,$(7),--block-lef $(lef))
 endef
 
 $(eval $(call level_rules,mlse_branch,,,,,))
-$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok,$(BUILD)/mlse_branch/final/final.gds))
+$(eval $(call level_rules,mlse_top,mlse_branch,$(BRANCH_LIB),$(BRANCH_VIEWS)/mlse_branch.lef,$(BRANCH_VIEWS)/views.ok,$(BUILD)/mlse_branch/final/final.gds,$(BRANCH_VIEWS)/mlse_branch.lef))
 
 # ----------------------------------------------------------------------------
 # Views of routed levels
@@ -283,7 +283,17 @@ final_image_cmd = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/$(1) IMAGE=$(BUIL
     IMAGE_WIDTH=$(if $(filter mlse_top,$(1)),800,720) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     MACRO_LEFS="$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef)" \
     openroad -no_splash -no_settings -gui -exit flow/final_image.tcl > $(BUILD)/$(1)/logs/final_image.log 2>&1 && \
-    cp $(BUILD)/$(1)/final/final.png runs/$(1)_final.png
+    cp $(BUILD)/$(1)/final/final.png runs/$(1)$(GRADE_SUFFIX)_final.png
+
+# The global router's edges over their adjusted capacity, over the blocks
+# of the placed level. $(1) level
+congestion_cmd = $(PYTHON) scripts/congestion_map.py --report $(BUILD)/$(1)/reports/8_groute.congestion.rpt \
+    --def $(BUILD)/$(1)/6_place.def $(foreach lef,$(MACRO_LEFS) $(if $(filter mlse_top,$(1)),$(BRANCH_VIEWS)/mlse_branch.lef),--lef $(lef)) \
+    --block 'RM_IHPSG13_.*' --block mlse_branch --width 800 --out runs/$(1)$(GRADE_SUFFIX)_congestion.png
+
+.PHONY: mlse_top-congestion mlse_branch-congestion
+mlse_top-congestion mlse_branch-congestion: %-congestion: $(BUILD)/%/8_groute.ok scripts/congestion_map.py
+	$(call congestion_cmd,$*)
 
 # ----------------------------------------------------------------------------
 # Layout streams
@@ -311,21 +321,25 @@ gds_cmd = $(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final/final.def \
 # ----------------------------------------------------------------------------
 # The feed points come from the layouts that the configurations judge, which
 # lie under build/ whatever BUILD is.
+EDGE_BUILD := build$(if $(GRADE),/$(GRADE))
+EDGE_TOP   := mlse_top$(GRADE_SUFFIX)_edge
+EDGE_BLOCK := mlse_branch$(GRADE_SUFFIX)_edge
+
 .PHONY: edge-ir
 edge-ir:
-	rm -f signoff/mlse_top_edge.sources.toml signoff/mlse_branch_edge.*.sources.toml
+	rm -f signoff/$(EDGE_TOP).sources.toml signoff/$(EDGE_BLOCK).*.sources.toml
 	$(PYTHON) scripts/feed_points.py \
-	    --top-def build/mlse_top/final/final.def --block-def build/mlse_branch/final/final.def \
-	    --top-out signoff/mlse_top_edge.sources.toml \
-	    --block-out 'signoff/mlse_branch_edge.{instance}.sources.toml'
+	    --top-def $(EDGE_BUILD)/mlse_top/final/final.def --block-def $(EDGE_BUILD)/mlse_branch/final/final.def \
+	    --top-out signoff/$(EDGE_TOP).sources.toml \
+	    --block-out 'signoff/$(EDGE_BLOCK).{instance}.sources.toml'
 	status=0; \
-	for sources in signoff/mlse_branch_edge.*.sources.toml; do \
-	  instance=$$(basename $$sources .sources.toml); instance=$${instance#mlse_branch_edge.}; \
-	  signoff run signoff/mlse_branch_edge.toml -D instance=$$instance --only power,ir -j $(THREADS) \
-	      --out build/signoff/mlse_branch_edge_$$instance || status=1; \
+	for sources in signoff/$(EDGE_BLOCK).*.sources.toml; do \
+	  instance=$$(basename $$sources .sources.toml); instance=$${instance#$(EDGE_BLOCK).}; \
+	  signoff run signoff/$(EDGE_BLOCK).toml -D instance=$$instance --only power,ir -j $(THREADS) \
+	      --out $(EDGE_BUILD)/signoff/$(EDGE_BLOCK)_$$instance || status=1; \
 	done; \
-	signoff run signoff/mlse_top_edge.toml --only power,ir -j $(THREADS) \
-	    --out build/signoff/mlse_top_edge || status=1; \
+	signoff run signoff/$(EDGE_TOP).toml --only power,ir -j $(THREADS) \
+	    --out $(EDGE_BUILD)/signoff/$(EDGE_TOP) || status=1; \
 	exit $$status
 
 # One whole sign-off at a time, every level from its own fresh layout.
@@ -409,4 +423,4 @@ help:
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
-	@echo "  make check-floorplan-cases | sim | cell-count | clock-slew | report-cases"
+	@echo "  make check-floorplan-cases | sim | cell-count | clock-slew | report-cases | LEVEL-congestion"

@@ -32,9 +32,9 @@ The following table gives the main figures.
 Figure                         Value
 ============================== ===========================================
 Core clock                     137 MHz (7.30 ns)
-Transition lanes (LANES)       4 (see section 9)
-Clock cycles per symbol        64 * 8 / LANES + 16 = 144
-Symbol rate                    0.95 Msym/s at 137 MHz
+Transition lanes (LANES)       4, or 8 in the speed grade of section 10
+Clock cycles per symbol        64 * 8 / LANES + 16 = 144 (80 at 8 lanes)
+Symbol rate                    0.95 Msym/s (1.71 Msym/s at 8 lanes)
 Recursion latency              15 cycles, at most 16
 Memories                       18 SRAM macros (section 6)
 Traceback depth                8 to 64 symbols
@@ -656,9 +656,10 @@ enable stands behind one.
 9 Sizing
 ========
 
-LANES is set once in the package, to 4 or 8, so that a predecessor's eight
-transitions split evenly. It was chosen at the first synthesis to bring the
-partition nearest 17,000 cells. The following table gives that synthesis of
+LANES is 4 or 8, so that a predecessor's eight transitions split evenly.
+Every build gives it as the define ``MLSE_LANES``, which has no default. The
+four-lane setting was chosen at the first synthesis to bring the partition
+nearest 17,000 cells. The following table gives that synthesis of
 the partition at the slow corner with the 7.30 ns constraint.
 
 ======= ======== ======== ============ =======
@@ -685,3 +686,109 @@ Layout adds clock tree, hold, repair and port buffers and the tie cells of
 the memories' unused inputs. ``make cell-count`` gives each kind of added
 cell per level against the estimates, from the synthesized netlists and the
 routed layouts.
+
+10 Speed grade with eight lanes
+===============================
+
+10.1 Selection
+--------------
+
+The speed grade sets LANES to 8, so a symbol takes 80 cycles (1.71 Msym/s
+at 137 MHz). The function, the decision stream, the ports and their budgets,
+the clocks, modes and resets, the 18 macros, the recursion of section 3.2 and
+the arrangement of the floorplan are those of the four-lane design. Both
+grades come from the same sources. Every file list and design file of a
+grade gives ``MLSE_LANES``, so a build that omits it does not compile and no
+build falls back to four lanes unseen. The grade's two levels build together
+in a folder of the grade, and are judged by the sign-off configurations
+``mlse_branch_lanes8`` and ``mlse_top_lanes8``. Their limits hold the lane
+count at 8 and the symbol period at 80 cycles, as the testbench prints them.
+
+10.2 Partition interface
+------------------------
+
+At 8 lanes every issue covers the eight transitions of a predecessor, so
+``contrib_data`` carries eight 16-bit squared errors (128 bits) and the
+partition has 245 pins against 181. Two parts of the interface keep the
+four-lane form without a function:
+
+- ``cmd_slice`` is held at 0 by the sequencer and has no load in the
+  partition. The port stays so that both grades' partitions have the same
+  ports apart from the bus width.
+- Bit 15 of each squared error is always 0, because the error saturates at
+  32,767 (section 2.3). The field keeps 16 bits in both grades.
+
+The sign-off configuration of the grade's partition lists ``cmd_slice`` as an
+unread input. Bit 15 of a squared error leaves an output register whose input
+synthesis does not reduce to a constant, so the structure check finds no
+constant output and the bits are not listed.
+
+10.3 Schedule
+-------------
+
+Sections 3.3, 3.4 and 4.3 give the margins at 8 lanes. The write-before-read
+margin of the tap memories is 9 cycles. The tap hold's field margin is 0
+cycles, its tap margin 1 cycle, and 16 cycles across a symbol boundary. A
+traceback at depth 64 takes 75 of the 80 cycles. The recursion therefore
+stays at 15 cycles, because a 16th cycle would make the field margin -1.
+If timing ever needs a 16th cycle, the hold buffer must first keep the
+sample, step and page once per symbol, selected by the write page, in both
+grades.
+
+10.4 Size and outline
+---------------------
+
+The following table gives both grades' cell counts against the estimates,
+which were made for 8 lanes. Memories are not counted. The placed count
+excludes fill and antenna diodes, and the total counts four partitions and
+the top's own cells. The figures come from ``make cell-count`` of each grade
+on its first full pass.
+
+======================== =========== =========== =========== ===========
+Figure                   Estimate    8 lanes     4 lanes     8 / estimate
+======================== =========== =========== =========== ===========
+Partition, synthesized   17,000      19,752      17,524      1.16
+Top's own, synthesized   16,000      14,912      13,180      0.93
+Total, synthesized       84,000      93,920      83,276      1.12
+Partition, placed                    25,327      22,338
+Top's own, placed                    24,199      21,347
+Total, placed                        125,507     110,699
+======================== =========== =========== =========== ===========
+
+The partition's outline follows from its synthesis as in section 7. The
+cells, with each flip-flop at the size of its scan twin, take 400,451 um2
+at 8 lanes (369,327 um2 at 4). They grow by 9% for the clock tree and
+repair and, with the three tap memories (288,800 um2), fill the core at 52%
+utilization. The core keeps the aspect of 2.6 and the core-to-die margins
+(4.32 um and 3.78 um). The top's die is two partitions, the 30 um channel
+and 4.80 um side margins wide. Its height adds the south margin, two
+partitions, the band between the rows and the 15 um north strip. The band
+holds the top's own cells (450,877 um2 at 8 lanes) at 55% of the room that
+its six memories and their halos leave. The following table gives the
+outlines of both grades.
+
+======================== ======================== ========================
+Figure                   8 lanes                  4 lanes
+======================== ======================== ========================
+Partition core           1,902.24 x 733.32 um     1,860.96 x 714.42 um
+Partition die            1,910.88 x 740.88 um     1,869.60 x 721.98 um
+Partition die area       1,415,733 um2            1,349,814 um2
+Band between the rows    427.1 um                 415.8 um
+Top die                  3,861.60 x 1,927.80 um   3,779.04 x 1,878.66 um
+Top die area             7,444,392 um2            7,099,531 um2
+======================== ======================== ========================
+
+Both die areas of the grade, with 2% of room, become goals of its limits:
+1,444,000 um2 for the partition and 7,593,000 um2 for the top. The
+partition's pins are packed from its band-side end, and in the top the
+contribution bus lies within 161 um and the winner bus within 232 um of the
+die's vertical centre line.
+
+10.5 Scan
+---------
+
+The grade's partition has 3,858 flip-flops in its 8 chains of at most 500,
+which leaves 142 places. A change that adds more flip-flops to the partition
+(such as a retiming register across the eight lanes' errors) needs a ninth
+chain, and so new scan ports at both levels. The top keeps its 16 chains.
+

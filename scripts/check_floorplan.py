@@ -451,6 +451,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed design")
     parser.add_argument("--settings", help="settings file, in place of the level's")
     parser.add_argument("--case", help="folder with case.def and settings.tcl")
+    parser.add_argument("--block-lef", action="append", default=[],
+                        help="LEF of a hardened block that the level places")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -468,11 +470,9 @@ def main():
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
             os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
             os.path.join(sram, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
-    branch_lef = os.path.join(root, "build", "mlse_branch", "views", "mlse_branch.lef")
-    if os.path.exists(branch_lef):
-        lefs.append(branch_lef)
+    lefs += args.block_lef
 
-    for path in [def_file, settings_file] + lefs[:3]:
+    for path in [def_file, settings_file] + lefs:
         if not os.path.exists(path):
             print(f"check_floorplan: missing {path}")
             return 2

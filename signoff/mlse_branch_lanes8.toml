@@ -59,10 +59,11 @@ what   = "unread_input"
 names  = ["cmd_slice"]
 reason = "at eight lanes every issue covers all eight transitions of a predecessor, so the sequencer holds the slice at 0 and no logic of the partition reads it; the port keeps the partition's interface the same in both speed grades"
 
-[[allow]]
-what   = "constant_output"
-names  = ["contrib_data[15]", "contrib_data[31]", "contrib_data[47]", "contrib_data[63]", "contrib_data[79]", "contrib_data[95]", "contrib_data[111]", "contrib_data[127]"]
-reason = "each lane's squared error is saturated at 32,767, so bit 15 of each 16-bit field is always 0; the field keeps the width of the four-lane grade's bus"
+# Bit 15 of each lane's squared error is always 0, because the error
+# saturates at 32,767, but it leaves an output register whose input
+# synthesis does not reduce to a constant. The structure check finds no
+# constant output there and refuses a listing that matches nothing, so the
+# bits are not listed.
 
 # Scan
 [[inserted]]
