@@ -92,6 +92,6 @@ handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) \
 	done
 	cp README.md $(HANDOFF_GUIDE) $(HANDOFF)/
 	cp $(HANDOFF_SKY130) $(HANDOFF)/sky130_synthesis.rpt
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py --lanes $(LANES) $(HANDOFF)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
