@@ -84,6 +84,7 @@ include tools/sky130.mk
 -include tools/exceptions.mk
 -include tools/handoff.mk
 -include tools/views.mk
+-include tools/margins.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
