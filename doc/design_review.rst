@@ -12,7 +12,8 @@ MLSE Detector: Design Review Findings
 
 The plan was reviewed twice against the requirements before design work,
 each time by engineers who had no part in it and who worked concrete cases
-through it. The following table keeps every finding with its failing case,
+through it. Its section on the eight-lane speed grade was reviewed once
+more, which gave DR-17 to DR-22. The following table keeps every finding with its failing case,
 its severity, the change made and the test or run that covers it. Test names
 are the testbench's runs (``+test=NAME``) and the records in runs/.
 
@@ -64,6 +65,30 @@ DR-16  An AHB write in the first cycle after hresetn    serious  The slave takes
        is acknowledged while the slave is still held             fabric releases it synchronously.                first hclk cycle after hresetn rises, then
        in reset by its synchronizer.                                                                              read-back), ``review: fabric_reset`` (CTRL
                                                                                                                   with LOAD in that cycle, then the start)
+DR-17  A grade whose build falls back to 4 lanes passes serious  LANES comes from the define MLSE_LANES with no   goals of mlse_branch_lanes8 and
+       every functional check and ships at 0.95 Msym/s.          default, given by every file list and design     mlse_top_lanes8 (bench_lanes 8,
+                                                                 file (specification, 10.1).                      bench_symbol_cycles 80); the grade's partition
+                                                                                                                  view with a 128-bit contrib_data
+                                                                                                                  (views-compare)
+DR-18  A 16th recursion cycle at 8 lanes loads a hold   serious  The recursion stays at 15 cycles in both grades  slot, holding and read-before-write assertions
+       slot one cycle before its last fetch.                     (specification, 10.3).                           in every eight-lane run; ``make
+                                                                                                                  lanes8-margins`` (least margins 9, 0, 1 and 16
+                                                                                                                  cycles, depth-64 traceback)
+DR-19  At 8 lanes cmd_slice has no load and bit 15 of   serious  cmd_slice is listed as an unread input of the    structure check of mlse_branch_lanes8
+       each squared error is always 0.                           grade's partition. Bit 15 is not listed, because
+                                                                 the structure check finds no constant there
+                                                                 (specification, 10.2).
+DR-20  Both grades' partitions are the cell             minor    Each grade builds both levels in a folder of its the grade's top timed and compared with a
+       mlse_branch, so a view of one grade can be taken          own, the floorplan check takes the LEF of its    128-bit partition (sign-off of
+       for the other's.                                          own grade, and the hand-off manifest names the   mlse_top_lanes8); top floorplan check of each
+                                                                 grade.                                           grade
+DR-21  The compare-select's slice 1 gate exists at 4    minor    The table gives each row's count per grade, and  ``make remap-check`` and ``make
+       lanes only, so one remap table fails one grade.           the check reads the grade's columns.             lanes8-remap-check``; case
+                                                                                                                  remap_grades_swapped
+DR-22  3,842 partition flip-flops in 8 chains of at     minor    No retiming register is added. More flip-flops   chain lengths of the grade's routed netlists
+       most 500 leave 158 places for a retiming                  need a ninth chain and new ports at both levels  (floorplan check, ``make
+       register.                                                 (specification, 10.5).                           lanes8-scan-shift-branch``): 3,858 in chains
+                                                                                                                  of 482 and 483
 ====== ================================================ ======== ================================================ ==============================================
 
 2 Open points
