@@ -248,77 +248,33 @@ module mlse_schedule_monitor;
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  mlse_schedule_branch_monitor #(.BRANCH(0)) u_branch0 (
-    .clk          (dut.u_branch0.clk),
-    .rst_n        (dut.u_branch0.rst_n),
-    .read_enable  (dut.u_branch0.u_tap_store.read_enable),
-    .read_entry   (dut.u_branch0.u_tap_store.read_entry),
-    .write_enable (dut.u_branch0.u_tap_store.write_enable),
-    .write_entry  (dut.u_branch0.u_tap_store.write_entry),
-    .seed_busy    (dut.u_branch0.u_tap_store.seed_busy),
-    .restart      (dut.u_branch0.u_tap_hold.restart),
-    .issue_first  (dut.u_branch0.u_tap_hold.issue_first),
-    .issue_group  (dut.u_branch0.cmd_state_q[5:3]),
-    .group_load   (dut.u_branch0.u_tap_hold.group_load),
-    .entry_load   (dut.u_branch0.u_tap_hold.entry_load),
-    .fetch_valid  (dut.u_branch0.u_lms.fetch_valid),
-    .fetch_first  (dut.u_branch0.u_tap_hold.fetch_first),
-    .fetch_slot   (dut.u_branch0.u_tap_hold.fetch_slot)
+  // The partitions are instances of their own names, not an array, so each
+  // is connected by the macro with its index pasted into the paths.
+`define MLSE_SCHEDULE_BRANCH(index) \
+  mlse_schedule_branch_monitor #(.BRANCH(index)) u_branch``index ( \
+    .clk          (dut.u_branch``index.clk), \
+    .rst_n        (dut.u_branch``index.rst_n), \
+    .read_enable  (dut.u_branch``index.u_tap_store.read_enable), \
+    .read_entry   (dut.u_branch``index.u_tap_store.read_entry), \
+    .write_enable (dut.u_branch``index.u_tap_store.write_enable), \
+    .write_entry  (dut.u_branch``index.u_tap_store.write_entry), \
+    .seed_busy    (dut.u_branch``index.u_tap_store.seed_busy), \
+    .restart      (dut.u_branch``index.u_tap_hold.restart), \
+    .issue_first  (dut.u_branch``index.u_tap_hold.issue_first), \
+    .issue_group  (dut.u_branch``index.cmd_state_q[5:3]), \
+    .group_load   (dut.u_branch``index.u_tap_hold.group_load), \
+    .entry_load   (dut.u_branch``index.u_tap_hold.entry_load), \
+    .fetch_valid  (dut.u_branch``index.u_lms.fetch_valid), \
+    .fetch_first  (dut.u_branch``index.u_tap_hold.fetch_first), \
+    .fetch_slot   (dut.u_branch``index.u_tap_hold.fetch_slot) \
   );
 
-  mlse_schedule_branch_monitor #(.BRANCH(1)) u_branch1 (
-    .clk          (dut.u_branch1.clk),
-    .rst_n        (dut.u_branch1.rst_n),
-    .read_enable  (dut.u_branch1.u_tap_store.read_enable),
-    .read_entry   (dut.u_branch1.u_tap_store.read_entry),
-    .write_enable (dut.u_branch1.u_tap_store.write_enable),
-    .write_entry  (dut.u_branch1.u_tap_store.write_entry),
-    .seed_busy    (dut.u_branch1.u_tap_store.seed_busy),
-    .restart      (dut.u_branch1.u_tap_hold.restart),
-    .issue_first  (dut.u_branch1.u_tap_hold.issue_first),
-    .issue_group  (dut.u_branch1.cmd_state_q[5:3]),
-    .group_load   (dut.u_branch1.u_tap_hold.group_load),
-    .entry_load   (dut.u_branch1.u_tap_hold.entry_load),
-    .fetch_valid  (dut.u_branch1.u_lms.fetch_valid),
-    .fetch_first  (dut.u_branch1.u_tap_hold.fetch_first),
-    .fetch_slot   (dut.u_branch1.u_tap_hold.fetch_slot)
-  );
+  `MLSE_SCHEDULE_BRANCH(0)
+  `MLSE_SCHEDULE_BRANCH(1)
+  `MLSE_SCHEDULE_BRANCH(2)
+  `MLSE_SCHEDULE_BRANCH(3)
 
-  mlse_schedule_branch_monitor #(.BRANCH(2)) u_branch2 (
-    .clk          (dut.u_branch2.clk),
-    .rst_n        (dut.u_branch2.rst_n),
-    .read_enable  (dut.u_branch2.u_tap_store.read_enable),
-    .read_entry   (dut.u_branch2.u_tap_store.read_entry),
-    .write_enable (dut.u_branch2.u_tap_store.write_enable),
-    .write_entry  (dut.u_branch2.u_tap_store.write_entry),
-    .seed_busy    (dut.u_branch2.u_tap_store.seed_busy),
-    .restart      (dut.u_branch2.u_tap_hold.restart),
-    .issue_first  (dut.u_branch2.u_tap_hold.issue_first),
-    .issue_group  (dut.u_branch2.cmd_state_q[5:3]),
-    .group_load   (dut.u_branch2.u_tap_hold.group_load),
-    .entry_load   (dut.u_branch2.u_tap_hold.entry_load),
-    .fetch_valid  (dut.u_branch2.u_lms.fetch_valid),
-    .fetch_first  (dut.u_branch2.u_tap_hold.fetch_first),
-    .fetch_slot   (dut.u_branch2.u_tap_hold.fetch_slot)
-  );
-
-  mlse_schedule_branch_monitor #(.BRANCH(3)) u_branch3 (
-    .clk          (dut.u_branch3.clk),
-    .rst_n        (dut.u_branch3.rst_n),
-    .read_enable  (dut.u_branch3.u_tap_store.read_enable),
-    .read_entry   (dut.u_branch3.u_tap_store.read_entry),
-    .write_enable (dut.u_branch3.u_tap_store.write_enable),
-    .write_entry  (dut.u_branch3.u_tap_store.write_entry),
-    .seed_busy    (dut.u_branch3.u_tap_store.seed_busy),
-    .restart      (dut.u_branch3.u_tap_hold.restart),
-    .issue_first  (dut.u_branch3.u_tap_hold.issue_first),
-    .issue_group  (dut.u_branch3.cmd_state_q[5:3]),
-    .group_load   (dut.u_branch3.u_tap_hold.group_load),
-    .entry_load   (dut.u_branch3.u_tap_hold.entry_load),
-    .fetch_valid  (dut.u_branch3.u_lms.fetch_valid),
-    .fetch_first  (dut.u_branch3.u_tap_hold.fetch_first),
-    .fetch_slot   (dut.u_branch3.u_tap_hold.fetch_slot)
-  );
+`undef MLSE_SCHEDULE_BRANCH
 
   // ==========================================================================
   // Traceback
