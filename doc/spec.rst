@@ -224,8 +224,11 @@ and port B writes the successors into page (n+1) mod 2. Symbol n+1 reads
 predecessor (g, b) at cycle 80 + 8g + b of symbol n's time (at 8 lanes), and
 that state was written as successor (c, a) = (g, b) at cycle 8b + 7 + 15 + g.
 The write comes first when 7b + 22 < 80 + 7g, which leaves 9 cycles at
-g = 0, b = 7 (17 cycles at 4 lanes). The path metrics follow the same order
-with more margin.
+g = 0, b = 7. At 4 lanes the read falls at cycle 144 + 16g + 2b and the
+write at cycle 16b + 15 + 15 + g, because the latency counts from the
+group's last issue, that of slice 1. That leaves 114 + 15g - 14b, or 16
+cycles at g = 0, b = 7. The path metrics follow the same order with more
+margin.
 
 Every tap or path-metric read of an entry (page or bank included) must follow
 the write of that entry for the previous symbol, in an earlier cycle, and
@@ -671,7 +674,7 @@ LANES   Cells    Logic    Flip-flops   Macros
 
 LANES is therefore 4. A symbol takes 144 cycles (0.95 Msym/s), which the
 requirements accept, and the write-before-read margin of section 3.3 grows
-to 17 cycles. The floorplan is sized from the synthesis of this setting.
+to 16 cycles. The floorplan is sized from the synthesis of this setting.
 
 The top's own logic was estimated at 16,000 cells for the planned 8 lanes.
 It synthesizes to 13,180 cells at 4 lanes, of them 5,319 flip-flops and 55

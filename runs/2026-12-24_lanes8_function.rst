@@ -103,7 +103,7 @@ same least in every figure.
 ==================== ============= ============ ============= ============ ==========
 Figure               Spec., 4      Measured, 4  Spec., 8      Measured, 8  Count, 8
 ==================== ============= ============ ============= ============ ==========
-tap_write_read       17            **16**       9             9            226,174
+tap_write_read       16 (was 17)   16           9             9            226,174
 hold_fields          16            16           0             0            28,702
 hold_taps            17            17           1             1            28,702
 hold_symbols         32            32           16            16           10,611
@@ -132,9 +132,12 @@ issue. The write of successor (c, a) therefore comes at cycle
 16a + 30 + c, and the read of (g, b) at cycle 144 + 16g + 2b, which leaves
 114 + 15g - 14b = 16 cycles. The specification's 17 counts the latency from
 the last read. The order of reads and writes holds with 16 cycles, and the
-RTL's check of it did not fire. The minimum in ``tools/margins.mk`` is left
-at the specification's 17, so that the target fails until the
-specification's figure is corrected.
+RTL's check of it did not fire. The specification's section 3.3 and its
+section 9 were then corrected to 16 cycles, with this derivation, and the
+minimum in ``tools/margins.mk`` with them. ``make margins`` at 4 lanes was
+run again and passed::
+
+    schedule margins, 12 runs at 4 lanes: PASS
 
 4 Traceback at depth 64
 =======================
@@ -295,9 +298,11 @@ mutants they would add about 1.5 minutes. The full script was not run.
 9 Weaknesses and what was not checked
 =====================================
 
-- ``make margins`` at 4 lanes fails on the tap memories' margin, 16 against
-  the specification's 17 (section 3). It stays failing until the
-  specification is corrected, and it is not among the landing checks.
+- ``make margins`` at 4 lanes first failed on the tap memories' margin, 16
+  against the specification's 17 (section 3). The specification had counted
+  the latency from the last read instead of the last issue, and was
+  corrected. The target passes since, and it is not among the landing
+  checks.
 - The monitor reads the RTL by hierarchical names. A renamed signal breaks
   the build of the margin runs, and a changed meaning of one (the fetch
   sequence, the seed writes) must be followed in the monitor.
