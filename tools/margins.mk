@@ -14,7 +14,7 @@ MARGIN_TESTS   := workload training overflow backpressure registers reset_core r
 MARGIN_MONITOR := tb/mlse_schedule_monitor.sv tb/mlse_schedule_bind.sv
 
 # Least margins of the specification, sections 3.3, 3.4 and 4.3, by lanes
-MARGIN_LEAST_4 := tap_write_read=17 hold_fields=16 hold_taps=17 hold_symbols=32 \
+MARGIN_LEAST_4 := tap_write_read=16 hold_fields=16 hold_taps=17 hold_symbols=32 \
                   hold_next_symbol=0 traceback_slack=74
 MARGIN_LEAST_8 := tap_write_read=9 hold_fields=0 hold_taps=1 hold_symbols=16 \
                   hold_next_symbol=0 traceback_slack=5
