@@ -17,12 +17,11 @@ step "top lock, design, bench, coverage, mutants" \
 step "partition lock, design, bench, coverage" \
     signoff run signoff/mlse_branch.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_branch
 
-# Eight-lane grade. Its runs take four cores, at which its mutants add about
-# 11 minutes.
+# Eight-lane grade
 step "eight-lane top lock, design, bench, mutants" \
-    signoff run signoff/mlse_top_lanes8.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top_lanes8
+    signoff run signoff/mlse_top_lanes8.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_lanes8
 step "eight-lane partition design, bench, mutants" \
-    signoff run signoff/mlse_branch_lanes8.toml --only design,bench,mutants -j 4 --out build/signoff/ci_branch_lanes8
+    signoff run signoff/mlse_branch_lanes8.toml --only design,bench,mutants -j 8 --out build/signoff/ci_branch_lanes8
 step "eight-lane schedule margins" make lanes8-margins
 step "eight-lane schedule assertions" make lanes8-margins-faults
 

@@ -7,7 +7,38 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.1
+1 Since release 1.1
+===================
+
+No release has been made since 1.1. The four-lane design builds as it did,
+and the eight-lane speed grade has had its first full pass
+(runs/2026-12-24_lanes8_first_pass.rst). The following table lists the
+changes with their reasons.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason
+========= ============================================== ==================================================
+caa1938   the lane count comes from the define           the eight-lane grade must never build at four
+          MLSE_LANES, with no default, in every file     lanes unseen; the four-lane netlists stay byte for
+          list and design file                           byte those of 1.1
+bdaa4c4   GRADE=lanes8 builds both levels of the         the grade is built from the same sources and flow
+          eight-lane grade in build/lanes8, judged by    as the release
+          configurations of its own (specification,
+          section 10)
+bdaa4c4   the floorplan check reads the partition LEF of it read the four-lane LEF whatever the grade
+          the level's own grade
+666e060   the hand-off manifest names the grade          a set of one grade must not be taken for the
+                                                         other's
+a7c3b95   the memory and clock-cell map gives each row's the compare-select's slice 1 gate exists at four
+          count per grade                                lanes only
+3da4b0b   a monitor measures the schedule margins over   the margins were measured before in copies outside
+          the testbench's runs (make margins)            the repository
+d8c4908   specification sections 3.3 and 9 give a        the monitor measured 16, and the latency counts
+          four-lane write-before-read margin of 16       from a group's last issue, not its last read
+          cycles
+========= ============================================== ==================================================
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -73,7 +104,7 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

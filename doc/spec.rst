@@ -744,8 +744,9 @@ grades.
 The following table gives both grades' cell counts against the estimates,
 which were made for 8 lanes. Memories are not counted. The placed count
 excludes fill and antenna diodes, and the total counts four partitions and
-the top's own cells. The figures come from ``make cell-count`` of each grade
-on its first full pass.
+the top's own cells. The figures come from ``make cell-count`` of each grade,
+on the eight-lane grade's first full pass and on release 1.1 (their run
+records).
 
 ======================== =========== =========== =========== ===========
 Figure                   Estimate    8 lanes     4 lanes     8 / estimate

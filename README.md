@@ -80,6 +80,40 @@ the frame mark's definition must be agreed with the deinterleaver.
 doc/integration.rst gives the views, outline, power, clocks, resets, scan
 and port timing for placing the block on a chip.
 
+## Speed grade with eight lanes
+
+The same sources also build a faster speed grade with eight transition
+lanes: 80 cycles per symbol, or 1.71 Msym/s at 137 MHz, against the
+release's 144 cycles and 0.95 Msym/s. The lane count comes from the define
+`MLSE_LANES`, which every file list and build gives and which has no
+default. `make GRADE=lanes8 TARGET`, or `make lanes8-TARGET`, builds both
+levels of the grade in build/lanes8, and the sign-off configurations
+`mlse_branch_lanes8` and `mlse_top_lanes8` judge it. The contribution bus of
+the partition grows to 128 bits, and the ports, clocks, modes, memories and
+floorplan are otherwise those of the release (specification, section 10).
+
+The grade has had its first full pass and is not released: the targets
+table above is that of the four-lane release, and the grade's die areas are
+not yet goals of its limits. On its first layouts both levels gave SIGNOFF
+PASS and every own check passed (runs/2026-12-24_lanes8_first_pass.rst).
+The following table gives its figures.
+
+| Figure | Partition | Top | Run |
+|---|---|---|---|
+| Cells, synthesized | 19,752 (estimate 17,000) | 14,912 own (estimate 16,000) | `make lanes8-cell-count` |
+| Cells placed, no fill | 25,327 | 24,199 own, 125,507 in all | `make lanes8-cell-count` |
+| Die | 1,910.88 x 740.88 um, 1,415,733 um2 | 3,861.60 x 1,927.80 um, 7,444,392 um2 | grade's floorplan |
+| Setup slack, placed / routed | +0.533 / +0.284 ns | +0.954 / +0.943 ns | flow reports, router's RC |
+| Setup / hold slack, sign-off | +0.120 / +0.125 ns | +0.715 / +0.118 ns | sign-off |
+| Flat timing, setup / hold | | clk +0.119 ns / +0.097 ns | `make lanes8-flat-timing` |
+| Power, workload | 35.89 mW | 168.92 mW | sign-off |
+| Edge-fed static drop | 0.09% | 0.77% | `make lanes8-edge-ir` |
+| Mutants caught, all / control | 29 of 30 / 18 of 20 | 26 of 30 / 19 of 20 | runs/2026-12-24_lanes8_function.rst |
+| Schedule margins | 9, 0, 1 and 16 cycles | depth-64 traceback 75 of 80 cycles | `make lanes8-margins` |
+
+The grade's sky130 reference gives the same decision stream as its IHP
+netlist (runs/2026-12-24_lanes8_sky130_reference.rst).
+
 ## Building and testing
 
 The checks of every landing run with
@@ -87,7 +121,8 @@ The checks of every landing run with
     bash .ci/test.sh
 
 which runs the reference model's self-test, the lock, design, testbench and
-mutant checks of the sign-off command, the partition's flow through
+mutant checks of the sign-off command at both grades, the eight-lane grade's
+schedule margins, the partition's flow through
 placement with its equivalence proof and floorplan check, and the early
 constraint checks of both levels. `make signoff` rebuilds both levels from
 a clean checkout to GDS and runs both whole sign-offs and the project's own
