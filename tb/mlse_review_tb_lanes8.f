@@ -3,9 +3,6 @@
 // Sources of the detector and its review testbench, eight-lane grade
 // ============================================================================
 
-+define+MLSE_LANES=8
--f tb/rtl.f
-tb/mlse_tb_pkg.sv
-tb/mlse_tb_clocks.sv
-tb/mlse_tb_fabric.sv
+-f tb/grade_lanes8.f
+-f tb/harness.f
 tb/mlse_review_tb.sv

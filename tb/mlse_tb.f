@@ -3,9 +3,6 @@
 // Sources of the detector and its testbench, four-lane grade
 // ============================================================================
 
-+define+MLSE_LANES=4
--f tb/rtl.f
-tb/mlse_tb_pkg.sv
-tb/mlse_tb_clocks.sv
-tb/mlse_tb_fabric.sv
+-f tb/grade_lanes4.f
+-f tb/harness.f
 tb/mlse_tb.sv

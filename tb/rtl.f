@@ -1,8 +1,9 @@
 // ============================================================================
 // rtl.f
-// Sources of the detector's RTL. The lists of each speed grade include
-// this one after their MLSE_LANES define, which the sources need.
+// Sources of the detector's RTL
 // ============================================================================
+
+// The grade's list gives MLSE_LANES before these, because they need it.
 
 rtl/common/mlse_pkg.sv
 rtl/common/mlse_sync.sv
