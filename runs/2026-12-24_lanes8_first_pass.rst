@@ -29,6 +29,9 @@ and no retiming register was added. The runs were::
     make lanes8-edge-ir THREADS=4
     make lanes8-mlse_top-congestion
 
+The RTL list tb/rtl.f compiled alone, without a grade's define, stops
+with an error at the package's LANES line, as the selection intends.
+
 The layout stages were run again several times with other thread counts,
 which the stage stamps count, and every rerun gave the same routed DEF and
 GDS. The function of the grade, its mutants and four-state runs are in the
