@@ -182,7 +182,30 @@ Top die area                         7,444,392 um2      7,099,531 um2
 Power, workload (top)                168.92 mW          92.77 mW
 ==================================== ================== ==================
 
-7 Not checked
+7 Four-lane grade
+=================
+
+The four-lane grade was built again by ``make signoff`` from a clean clone
+of commit ac36bf4, with an empty build folder, after every change of this
+record that touches the build. It exited 0 after 1,737 s. Both levels gave
+SIGNOFF PASS (30 and 31 checks, the record check within 2% at both), and
+every own check passed. The GDS and routed netlists are byte for byte
+those of release 1.1, by their SHA-256 sums (8fe9f258, 21500d5c, b1d3ad1c
+and e9014a1c, first eight digits). The following table gives its main
+figures.
+
+============================== ============== ============================
+Figure                         Partition      Top
+============================== ============== ============================
+Setup slack, sign-off          +0.323 ns      +0.985 ns
+Hold slack, sign-off           +0.116 ns      +0.105 ns
+Power, workload                19.17 mW       92.77 mW
+Clock-path slew, worst                        0.224 ns
+Flat timing, clk setup / hold                 +0.323 / +0.122 ns
+Memory and clock-gate map                     213 IHP, 216 sky130 matched
+============================== ============== ============================
+
+8 Not checked
 =============
 
 The DRC density rules were not run and no metal fill was added, as at four

@@ -114,6 +114,10 @@ The following table gives its figures.
 The grade's sky130 reference gives the same decision stream as its IHP
 netlist (runs/2026-12-24_lanes8_sky130_reference.rst).
 
+The four-lane release is unchanged by the grade. A clean `make signoff` of
+commit ac36bf4 rebuilt its layouts byte for byte and gave SIGNOFF PASS at
+both levels with every own check passing (the first-pass record, section 7).
+
 ## Building and testing
 
 The checks of every landing run with
