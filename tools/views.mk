@@ -43,8 +43,9 @@ views-compare: $(BUILD)/$(VIEWS_LEVEL)/final/final.odb $(BUILD)/$(VIEWS_LEVEL)/v
 # Top through the views against flat timing
 # ----------------------------------------------------------------------------
 # Both sessions read the parasitics that the views rule extracted for each
-# level and corner. Paths between registers into and out of the partitions
-# must agree within the tolerance.
+# level and corner, and must apply the same constraints, port budgets
+# included. Paths between registers into and out of the partitions must
+# agree within the tolerance.
 VIEWS_TOP_CORNERS   := slow fast
 VIEWS_TOP_TOLERANCE ?= 0.010
 VIEWS_TOP           := $(VIEWS_CHECKS)/top
@@ -79,3 +80,11 @@ views-top: $(foreach corner,$(VIEWS_TOP_CORNERS),$(VIEWS_TOP)/$(corner).top.rpt 
 	$(PYTHON) scripts/views_compare.py top --tolerance $(VIEWS_TOP_TOLERANCE) \
 	  $(foreach corner,$(VIEWS_TOP_CORNERS),--pair $(VIEWS_TOP)/$(corner).top.rpt $(VIEWS_TOP)/$(corner).flat.rpt) \
 	  | tee $(VIEWS_TOP)/verdict.txt
+
+# Checker cases of the comparison, which report-cases runs with its own
+.PHONY: views-top-cases
+views-top-cases:
+	$(call run_cases,$(wildcard tests/cases/views_top_*),$(PYTHON) scripts/views_compare.py top \
+	  --tolerance $(VIEWS_TOP_TOLERANCE) --pair $$case/slow.top.rpt $$case/slow.flat.rpt)
+
+report-cases: views-top-cases
