@@ -50,9 +50,32 @@ proc read_parasitics {} {
     }
 }
 
+# Flat, all_registers also returns the partitions' registers, and the port
+# budgets would count from the mean clock arrival of them all rather than
+# of the top's own registers, which alone the views leave visible. Their
+# pins are kept out of all_registers while the constraints are read, so
+# that both models apply the same budgets.
+proc top_registers {args} {
+    global instances
+    set pins {}
+    foreach pin [design_registers {*}$args] {
+        set head [lindex [split [get_full_name $pin] /] 0]
+        if {$head ni $instances} { lappend pins $pin }
+    }
+    return $pins
+}
+
 read_parasitics
 set ::clock_tree_built 1
+if {$model eq "flat"} {
+    rename all_registers design_registers
+    rename top_registers all_registers
+}
 read_constraints constraints/$level.func.sdc
+if {$model eq "flat"} {
+    rename all_registers top_registers
+    rename design_registers all_registers
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -74,6 +97,26 @@ proc worst {ends} {
 
 record session {*}$source instances=[join $instances ,]
 
+# The comparison holds both models to the same constraints as applied, by
+# the digest of what write_sdc gives without its comments and by the
+# register that each clock's port budgets count from.
+set applied [file rootname $out].sdc
+write_sdc $applied
+set file [open $applied]
+set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
+close $file
+record constraints sdc=$applied lines=[llength $lines] digest=[format %08x [zlib crc32 [join $lines \n]]]
+
+set pattern {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]}
+set budgets {}
+foreach line $lines {
+    if {[regexp -- $pattern $line -> clock pin]} { dict incr budgets [list $clock $pin] }
+}
+dict for {key count} $budgets {
+    lassign $key clock pin
+    record budget clock=$clock reference=$pin delays=$count
+}
+
 # Drivers without parasitics only count where they lie on a timed path.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set timed 0
@@ -92,9 +135,8 @@ record annotation timed_unannotated=$timed partial=$partial
 # ----------------------------------------------------------------------------
 # Slack by clock and across the partitions
 # ----------------------------------------------------------------------------
-# Crossings are taken between registers alone. Ports' budgets count from
-# the mean arrival of every register that the session sees, which differs
-# between the two models by the partitions' own registers.
+# Crossings are taken between registers alone. The whole-clock rows also
+# take the paths inside the partitions, which only the flat session sees.
 set launch  [all_registers -clock_pins]
 set capture [all_registers -data_pins]
 

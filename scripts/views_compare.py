@@ -128,15 +128,17 @@ def compare_arcs(args):
 # ----------------------------------------------------------------------------
 # Top through the views against flat timing
 # ----------------------------------------------------------------------------
-TOP_KINDS = {"session", "annotation", "clock", "crossing", "end"}
+TOP_KINDS = {"session", "constraints", "budget", "annotation", "clock", "crossing", "end"}
 
 
 def read_slacks(path, model, faults):
-    """Returns the corner and {(kind, check, name): slack or None}."""
+    """Returns the corner, {(kind, check, name): slack or None} and the
+    constraints as applied: their digest and {clock: budget references}."""
     records = read_records(path, TOP_KINDS, COMMON, faults)
     if records is None:
-        return None, {}
+        return None, {}, None
     corner, slacks, seen = None, {}, []
+    applied = {"digest": None, "budgets": {}}
     for number, line, kind, fields in records:
         seen.append(kind)
         if fields["model"] != model:
@@ -148,6 +150,12 @@ def read_slacks(path, model, faults):
                                      or fields.get("partial") != "0"):
             faults.append(f"{path}: {fields.get('timed_unannotated')} drivers on timed paths "
                           f"without parasitics, {fields.get('partial')} in part")
+        if kind == "constraints":
+            applied["digest"] = f"{fields.get('digest')} of {fields.get('lines')} lines"
+            continue
+        if kind == "budget":
+            applied["budgets"].setdefault(fields.get("clock"), set()).add(fields.get("reference"))
+            continue
         if kind == "clock":
             key, value = ("clock", fields.get("check"), fields.get("clock")), fields.get("wns", "")
         elif kind == "crossing":
@@ -164,7 +172,9 @@ def read_slacks(path, model, faults):
         faults.append(f"{path}: the report does not close with 'end'")
     if not any(key[0] == "crossing" for key in slacks):
         faults.append(f"{path}: no paths across the partitions")
-    return corner, slacks
+    if applied["digest"] is None:
+        faults.append(f"{path}: no constraints line")
+    return corner, slacks, applied
 
 
 def compare_top(args):
@@ -173,10 +183,24 @@ def compare_top(args):
           f"{'views-flat':>10}")
     compared = 0
     for views_path, flat_path in args.pair:
-        corner, views = read_slacks(views_path, "top", faults)
-        flat_corner, flat = read_slacks(flat_path, "flat", faults)
+        corner, views, views_applied = read_slacks(views_path, "top", faults)
+        flat_corner, flat, flat_applied = read_slacks(flat_path, "flat", faults)
         if corner != flat_corner:
             faults.append(f"{views_path} is of corner {corner}, {flat_path} of {flat_corner}")
+
+        # Port budgets that count from other registers move every port path
+        # and any whole-clock row that such a path sets.
+        if views_applied and flat_applied:
+            ours, theirs = views_applied["budgets"], flat_applied["budgets"]
+            for clock in sorted(set(ours) | set(theirs)):
+                if ours.get(clock) != theirs.get(clock):
+                    views_pins = ",".join(sorted(ours.get(clock, ()))) or "no register"
+                    flat_pins = ",".join(sorted(theirs.get(clock, ()))) or "no register"
+                    faults.append(f"{corner} budgets of {clock} count from {views_pins} "
+                                  f"through the views and from {flat_pins} flat")
+            if views_applied["digest"] != flat_applied["digest"]:
+                faults.append(f"{corner} constraints as applied differ, {views_applied['digest']} "
+                              f"through the views against {flat_applied['digest']} flat")
         for key in sorted(set(views) | set(flat), key=lambda key: (key[1] != "setup", key)):
             kind, check, name = key
             ours, theirs = views.get(key), flat.get(key)
