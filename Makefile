@@ -16,22 +16,27 @@ PYTHON    ?= python3
 # Speed grade
 # ----------------------------------------------------------------------------
 # The lane count is the speed grade, and every build gives it to the RTL as
-# MLSE_LANES, which has no default. Without GRADE the four-lane grade of the
-# release builds in build/. GRADE=lanes8 builds the eight-lane grade, both
+# MLSE_LANES, which has no default. GRADE=lanes4, or no GRADE, builds the
+# four-lane grade in build/. GRADE=lanes8 builds the eight-lane grade, both
 # levels in build/lanes8/, and judges it by the configurations of its name.
-GRADE ?=
-ifeq ($(GRADE),)
+# signoff and handoff without GRADE run both grades, each in a make of its
+# own.
+GRADES := lanes4 lanes8
+GRADE  ?=
+ifeq ($(filter-out lanes4,$(GRADE)),)
 LANES        := 4
 BUILD        := build
+GRADE_SUFFIX :=
 else ifeq ($(GRADE),lanes8)
 LANES        := 8
 BUILD        := build/lanes8
+GRADE_SUFFIX := _lanes8
 else
-$(error GRADE=$(GRADE) is no speed grade: give GRADE=lanes8, or no GRADE for four lanes)
+$(error GRADE=$(GRADE) is no speed grade: give GRADE=lanes4 or GRADE=lanes8, or no GRADE for four lanes)
 endif
 GRADE_NAME   := lanes$(LANES)
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 LANES_DEFINE := MLSE_LANES=$(LANES)
+SYMBOL_CYCLES := $(shell echo $$((64 * 8 / $(LANES) + 16)))
 
 # Sign-off configuration of a level in this grade
 # $(1) level
@@ -212,6 +217,11 @@ $(1)-final:     $(BUILD)/$(1)/gds.ok
 $(1)-final-image: $(BUILD)/$(1)/final_image.ok
 $(1)-check:     $(BUILD)/$(1)/6_place.ok
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_place.def $(foreach lef,$(7),--block-lef $(lef))
+
+# The same targets on the routed level, after the tree and every repair
+.PHONY: $(1)-check-routed
+$(1)-check-routed: $(BUILD)/$(1)/final.ok
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/final/final.def $(foreach lef,$(7),--block-lef $(lef))
 endef
 
 $(eval $(call level_rules,mlse_branch,,,,,))
@@ -322,7 +332,7 @@ gds_cmd = $(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final/final.def \
 # ----------------------------------------------------------------------------
 # The feed points come from the layouts that the configurations judge, which
 # lie under build/ whatever BUILD is.
-EDGE_BUILD := build$(if $(GRADE),/$(GRADE))
+EDGE_BUILD := build$(if $(GRADE_SUFFIX),/lanes8)
 EDGE_TOP   := mlse_top$(GRADE_SUFFIX)_edge
 EDGE_BLOCK := mlse_branch$(GRADE_SUFFIX)_edge
 
@@ -344,9 +354,21 @@ edge-ir:
 	exit $$status
 
 # One whole sign-off at a time, every level from its own fresh layout.
-# It takes about an hour a level and stays out of CI.
-.PHONY: signoff
-signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
+# Without GRADE the four-lane grade is built and judged first, then the
+# eight-lane grade, and a failure in one grade does not stop the other.
+# A grade's sign-off takes about half an hour and stays out of CI.
+.PHONY: signoff grade-signoff
+ifeq ($(GRADE),)
+signoff:
+	@status=0; for grade in $(GRADES); do \
+	  if $(MAKE) GRADE=$$grade grade-signoff; then result="passed"; else result="FAILED"; status=1; fi; \
+	  echo "signoff: grade $$grade $$result"; \
+	done; exit $$status
+else
+signoff: grade-signoff
+endif
+
+grade-signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/views.ok
 	status=0; \
 	signoff run $(call config,mlse_branch) --out $(BUILD)/signoff/mlse_branch || status=1; \
 	signoff run $(call config,mlse_top) --out $(BUILD)/signoff/mlse_top || status=1; \
@@ -356,7 +378,8 @@ signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok
 # The targets that the sign-off command does not measure. Flat timing reads
 # the parasitics that the sign-off runs extract.
 .PHONY: own-checks
-own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check remap-check stream-compare \
+own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check mlse_branch-check-routed \
+    mlse_top-check-routed remap-check stream-compare margins \
     cell-count views-spef views-compare views-top clock-slew
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
@@ -404,9 +427,13 @@ check-floorplan-cases:
 # ----------------------------------------------------------------------------
 # Eight-lane grade
 # ----------------------------------------------------------------------------
-# lanes8-TARGET makes TARGET of the eight-lane grade in build/lanes8.
+# lanes8-TARGET makes TARGET of the eight-lane grade in build/lanes8, and
+# lanes4-TARGET that of the four-lane grade in build/.
 lanes8-%:
 	$(MAKE) GRADE=lanes8 $*
+
+lanes4-%:
+	$(MAKE) GRADE=lanes4 $*
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -420,8 +447,9 @@ sim:
 .PHONY: help
 help:
 	@echo "Levels: mlse_branch mlse_top; GRADE=lanes8, or a target lanes8-TARGET, for the eight-lane grade"
+	@echo "  make signoff | handoff: both grades without GRADE, one grade with it"
 	@echo "  make LEVEL-synth | LEVEL-floorplan | LEVEL-gplace | LEVEL-stitch | LEVEL-place"
-	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check"
+	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check | LEVEL-check-routed"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
 	@echo "  make check-floorplan-cases | sim | cell-count | clock-slew | report-cases | LEVEL-congestion"
