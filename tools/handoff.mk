@@ -1,9 +1,9 @@
 # ============================================================================
 # handoff.mk
-# Hand-off set of both routed levels
+# Hand-off set of each speed grade
 # ============================================================================
 
-HANDOFF         ?= $(BUILD)/handoff
+HANDOFF         ?= build/handoff/$(GRADE_NAME)
 HANDOFF_WORK    ?= $(HANDOFF).work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_GUIDE   ?= doc/integration.rst
@@ -11,6 +11,7 @@ HANDOFF_LEVELS  := mlse_branch mlse_top
 HANDOFF_MODES   := func shift
 HANDOFF_RC      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SKY130  := $(BUILD)/sky130/synth/summary.rpt
+HANDOFF_REMAP   := $(HANDOFF_WORK)/remap_counts.rst
 
 handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
@@ -47,9 +48,31 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 handoff-sdc: $(HANDOFF_SDCS)
 
 # ----------------------------------------------------------------------------
+# Memory and clock-cell map
+# ----------------------------------------------------------------------------
+# The README's map with the counts of this grade, written only where both
+# netlists of the grade match it.
+$(HANDOFF_REMAP): README.md scripts/remap_check.py $(IHP_NETLIST) $(SKY130_NETLIST)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(REMAP_CHECK) --table README.md --counts-out $@
+
+# ----------------------------------------------------------------------------
 # Set
 # ----------------------------------------------------------------------------
-HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) \
+# Without GRADE each grade's set is written by a make of its own, into
+# build/handoff/lanes4 and build/handoff/lanes8.
+.PHONY: handoff grade-handoff
+ifeq ($(GRADE),)
+handoff:
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade grade-handoff || { echo "handoff: grade $$grade FAILED"; status=1; }; \
+	done; exit $$status
+else
+handoff: grade-handoff
+endif
+
+HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) $(HANDOFF_REMAP) \
     $(foreach level,$(HANDOFF_LEVELS),\
       $(foreach name,final.gds final.v final.def,$(BUILD)/$(level)/final/$(name)) \
       $(foreach name,$(level).lef $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib,$(BUILD)/$(level)/views/$(name)) \
@@ -58,10 +81,9 @@ HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) \
 # Parasitics older than the level's DEF pass only where sign-off's own copy
 # of the DEF it extracted equals that DEF, because a rerun of the final
 # stage rewrites the same DEF with a new date.
-.PHONY: handoff
 # The views' rules stand later in the Makefile, so their stamps are named
 # here in full.
-handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) \
+grade-handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) $(HANDOFF_REMAP) \
     $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/views/views.ok)
 	@status=0; for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "missing $$file"; status=1; }; \
@@ -92,6 +114,7 @@ handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) \
 	done
 	cp README.md $(HANDOFF_GUIDE) $(HANDOFF)/
 	cp $(HANDOFF_SKY130) $(HANDOFF)/sky130_synthesis.rpt
+	cp $(HANDOFF_REMAP) $(HANDOFF)/
 	$(PYTHON) scripts/handoff_manifest.py --lanes $(LANES) $(HANDOFF)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS
