@@ -341,6 +341,7 @@ edge-ir:
 	rm -f signoff/$(EDGE_TOP).sources.toml signoff/$(EDGE_BLOCK).*.sources.toml
 	$(PYTHON) scripts/feed_points.py \
 	    --top-def $(EDGE_BUILD)/mlse_top/final/final.def --block-def $(EDGE_BUILD)/mlse_branch/final/final.def \
+	    --block-report $(EDGE_BUILD)/signoff/mlse_branch/report.json \
 	    --top-out signoff/$(EDGE_TOP).sources.toml \
 	    --block-out 'signoff/$(EDGE_BLOCK).{instance}.sources.toml'
 	status=0; \
