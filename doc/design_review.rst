@@ -80,8 +80,11 @@ DR-19  At 8 lanes cmd_slice has no load and bit 15 of   serious  cmd_slice is li
                                                                  (specification, 10.2).
 DR-20  Both grades' partitions are the cell             minor    Each grade builds both levels in a folder of its the grade's top timed and compared with a
        mlse_branch, so a view of one grade can be taken          own, the floorplan check takes the LEF of its    128-bit partition (sign-off of
-       for the other's.                                          own grade, and the hand-off manifest names the   mlse_top_lanes8); top floorplan check of each
-                                                                 grade.                                           grade
+       for the other's.                                          own grade, and each grade's hand-off set lies in mlse_top_lanes8); top floorplan check of each
+                                                                 a folder of the grade's name, with a manifest    grade; both hand-off manifests (``make
+                                                                 that names the grade of every file. Both grades  handoff``)
+                                                                 keep the cell names ``mlse_top`` and
+                                                                 ``mlse_branch`` (integration notes, section 2).
 DR-21  The compare-select's slice 1 gate exists at 4    minor    The table gives each row's count per grade, and  ``make remap-check`` and ``make
        lanes only, so one remap table fails one grade.           the check reads the grade's columns.             lanes8-remap-check``; case
                                                                                                                   remap_grades_swapped

@@ -24,7 +24,9 @@ placed four times, as ``u_branch0`` to ``u_branch3``, one for each diversity
 branch. The top ``mlse_top`` holds the sample buffer, the four-branch metric
 combiner, the compare-select over the path metrics, the survivor memory with
 its traceback, the decision queue and the AHB-Lite registers. ``mlse_top`` is
-the level that chip integration receives.
+the level that chip integration receives. It is released in two speed grades,
+with four and with eight transition lanes, which differ only in the lane count
+LANES and what follows from it (section 10).
 
 The following table gives the main figures.
 
@@ -32,7 +34,7 @@ The following table gives the main figures.
 Figure                         Value
 ============================== ===========================================
 Core clock                     137 MHz (7.30 ns)
-Transition lanes (LANES)       4, or 8 in the speed grade of section 10
+Transition lanes (LANES)       4 or 8, one speed grade each (section 10)
 Clock cycles per symbol        64 * 8 / LANES + 16 = 144 (80 at 8 lanes)
 Symbol rate                    0.95 Msym/s (1.71 Msym/s at 8 lanes)
 Recursion latency              15 cycles, at most 16
@@ -638,8 +640,9 @@ combiner and compare-select sit at the centre, between the partitions' pin
 windows. The north partitions stand 15 um in from the die's north edge, so the
 top owns a strip there for the AHB-Lite, clock and reset pins. Channels
 between partitions are 30 um wide. Macros keep 40 um halos on their pin
-edges. The sizes follow from the first synthesis and are derived in the
-floorplan record of the runs.
+edges. The sizes of the four-lane grade follow from the first synthesis and
+are derived in the run record of the first placement (Run record: first
+placement of both levels), and those of the eight-lane grade in section 10.4.
 
 8 Power, scan and clock gating
 ==============================
@@ -661,9 +664,9 @@ enable stands behind one.
 
 LANES is 4 or 8, so that a predecessor's eight transitions split evenly.
 Every build gives it as the define ``MLSE_LANES``, which has no default. The
-four-lane setting was chosen at the first synthesis to bring the partition
-nearest 17,000 cells. The following table gives that synthesis of
-the partition at the slow corner with the 7.30 ns constraint.
+following table gives the first synthesis of the partition at both settings,
+at the slow corner with the 7.30 ns constraint (Run record: first synthesis
+of the branch partition).
 
 ======= ======== ======== ============ =======
 LANES   Cells    Logic    Flip-flops   Macros
@@ -672,12 +675,15 @@ LANES   Cells    Logic    Flip-flops   Macros
 4       17,506   13,660   3,667        3
 ======= ======== ======== ============ =======
 
-LANES is therefore 4. A symbol takes 144 cycles (0.95 Msym/s), which the
-requirements accept, and the write-before-read margin of section 3.3 grows
-to 16 cycles. The floorplan is sized from the synthesis of this setting.
+The four-lane setting brings the partition nearest the planned 17,000 cells
+and is the first speed grade. A symbol takes 144 cycles (0.95 Msym/s), which
+the requirements accept, and the write-before-read margin of section 3.3
+grows to 16 cycles. The eight-lane setting is the lane count that the
+requirements planned, and it is the second speed grade (section 10). Each
+grade's floorplan is sized from its own synthesis (sections 7 and 10.4).
 
-The top's own logic was estimated at 16,000 cells for the planned 8 lanes.
-It synthesizes to 13,180 cells at 4 lanes, of them 5,319 flip-flops and 55
+The top's own logic was estimated at 16,000 cells for 8 lanes. It
+synthesizes to 13,180 cells at 4 lanes, of them 5,319 flip-flops and 55
 clock gates. The combiner's input sums and the compare-select lanes are as
 wide as LANES, so they halve at 4 lanes. A synthesis of the top with LANES
 set to 8 and the same constraints gave 14,881 cells and 5,702 flip-flops,
@@ -696,16 +702,39 @@ routed layouts.
 10.1 Selection
 --------------
 
-The speed grade sets LANES to 8, so a symbol takes 80 cycles (1.71 Msym/s
-at 137 MHz). The function, the decision stream, the ports and their budgets,
-the clocks, modes and resets, the 18 macros, the recursion of section 3.2 and
-the arrangement of the floorplan are those of the four-lane design. Both
-grades come from the same sources. Every file list and design file of a
+The detector is released in two speed grades, which release 1.2 holds
+together. The eight-lane grade sets LANES to 8, so a symbol takes 80 cycles
+(1.71 Msym/s at 137 MHz). The function, the decision stream, the ports and
+their budgets, the clocks, modes and resets, the 18 macros, the recursion of
+section 3.2 and the arrangement of the floorplan are those of the four-lane
+grade. The two grades are given in the following table.
+
+=========================== ========================= =========================
+Figure                      lanes4                    lanes8
+=========================== ========================= =========================
+LANES (``MLSE_LANES``)      4                         8
+Cycles per symbol           144                       80
+Symbol rate at 137 MHz      0.95 Msym/s               1.71 Msym/s
+Partition pins              181                       245
+Partition die area goal     1,380,000 um2             1,444,000 um2
+Top die area goal           7,260,000 um2             7,593,000 um2
+Sign-off configurations     ``mlse_branch``,          ``mlse_branch_lanes8``,
+                            ``mlse_top``              ``mlse_top_lanes8``
+=========================== ========================= =========================
+
+Both grades come from the same sources. Every file list and design file of a
 grade gives ``MLSE_LANES``, so a build that omits it does not compile and no
-build falls back to four lanes unseen. The grade's two levels build together
-in a folder of the grade, and are judged by the sign-off configurations
-``mlse_branch_lanes8`` and ``mlse_top_lanes8``. Their limits hold the lane
-count at 8 and the symbol period at 80 cycles, as the testbench prints them.
+build falls back to four lanes unseen. A grade's two levels build together
+in a folder of the grade. The limits of each grade's sign-off configurations
+hold its lane count and symbol period, as the testbench prints them, and
+its die areas as goals. The four-lane layouts of release 1.2 are those of
+release 1.1.
+
+Both grades keep the cell names ``mlse_top`` and ``mlse_branch``, because
+their tops have the same ports, pin edges and port budgets and a chip holds
+one detector. A chip selects the grade by the hand-off set that it reads and,
+for RTL simulation, by ``MLSE_LANES``. The manifest of each set names the
+grade of every file (MLSE Detector: Integration Notes, section 2).
 
 10.2 Partition interface
 ------------------------
@@ -744,9 +773,9 @@ grades.
 The following table gives both grades' cell counts against the estimates,
 which were made for 8 lanes. Memories are not counted. The placed count
 excludes fill and antenna diodes, and the total counts four partitions and
-the top's own cells. The figures come from ``make cell-count`` of each grade,
-on the eight-lane grade's first full pass and on release 1.1 (their run
-records).
+the top's own cells. The figures come from ``make cell-count`` of each grade
+(Run record: eight-lane grade, first pass, section 5, and Run record:
+release 1.1, section 4).
 
 ======================== =========== =========== =========== ===========
 Figure                   Estimate    8 lanes     4 lanes     8 / estimate
@@ -782,8 +811,8 @@ Top die                  3,861.60 x 1,927.80 um   3,779.04 x 1,878.66 um
 Top die area             7,444,392 um2            7,099,531 um2
 ======================== ======================== ========================
 
-Both die areas of the grade, with 2% of room, become goals of its limits:
-1,444,000 um2 for the partition and 7,593,000 um2 for the top. The
+Both die areas of the grade with 2% of room are the locked goals of its
+limits, 1,444,000 um2 for the partition and 7,593,000 um2 for the top. The
 partition's pins are packed from its band-side end, and in the top the
 contribution bus lies within 161 um and the winner bus within 232 um of the
 die's vertical centre line.
@@ -792,7 +821,11 @@ die's vertical centre line.
 ---------
 
 The grade's partition has 3,858 flip-flops in its 8 chains of at most 500,
-which leaves 142 places. A change that adds more flip-flops to the partition
+which leaves 142 places. The stitching of the grade's layout puts 483 of
+them on chains 3 and 7 and 482 on each other chain, which the scan shift of
+the routed netlists measured (Run record: eight-lane grade, first pass,
+section 5). A change that adds more flip-flops to the partition
 (such as a retiming register across the eight lanes' errors) needs a ninth
-chain, and so new scan ports at both levels. The top keeps its 16 chains.
+chain, and so new scan ports at both levels. The top keeps its 16 chains,
+with 5,702 flip-flops against 5,319 at four lanes.
 
