@@ -7,13 +7,17 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Since release 1.1
-===================
+1 Release 1.2
+=============
 
-No release has been made since 1.1. The four-lane design builds as it did,
-and the eight-lane speed grade has had its first full pass
-(runs/2026-12-24_lanes8_first_pass.rst). The following table lists the
-changes with their reasons.
+Release 1.2 is the commit that runs/2026-12-24_release_1.2.rst names. It
+holds two speed grades of the detector. The four-lane grade is that of
+release 1.1, with the same GDS and netlists. The eight-lane grade, which is
+the lane count that the requirements planned, is new
+(specification, section 10). Both were built by ``make signoff`` and
+``make handoff`` from a clean checkout. No RTL function and no layout of
+the four-lane grade changed. The following table lists the changes since
+1.1 with their reasons.
 
 ========= ============================================== ==================================================
 Commit    Change                                         Reason
@@ -22,13 +26,11 @@ caa1938   the lane count comes from the define           the eight-lane grade mu
           MLSE_LANES, with no default, in every file     lanes unseen; the four-lane netlists stay byte for
           list and design file                           byte those of 1.1
 bdaa4c4   GRADE=lanes8 builds both levels of the         the grade is built from the same sources and flow
-          eight-lane grade in build/lanes8, judged by    as the release
+          eight-lane grade in build/lanes8, judged by    as the four-lane grade
           configurations of its own (specification,
           section 10)
 bdaa4c4   the floorplan check reads the partition LEF of it read the four-lane LEF whatever the grade
           the level's own grade
-666e060   the hand-off manifest names the grade          a set of one grade must not be taken for the
-                                                         other's
 a7c3b95   the memory and clock-cell map gives each row's the compare-select's slice 1 gate exists at four
           count per grade                                lanes only
 3da4b0b   a monitor measures the schedule margins over   the margins were measured before in copies outside
@@ -36,7 +38,54 @@ a7c3b95   the memory and clock-cell map gives each row's the compare-select's sl
 d8c4908   specification sections 3.3 and 9 give a        the monitor measured 16, and the latency counts
           four-lane write-before-read margin of 16       from a group's last issue, not its last read
           cycles
+458cbd9   the eight-lane grade's limits hold its die     the grade's outline is part of its specification
+          areas as goals (1,444,000 and 7,593,000 um2)   (section 10.4)
+96d2d94   the four-state netlist check runs the routed   the check ran the synthesized netlists, not the
+          netlists                                       ones handed over
+          (runs/2026-12-24_routed_four_state.rst)
+4bb6856   both sessions of the top-through-views check   the fe_clk row differed from flat timing by
+          apply the same port budgets, and the check     0.074 ns because the flat session counted clk's
+          fails where they differ                        budgets from the partitions' registers too
+                                                         (runs/2026-12-24_views_top_trace.rst)
+4716591   the edge-fed drop takes the partition's power  the top's edge-fed drop read 0.51% or 0.52% on the
+          from its passed whole sign-off run             same layouts, by whether a whole partition run lay
+                                                         beside it (runs/2026-12-24_edge_fed_drop_trace.rst)
+7e1beab   ``make signoff`` builds and judges both        a release holds both grades, and the job is done
+          grades, and their own checks add the routed    when a clean build passes at every level
+          floorplan check and the schedule margins
+3fd27a8   ``make handoff`` writes one set per grade,     a set of one grade must not be taken for the
+          with the map's counts, and the manifest names  other's, and the hand-off list asks for the map
+          the grade, lane count and symbol period of
+          every file
+0e6f95e   the integration notes and specification        a chip must be able to choose and place either
+          describe both grades, which keep the cell      grade (DR-20)
+          names ``mlse_top`` and ``mlse_branch``
 ========= ============================================== ==================================================
+
+The following points are open at the release, in both grades.
+
+* The chip's supply feed points (``ir-sources``) and the frame mark's
+  agreement with the deinterleaver (``frame-mark``), which the pending list
+  of the sign-off configurations gives.
+* The sign-off DRC runs leave out the kit's density rules, and the layouts
+  carry no metal fill.
+* The mutants that survive the sign-off mutant check at each level of both
+  grades are argued equivalent to the design from the RTL and not proved
+  (runs/2026-12-24_mutants.rst, runs/2026-12-24_lanes8_function.rst).
+* At eight lanes, bit 15 of each squared error is always 0, and it is not
+  listed with the structure check, which finds no constant there
+  (specification, section 10.2).
+* Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the
+  constraints and was not timed.
+* The flow repairs timing on the router's own extraction, which is lighter
+  than the sign-off extraction, so the flow's slack is not the sign-off
+  slack.
+* ``make flat-timing`` counts the port budgets from the mean arrival of every
+  register of a clock, the partitions' included, so its port paths differ
+  from the top's sign-off by that shift (runs/2026-12-24_views_top_trace.rst).
+* Each layout stage's stamp holds its command line with the thread count,
+  so a target run with another thread count builds the stages again. The
+  results were seen to be the same.
 
 2 Release 1.1
 =============
