@@ -46,9 +46,8 @@ for both grades.
 The four-lane figures are those of release 1.1, whose GDS and routed
 netlists release 1.2 hands over unchanged (Run record: release 1.1,
 section 3, gives their SHA-256 sums). The eight-lane figures come from the
-grade's sign-off runs and clock reports for release 1.2 or, where a table
-says so, from the project's checks of the grade's first full pass (Run record: eight-lane
-grade, first pass). In the tables, "sign-off" names the sign-off run of the
+grade's sign-off runs, own checks and clock reports for release 1.2 (Run
+record: eight-lane grade within its outline). In the tables, "sign-off" names the sign-off run of the
 level in its grade. For the four-lane grade it is the run of release 1.1,
 and for the eight-lane grade the run of ``mlse_branch_lanes8`` or
 ``mlse_top_lanes8`` for release 1.2. Timing is at the slow corner on
@@ -190,10 +189,13 @@ and the technology LEF's via resistances, and scales every capacitance by
 as sign-off does. The router then writes the view from that SPEF, one corner
 a session. The checks of the views in each grade are given in the following
 table, from the release build of the four-lane grade (Run record: release
-1.1, section 3) and the first pass of the eight-lane grade (its section 5).
+1.1, section 3) and the eight-lane grade's own checks (Run record:
+eight-lane grade within its outline, section 5) with the top-through-views
+check as now corrected (Run record: fe_clk row of the top through the
+views).
 
 ================================================ =================== ===================
-Check                                            lanes4              lanes8, first pass
+Check                                            lanes4              lanes8            
 ================================================ =================== ===================
 each net's capacitance and resistance against    6 files, within     6 files, within
 sign-off's, ``make views-spef``                  1e-4 of each net    1e-4 of each net
@@ -201,7 +203,7 @@ partition's slow view against the routed         17 port groups,     worst 0.001
 partition on sign-off's slow extraction,         worst 0.0013 ns     (``scan_out[7]``)
 ``make views-compare``
 top through the partition views against flat     32 path groups,     32 path groups,
-timing, paths between registers across the       within 0.003 ns     within 0.010 ns
+timing, paths between registers across the       within 0.003 ns     within 0.001 ns
 partitions, slow and fast, ``make views-top``
 ================================================ =================== ===================
 
@@ -223,11 +225,11 @@ without a difference.
 
 The top's sign-off timing across the partition boundary rests on the
 partition's Liberty views. Flat timing of both levels on sign-off's
-extraction is given in the following table (``make flat-timing``, and
-``make lanes8-flat-timing`` in the eight-lane first pass).
+extraction is given in the following table (``make flat-timing`` and
+``make lanes8-flat-timing``).
 
 ============================ ============== ===================
-Flat timing                  lanes4         lanes8, first pass
+Flat timing                  lanes4         lanes8            
 ============================ ============== ===================
 setup, ``clk``               +0.323 ns      +0.119 ns
 setup, ``fe_clk``            +3.267 ns      +2.360 ns
@@ -378,10 +380,8 @@ drop over every top strap,     0.09% (1.11 mV)  0.09% (1.03 mV)  sign-off
 ``mlse_branch``
 drop over every top strap,     0.10% (1.20 mV)  0.11% (1.33 mV)  sign-off
 ``mlse_top``
-edge-fed drop, ``mlse_branch`` 0.09% (1.13 mV)  0.09%            ``make edge-ir``,
-                                                                 lanes8 first pass
-edge-fed drop, ``mlse_top``    0.52% (6.25 mV)  0.77%            ``make edge-ir``,
-                                                                 lanes8 first pass
+edge-fed drop, ``mlse_branch`` 0.09% (1.13 mV)  0.09% (1.05 mV)  ``make edge-ir``
+edge-fed drop, ``mlse_top``    0.52% (6.25 mV)  0.77% (9.27 mV)  ``make edge-ir``
 edge-fed drop, both levels     0.61%            0.86%
 limit                          1.5% a level,    1.5% a level,    specification
                                3% in all        3% in all
@@ -466,8 +466,7 @@ sign-off's extraction. At four lanes the worst is 0.224 ns at the slow
 corner, at the input of a repeater on a memory branch of ``clk`` at the
 top, and 0.169 ns in the partition, and at the registers' clock pins the
 worst is 0.133 ns at the slow corner (Run record: clock slew limit). At
-eight lanes the worst is 0.223 ns at the slow corner in the first pass. The
-grade's clock reports give 0.223 ns at the input of a repeater on a memory
+eight lanes the grade's clock reports give 0.223 ns at the input of a repeater on a memory
 branch of ``clk`` at the top, 0.181 ns in the partition and 0.133 ns at the
 registers' clock pins of both levels, at the slow corner in ``func`` mode.
 Sign-off gives the eight-lane registers at most 86 ps at the typical corner,
@@ -562,7 +561,7 @@ edge to ``scan_out[n]`` on the east edge, and partition r holds chains 8r
 to 8r+7 in both grades. The chains are given in the following table, from
 the stitching reports of both levels. The scan shift of the routed netlists
 (``make scan-shift-branch scan-shift-top SCAN_STAGE=final``, in the release
-build of the four-lane grade and in the first pass of the eight-lane grade)
+build of the four-lane grade and in the own checks of the eight-lane grade)
 measured every length as listed, and the chains traced through each
 grade's routed netlists have the same lengths.
 
