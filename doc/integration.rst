@@ -19,9 +19,11 @@ settings. The block contains four copies of the hardened partition
 handed over as one hard block with its own supply grid, clock trees and 48
 scan chains.
 
-Release 1.2 hands the block over in two speed grades, built from the same
-sources with the lane count set by the define ``MLSE_LANES`` (specification,
-section 10). The grades are given in the following table.
+Release 1.2, commit b73043d, hands the block over in two speed grades,
+built from a clean checkout by ``make signoff`` and ``make handoff``
+(Run record: release 1.2). Both grades come from the same sources, with the
+lane count set by the define ``MLSE_LANES`` (specification, section 10).
+The grades are given in the following table.
 
 =========================== ========================== ==========================
 Figure                      lanes4                     lanes8
@@ -60,19 +62,18 @@ slack is taken at the fast corner.
 Figure                          lanes4                 lanes8
 =============================== ====================== ======================
 ``mlse_branch``, verdict        SIGNOFF PASS,          SIGNOFF PASS,
-                                30 checks              29 checks
+                                30 checks              30 checks
 ``mlse_top``, verdict           SIGNOFF PASS,          SIGNOFF PASS,
-                                31 checks              30 checks
+                                31 checks              31 checks
 ``mlse_branch``, setup slack    +0.323 ns              +0.120 ns
 ``mlse_branch``, hold slack     +0.116 ns              +0.125 ns
 ``mlse_top``, setup slack       +0.985 ns              +0.715 ns
 ``mlse_top``, hold slack        +0.105 ns              +0.118 ns
 =============================== ====================== ======================
 
-The eight-lane runs wrote their figures to the sign-off record
-(``--record``), so their record check was not applicable and they count one
-check fewer than the runs of release 1.1, which compared their figures with
-the record.
+The verdicts are those of the whole runs in the clean build of release
+1.2, and the slacks equal those of the runs named above to the digit given
+(Run record: release 1.2, section 3).
 
 The corners of the views are given in the following table. Sign-off
 extracts the wires once with the platform's rules and scales every

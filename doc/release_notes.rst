@@ -10,8 +10,8 @@ MLSE Detector: Release Notes
 1 Release 1.2
 =============
 
-Release 1.2 is the commit that runs/2026-12-24_release_1.2.rst names. It
-holds two speed grades of the detector. The four-lane grade is that of
+Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
+two speed grades of the detector. The four-lane grade is that of
 release 1.1, with the same GDS and netlists. The eight-lane grade, which is
 the lane count that the requirements planned, is new
 (specification, section 10). Both were built by ``make signoff`` and

@@ -24,3 +24,11 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-24,both,clean signoff,40408b7,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst
 2026-12-24,both,clean signoff and hand-off,766bc27,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst
 2026-12-24,both,release,766bc27,0.323,0.0,0.105,0,0,,2026-12-24_release_1.1.rst
+2026-12-24,mlse_branch_lanes8,first pass sign-off,9e56fc4,0.120,0.0,0.125,0,0,451650,2026-12-24_lanes8_first_pass.rst
+2026-12-24,mlse_top_lanes8,first pass sign-off,9e56fc4,0.715,0.0,0.118,0,0,533403,2026-12-24_lanes8_first_pass.rst
+2026-12-24,mlse_branch_lanes8,sign-off within the outline,458cbd9,0.120,0.0,0.125,0,0,451650,2026-12-24_lanes8_signoff.rst
+2026-12-24,mlse_top_lanes8,sign-off within the outline,458cbd9,0.715,0.0,0.118,0,0,533403,2026-12-24_lanes8_signoff.rst
+2026-12-24,both,clean signoff and hand-off,b73043d,0.323,0.0,0.105,0,0,,2026-12-24_release_1.2.rst
+2026-12-24,both_lanes8,clean signoff and hand-off,b73043d,0.120,0.0,0.118,0,0,,2026-12-24_release_1.2.rst
+2026-12-24,both,release,b73043d,0.323,0.0,0.105,0,0,,2026-12-24_release_1.2.rst
+2026-12-24,both_lanes8,release,b73043d,0.120,0.0,0.118,0,0,,2026-12-24_release_1.2.rst

@@ -34,10 +34,11 @@ This is release 1.2, which holds both grades. The four-lane layouts are
 those of release 1.1, byte for byte. The following table gives each target
 of the requirements against the measured figure of each grade, with the run
 that made it. "Sign-off" is the sign-off command's whole run of that level
-and grade: for four lanes in the clean build of release 1.1
-(runs/2026-12-24_release_1.1.rst), for eight lanes in the recorded runs of
-runs/2026-12-24_lanes8_signoff.rst. The own checks are those that
-`make signoff` runs on the same layouts. Timing is at the slow corner
+and grade in `make signoff` from a clean checkout of the release commit
+(runs/2026-12-24_release_1.2.rst), and the own checks are those that the
+same `make signoff` ran on the same layouts. The four-lane figures equal
+those of release 1.1, and the eight-lane figures those recorded in
+runs/2026-12-24_lanes8_signoff.rst, to the last digit given. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and extracted parasitics unless the row
 says otherwise.
 
@@ -78,10 +79,13 @@ the trees at each corner and mode and fails where a pin is over.
 
 ## Status
 
-Release 1.2 is the commit that runs/2026-12-24_release_1.2.rst names, and
-that record gives its clean build of both grades, its release runs of the
-sign-off command at all four levels and the checksums of both grades' GDS
-and netlists. Release 1.1 was commit 766bc27, four lanes only
+Release 1.2 is commit b73043d, and both grades are signed off at both
+levels. A clean checkout of it gave SIGNOFF PASS at all four levels in
+`make signoff` and in `signoff run --release`, every own check of both
+grades passed, and `make handoff` built both hand-off sets
+(runs/2026-12-24_release_1.2.rst, which gives the checksums of both grades'
+GDS and netlists). The four-lane GDS and netlists are those of release 1.1,
+byte for byte. Release 1.1 was commit 766bc27, four lanes only
 (runs/2026-12-24_release_1.1.rst). doc/release_notes.rst lists every change
 since 1.1 with its reason. Two points remain open for chip integration in
 both grades, as signoff/pending lists them. The chip must give the real
