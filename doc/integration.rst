@@ -216,11 +216,12 @@ extraction, sections 3 to 5).
 
 The four-lane routed netlists were proved equal to the RTL
 (``make mlse_branch-eq-final`` and ``make mlse_top-eq-final``, the latter
-with the partitions and memories as boxes). These proofs were not run on
-the eight-lane netlists. There, sign-off's own check, with ``scan_en`` and
-``test_mode`` at 0, proved every output of the top and the next states of
-all 5,690 registers that it compared equal to the RTL. In the partition it proved every
-output and 3,488 of the 3,858 registers' next states, and tested the other
+with the partitions and memories as boxes), and so were the eight-lane
+routed netlists after the release build (Run record: eight-lane grade
+within its outline, section 6). Sign-off's own check of the eight-lane
+grade, with ``scan_en`` and ``test_mode`` at 0, proved every output of the
+top and the next states of all 5,690 registers that it compared equal to
+the RTL. In the partition it proved every output and 3,488 of the 3,858 registers' next states, and tested the other
 370 compare points (``u_lms.l1_scaled``) in 64 random runs of 20,000 cycles
 without a difference.
 

@@ -156,7 +156,22 @@ were equal to the IHP streams in the 11 runs that give decisions. The cell
 count gave the first pass's figures, 19,752 and 14,912 synthesized and
 125,507 placed without fill.
 
-6 Not run
+6 Equivalence of the routed netlists
+====================================
+
+After the release build, the project's equivalence job was run on the
+grade's routed netlists in the working build, whose GDS and netlists have
+the same SHA-256 sums as those of release 1.2::
+
+    make lanes8-mlse_branch-eq-final
+    make lanes8-mlse_top-eq-final
+
+Both proofs ended with the verdict equivalent and exit 0, the partition in
+24 s and the top, with the partitions and memories as boxes, in 6 s. Both
+hold ``scan_en`` at 0 and start from a reset. ``make signoff`` does not run
+these two targets.
+
+7 Not run
 =========
 
 ``make lanes8-edge-ir`` was run after the change to the feed point script
