@@ -92,6 +92,12 @@ DR-22  3,842 partition flip-flops in 8 chains of at     minor    No retiming reg
        most 500 leave 158 places for a retiming                  need a ninth chain and new ports at both levels  (floorplan check, ``make
        register.                                                 (specification, 10.5).                           lanes8-scan-shift-branch``): 3,858 in chains
                                                                                                                   of 482 and 483
+DR-23  Scan capture (test_mode 1, scan_en 0) is not a   minor    A capture mode at the 25 MHz shift rate at both  capture-mode timing at sign-off of
+       mode of the constraints, so the test-mode reset           levels. The crossings stay asynchronous, bounded mlse_branch, mlse_top, mlse_branch_lanes8 and
+       bypass and the clock gates' enables in capture            by one shift period with no hold check; the      mlse_top_lanes8 (slack, constrained,
+       are never timed, and a capture can race across a          tester pulses one clock per capture cycle or     exceptions and crossings in mode ``capture``,
+       crossing between trees that are not balanced.             masks the receiving flip-flops (specification,   every corner)
+                                                                 5.2).
 ====== ================================================ ======== ================================================ ==============================================
 
 2 Open points

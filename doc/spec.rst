@@ -382,11 +382,54 @@ fabric    hclk       10.0 ns (100 MHz)   40 ns           AHB-Lite registers
 5.2 Modes
 ---------
 
-The block has two modes. In ``func`` the clocks run at their functional
+The block has three modes. In ``func`` the clocks run at their functional
 periods, with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both are 1 and
-every clock port carries the 25 MHz shift clock. Setup uncertainty is 3% of
-each period and hold uncertainty 50 ps, with 5% on-chip variation derates on
-cells and nets, early and late.
+every clock port carries the 25 MHz shift clock. In ``capture``, ``test_mode``
+is 1 and ``scan_en`` is 0, and every clock port is pulsed at the shift rate,
+so each clock is timed at 40 ns. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps, with 5% on-chip variation derates on cells and nets,
+early and late. The following table gives what each mode holds and the paths
+that it is for.
+
+========= ======= ========= ============ ====================================
+Mode      scan_en test_mode Clocks       Paths
+========= ======= ========= ============ ====================================
+func      0       0         functional   functional paths; resets through
+                            periods      their synchronizers
+shift     1       1         40 ns        scan chains; resets past their
+                                         synchronizers
+capture   0       1         40 ns        functional paths and clock-gate
+                                         enables, with the resets past their
+                                         synchronizers
+========= ======= ========= ============ ====================================
+
+A capture is the pulses that the tester gives the clock ports with ``scan_en``
+at 0, between the load and the unload of the chains. Each clock port is driven
+from a tester channel of its own, at the shift period. Within a domain a pulse
+launches and captures on one balanced tree, so the paths of a domain are timed
+as in ``func``, at 40 ns, with ``test_mode`` taking ``rst_n`` and ``fe_rst_n``
+past their synchronizers to the clear pins of their domains (section 5.3). The
+three trees are not balanced against each other: at the slow corner the core
+clock reaches its registers 1.0 to 1.4 ns after the front-end and fabric
+clocks, in either grade. A crossing that one tester cycle launches and
+captures, with the clocks pulsed in step or a few nanoseconds apart, would
+race, and its hold cannot be met by construction.
+
+For that reason the crossings of section 5.4 stay asynchronous in ``capture``,
+as in the other two modes: the constraints bound each of them by one shift
+period and check no hold on it. The tester must pulse at most one clock in
+each capture cycle, so that a crossing launched by one pulse is taken at a
+later pulse of the receiving clock, at least one shift period after it, or it
+must mask the flip-flops that receive a crossing. It changes ``rst_n`` and
+``fe_rst_n`` only with the clocks stopped or between capture pulses, at least
+one shift period before the next pulse, because the capture constraints bound
+their paths by that period as the shift constraints do.
+
+``scan_en`` is held by case analysis in every mode, so its own change between
+the shift and the capture, which reaches the scan flip-flops and the test
+enables of the clock gates, is not timed. The tester changes it only while
+the clocks are stopped, at least one shift period before the next pulse, on
+both sides of a capture.
 
 5.3 Resets
 ----------

@@ -23,7 +23,7 @@ RC_CORNERS = {
     "fast_1p32V_m40C": "fast corner, minimum RC",
 }
 
-MODES = {"func": "functional mode", "shift": "scan shift mode"}
+MODES = {"func": "functional mode", "shift": "scan shift mode", "capture": "scan capture mode"}
 
 CLOCK_PERIOD_NS = 7.30
 
@@ -51,7 +51,7 @@ def purpose(path):
     match = re.fullmatch(rf"{level}\.(\w+)\.spef", name)
     if match and match.group(1) in RC_CORNERS:
         return f"Parasitics of the sign-off extraction, {RC_CORNERS[match.group(1)]}"
-    match = re.fullmatch(rf"{level}\.(func|shift)\.sdc", name)
+    match = re.fullmatch(rf"{level}\.(func|shift|capture)\.sdc", name)
     if match:
         return f"Constraints, {MODES[match.group(1)]}, port delays resolved"
     return None

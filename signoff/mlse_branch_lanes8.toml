@@ -30,6 +30,19 @@ sdc  = ["constraints/mlse_branch.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mlse_branch.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mlse_branch.capture.sdc"]
+
+# Scan capture at the shift rate (specification, section 5.2). The locked
+# limits give no clock for this mode, so its bars stand here, the same as
+# the shift clock's.
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # Port budgets. The partition keeps at most 40% of the period for itself,
 # so the top has at least 60% on each side of every boundary.
 [[timing.port]]
@@ -43,6 +56,14 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [0.0, 24.0]
 output_ns = [0.0, 24.0]
 driver    = "sg13g2_buf_4"

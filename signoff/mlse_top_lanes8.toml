@@ -35,6 +35,19 @@ sdc  = ["constraints/mlse_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mlse_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mlse_top.capture.sdc"]
+
+# Scan capture at the shift rate (specification, section 5.2). The locked
+# limits give no clock for this mode, so its bars stand here, the same as
+# the shift clock's.
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # Drivers and loads of every port
 [[timing.port]]
 name    = "*"
@@ -77,6 +90,30 @@ modes     = ["shift"]
 input_ns  = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# Capture mode keeps the same budgets
+[[timing.port]]
+name     = "smp_*"
+modes    = ["capture"]
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["capture"]
+input_ns  = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["capture"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["capture"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -88,6 +125,12 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "fe_rst_n"]
 reason = "each asynchronous reset reaches a foreign domain only through a two-stage synchronizer there, and its own domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n", "fe_rst_n"]
+reason = "in capture test_mode takes each asynchronous reset past its synchronizer to every clear pin of its own domain; the tester changes a reset only with the clocks stopped or between capture pulses, and the capture constraints bound its paths by one shift period (specification, 5.2 and 5.3)"
 
 [[crossing]]
 scheme = "qualified"
