@@ -4,7 +4,7 @@
 # ============================================================================
 
 EXCEPTIONS_OUT ?= $(BUILD)/exceptions
-EXCEPTION_MODES := func shift
+EXCEPTION_MODES := func shift capture
 
 # Sign-off's own slow parasitics, so that the budgets count from the same
 # clock arrival as there
