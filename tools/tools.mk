@@ -48,6 +48,15 @@ views_cmd = $(foreach corner,slow fast typ,\
     $(LAYPNR) -threads $(THREADS) -no_splash -exit \
     -log $(BUILD)/$(1)/logs/views_$(corner).log flow/views.tcl > /dev/null &&) true
 
+# Endpoint slacks of a routed level on the flow's parasitics, for the
+# correlation with sign-off
+# $(1) level, $(2) corner, $(3) parasitics, $(4) table
+correlate_cmd = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CORNER=$(2) MODE=func \
+    PARASITICS=$(3) OUT=$(4) PNR_HOOKS=$(PNR_HOOKS) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+    -log $(basename $(4)).log flow/correlate.tcl > /dev/null
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -68,20 +77,23 @@ sim_cmd = mkdir -p $(BUILD)/flow/sim && \
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses links and inputs in its own folder, so it runs in the
-# real folder of the level with its inputs one folder below. Nothing of the
-# reference is left free: an x in it would fail the proof.
+# real folder of the level with its inputs one folder below, or in the real
+# folder that a checker case gives, which also takes the reference's log.
+# Nothing of the reference is left free: an x in it would fail the proof.
 # $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes,
-# $(5) name of the run's folder
-eq_dir = $(realpath $(BUILD))/$(1)/$(2)
-eq_cmd = rm -rf $(call eq_dir,$(1),$(5)) && mkdir -p $(call eq_dir,$(1),$(5))/in && \
+# $(5) name of the run's folder, $(6) run folder of a case
+eq_dir     = $(realpath $(BUILD))/$(1)/$(2)
+eq_folder  = $(or $(3),$(call eq_dir,$(1),$(2)))
+eq_ref_log = $(if $(3),$(3)/ref.log,$(BUILD)/$(1)/logs/eq_ref.log)
+eq_cmd = rm -rf $(call eq_folder,$(1),$(5),$(6)) && mkdir -p $(call eq_folder,$(1),$(5),$(6))/in && \
     $(GATESYN) ref --top $(1) -D $(LANES_DEFINE) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
       $(foreach box,$(4),--blackbox $(box)) \
       --remove-port scan_out \
-      -o $(call eq_dir,$(1),$(5))/in/ref.v --findings $(call eq_dir,$(1),$(5))/in/ref.found $(3) \
-      > $(BUILD)/$(1)/logs/eq_ref.log 2>&1 && \
+      -o $(call eq_folder,$(1),$(5),$(6))/in/ref.v --findings $(call eq_folder,$(1),$(5),$(6))/in/ref.found $(3) \
+      > $(call eq_ref_log,$(1),$(5),$(6)) 2>&1 && \
     perl -0pe 's/(module\s+\S+\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/^(\s*)output(\s+\[[^]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
-      $(2) > $(call eq_dir,$(1),$(5))/in/net.v && \
-    cp -r $(BUILD)/$(1)/synth/stages $(call eq_dir,$(1),$(5))/in/stages && \
+      $(2) > $(call eq_folder,$(1),$(5),$(6))/in/net.v && \
+    cp -r $(BUILD)/$(1)/synth/stages $(call eq_folder,$(1),$(5),$(6))/in/stages && \
     printf '%s\n' \
       "input_paths:" \
       "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -101,5 +113,16 @@ eq_cmd = rm -rf $(call eq_dir,$(1),$(5)) && mkdir -p $(call eq_dir,$(1),$(5))/in
       "threads: $(THREADS)" \
       "report_json: 'report.json'" \
       "log_file: 'eqcheck.log'" \
-      > $(call eq_dir,$(1),$(5))/job.yaml && \
-    cd $(call eq_dir,$(1),$(5)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+      > $(call eq_folder,$(1),$(5),$(6))/job.yaml && \
+    cd $(call eq_folder,$(1),$(5),$(6)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+
+# A checker case prints one line on its proof. A difference is the
+# checker's exit 1 with that verdict in its report, an equal proof exits 0,
+# and any other ending is no verdict and fails.
+# $(1) level, $(2) netlist under check, $(3) sources, $(4) black boxes,
+# $(5) run folder
+eq_case_cmd = ( ended=0; ( $(call eq_cmd,$(1),$(2),$(3),$(4),,$(5)) ) || ended=$$?; \
+    if [ $$ended -eq 0 ]; then echo "$(1): proved equal to the RTL"; \
+    elif [ $$ended -eq 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(5)/report.json; then \
+      echo "FAIL $(1): differs from the RTL"; exit 1; \
+    else echo "FAIL $(1): no verdict, exit $$ended, see $(5)"; exit 1; fi )
