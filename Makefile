@@ -376,14 +376,40 @@ grade-signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/vi
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# The targets that the sign-off command does not measure. Flat timing reads
-# the parasitics that the sign-off runs extract.
+# The targets that the sign-off command does not measure, among them the
+# proofs of both routed netlists against the RTL. Flat timing reads the
+# parasitics that the sign-off runs extract.
 .PHONY: own-checks
 own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check mlse_branch-check-routed \
-    mlse_top-check-routed remap-check stream-compare margins \
+    mlse_top-check-routed mlse_branch-eq-final mlse_top-eq-final remap-check stream-compare margins \
     cell-count views-spef views-compare views-top clock-slew
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
+
+# ----------------------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------------------
+# Endpoint slacks of each routed level on the parasitics that release 1.2
+# repaired on and on those that the flow repairs on now, against a whole
+# sign-off run of the same layout, by path group.
+CORRELATE := $(BUILD)/checks/correlate
+
+.PHONY: correlate
+correlate: $(CORRELATE)/mlse_branch.rst $(CORRELATE)/mlse_top.rst
+
+$(CORRELATE)/%.rst: scripts/correlate.py flow/correlate.tcl flow/common.tcl \
+    $(BUILD)/%/final/final.odb $(BUILD)/signoff/%/report.json
+	@mkdir -p $(@D)
+	$(call correlate_cmd,$*,slow,plain,$(@D)/$*.plain.slow.tsv)
+	$(call correlate_cmd,$*,fast,plain,$(@D)/$*.plain.fast.tsv)
+	$(call correlate_cmd,$*,slow,scaled,$(@D)/$*.scaled.slow.tsv)
+	$(call correlate_cmd,$*,fast,scaled,$(@D)/$*.scaled.fast.tsv)
+	$(PYTHON) scripts/correlate.py --title "$* ($(GRADE_NAME))" \
+	    --signoff-slow $(BUILD)/signoff/$*/timing/func/slow_1p08V_125C/sta.tsv \
+	    --signoff-fast $(BUILD)/signoff/$*/timing/func/fast_1p32V_m40C/sta.tsv \
+	    --flow plain $(@D)/$*.plain.slow.tsv $(@D)/$*.plain.fast.tsv \
+	    --flow scaled $(@D)/$*.scaled.slow.tsv $(@D)/$*.scaled.fast.tsv \
+	    -o $@ > /dev/null || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Cell counts
@@ -402,8 +428,21 @@ $(CELL_COUNT): scripts/cell_count.py $(foreach level,mlse_branch mlse_top,\
 	    --partition $(BUILD)/mlse_branch/synth/netlist.v $(BUILD)/mlse_branch/final/final.def \
 	    --top $(BUILD)/mlse_top/synth/netlist.v $(BUILD)/mlse_top/final/final.def -o $@ || { rm -f $@; exit 1; }
 
-# Each report of the view and cell count checks under tests/cases must give
-# the listed faults.
+# Before and after figures of both grades, with the build in RECOVERY_BEFORE
+# as before and this checkout's build as after.
+RECOVERY_AFTER ?= build
+RECOVERY_TABLE := $(BUILD)/checks/recovery_table.rst
+
+.PHONY: recovery-table
+recovery-table:
+	@[ -n "$(RECOVERY_BEFORE)" ] || { echo "recovery-table: give RECOVERY_BEFORE=DIR, a build laid out like build/"; exit 1; }
+	@mkdir -p $(dir $(RECOVERY_TABLE))
+	$(PYTHON) scripts/recovery_table.py --before $(RECOVERY_BEFORE) --after $(RECOVERY_AFTER) \
+	    -o $(RECOVERY_TABLE) || { rm -f $(RECOVERY_TABLE); exit 1; }
+
+# Each report of the view, cell count and recovery table scripts under
+# tests/cases must give the listed faults. A recovery table case is one
+# build, read as both before and after.
 .PHONY: report-cases
 report-cases:
 	$(call run_cases,$(wildcard tests/cases/views_arcs_*),$(PYTHON) scripts/views_compare.py arcs \
@@ -411,6 +450,8 @@ report-cases:
 	$(call run_cases,$(wildcard tests/cases/cell_count_*),$(PYTHON) scripts/cell_count.py \
 	  --partition $$case/partition.v $$case/partition.def --top $$case/top.v $$case/top.def \
 	  -o /dev/null)
+	$(call run_cases,$(wildcard tests/cases/recovery_table_*),$(PYTHON) scripts/recovery_table.py \
+	  --before $$case --after $$case -o /dev/null)
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
@@ -424,6 +465,26 @@ check-floorplan-cases:
 	    echo "   passed, but must fail"; status=1; \
 	  else echo "   failed as it must"; fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence cases
+# ----------------------------------------------------------------------------
+# Each case changes one gate of the routed partition as its change.txt
+# says, and the proof of that copy must find the difference. The proof
+# runs in the real folder behind build/, which is a link. checks-cases
+# takes these cases too, and so lays the partition out through routing
+# where it is not built yet.
+EQ_CASES = $(realpath $(BUILD))/checks/eq_cases
+
+.PHONY: eq-final-cases
+eq-final-cases: $(BUILD)/mlse_branch/final.ok
+	@mkdir -p $(EQ_CASES)
+	$(call run_cases,$(wildcard tests/cases/eq_final_*),{ $(PYTHON) scripts/change_gate.py \
+	  --netlist $(BUILD)/mlse_branch/final/final.v --change $$case/change.txt \
+	  --out $(EQ_CASES)/$${case##*/}.v && \
+	  $(call eq_case_cmd,mlse_branch,$(EQ_CASES)/$${case##*/}.v,$(RTL),,$(EQ_CASES)/$${case##*/}); })
+
+checks-cases: eq-final-cases
 
 # ----------------------------------------------------------------------------
 # Eight-lane grade
@@ -453,4 +514,5 @@ help:
 	@echo "  make LEVEL-shift | LEVEL-eq | LEVEL-eq-place | LEVEL-eq-final | LEVEL-image | LEVEL-check | LEVEL-check-routed"
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
-	@echo "  make check-floorplan-cases | sim | cell-count | clock-slew | report-cases | LEVEL-congestion"
+	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
+	@echo "  make sim | cell-count | clock-slew | flat-timing | LEVEL-congestion"

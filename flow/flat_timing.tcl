@@ -36,12 +36,31 @@ proc read_parasitics {} {
     foreach inst $instances { read_spef -path $inst $::env(PARTITION_SPEF) }
 }
 
+# Flat, all_registers also returns the partitions' registers, and the port
+# budgets would count from the mean clock arrival of them all. Their pins
+# are kept out of all_registers while the constraints are read, so that
+# the budgets count from the top's own registers, as they do at the top
+# through the partitions' views.
+proc top_registers {args} {
+    global instances
+    set pins {}
+    foreach pin [design_registers {*}$args] {
+        set head [lindex [split [get_full_name $pin] /] 0]
+        if {$head ni $instances} { lappend pins $pin }
+    }
+    return $pins
+}
+
 read_parasitics
 
 # A routed layout has its clock trees. The placed one is timed with ideal
 # clocks.
 if {$parasitics eq "extracted"} { set clock_tree_built 1 }
+rename all_registers design_registers
+rename top_registers all_registers
 read_constraints constraints/$level.$mode.sdc
+rename all_registers top_registers
+rename design_registers all_registers
 if {$parasitics eq "extracted"} { set_propagated_clock [all_clocks] }
 
 read_parasitics
@@ -63,6 +82,24 @@ record session top=$level instances=[join $instances ,] cells=[llength [get_cell
 
 set warnings [llength [regexp -all -inline -line {^\[?WARNING.*$} $sdc_messages]]
 record constraints warnings=$warnings
+
+# The register that each clock's port budgets count from, as applied.
+# Before the clock trees they count from the ideal edge and name none.
+set applied [file rootname $out].sdc
+write_sdc $applied
+set file [open $applied]
+set lines [split [read $file] \n]
+close $file
+
+set pattern {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]}
+set budgets {}
+foreach line $lines {
+    if {[regexp -- $pattern $line -> clock pin]} { dict incr budgets [list $clock $pin] }
+}
+dict for {key count} $budgets {
+    lassign $key clock pin
+    record budget clock=$clock reference=$pin delays=$count
+}
 
 # Drivers without parasitics only count where they lie on a timed path.
 # Tie cells, unused memory outputs and unused ports have none. A name that
@@ -167,6 +204,35 @@ foreach check {setup hold} delay {max min} {
     }
 }
 close $file
+
+# ----------------------------------------------------------------------------
+# Paths from and to the ports
+# ----------------------------------------------------------------------------
+# Each row takes the clock of the block's own register: the capture clock
+# of paths from the inputs, the launch clock of paths to the outputs.
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+foreach check {setup hold} delay {max min} {
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        foreach direction {input output} {
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -path_delay $delay -from $inputs -to [get_clocks $clock] \
+                    -group_path_count 1 -sort_by_slack]
+            } else {
+                set ends [find_timing_paths -path_delay $delay -from [get_clocks $clock] -to $outputs \
+                    -group_path_count 1 -sort_by_slack]
+            }
+            if {![llength $ends]} {
+                record port check=$check clock=$clock direction=$direction slack=none
+                continue
+            }
+            set end [lindex $ends 0]
+            record port check=$check clock=$clock direction=$direction slack=[ns [$end slack]] \
+                start=[get_full_name [$end startpoint]] end=[get_full_name [$end endpoint]]
+        }
+    }
+}
 
 record end
 close $report

@@ -10,8 +10,8 @@ import sys
 
 from report_lines import figure, read_records
 
-KINDS = {"session", "constraints", "annotation", "unannotated", "clock",
-         "design", "crossing", "end"}
+KINDS = {"session", "constraints", "budget", "annotation", "unannotated", "clock",
+         "design", "crossing", "port", "end"}
 COMMON = ("corner", "mode", "parasitics")
 SLACK = re.compile(r"^-?\d+\.\d+$")
 
@@ -46,7 +46,11 @@ def check_session(path, records, clocks_wanted, faults, lines):
             faults.append(f"{where}: records of more than one session")
             return None
 
-    for kind in ("session", "constraints", "annotation", "design", "crossing", "end"):
+    # Port budgets name a reference register only behind the clock trees.
+    wanted = ["session", "constraints", "annotation", "design", "crossing", "port", "end"]
+    if first["parasitics"] == "extracted":
+        wanted.insert(2, "budget")
+    for kind in wanted:
         if kind not in kinds:
             faults.append(f"{where}: section '{kind}' is missing")
     if kinds and kinds[-1] != "end":
@@ -64,6 +68,23 @@ def check_session(path, records, clocks_wanted, faults, lines):
             if fields.get("timed_unannotated") != "0" or fields.get("partial") != "0":
                 faults.append(f"{where}: {fields.get('timed_unannotated')} drivers on timed paths "
                               f"without parasitics, {fields.get('partial')} in part")
+
+    # The budgets must count from the top's own registers, as the top
+    # through the partitions' views has them.
+    budgeted = set()
+    for kind, fields in records:
+        if kind != "budget":
+            continue
+        clock, reference = fields.get("clock"), fields.get("reference", "")
+        budgeted.add(clock)
+        owner = reference.split("/")[0]
+        if owner in instances:
+            faults.append(f"{where}: port budgets of {clock} count from {reference}, "
+                          f"a register of {owner}")
+    if "budget" in wanted and "budget" in kinds:
+        for clock in clocks_wanted:
+            if clock not in budgeted:
+                faults.append(f"{where}: no port budget of clock {clock}")
 
     for check in ("setup", "hold"):
         clocks = [f for k, f in records if k == "clock" and f.get("check") == check]
@@ -112,6 +133,24 @@ def check_session(path, records, clocks_wanted, faults, lines):
                                   f"{value:.3f} ns at {fields.get('end')}")
                 lines.append((first["corner"], first["mode"], first["parasitics"],
                               f"{instance} {direction}s", check, value, None, None))
+
+        if "port" not in kinds:
+            continue
+        ports = {(f.get("clock"), f.get("direction")): f
+                 for k, f in records if k == "port" and f.get("check") == check}
+        for clock in clocks_wanted:
+            for direction in ("input", "output"):
+                fields = ports.get((clock, direction))
+                if fields is None or fields.get("slack") == "none":
+                    faults.append(f"{where}: no {check} path of clock {clock} "
+                                  f"through the {direction} ports")
+                    continue
+                value = slack(fields, "slack", where, faults)
+                if value is not None and value < 0:
+                    faults.append(f"{where}: {check} of {clock} at the {direction} ports fails by "
+                                  f"{value:.3f} ns at {fields.get('end')}")
+                lines.append((first["corner"], first["mode"], first["parasitics"],
+                              f"{clock} {direction} ports", check, value, None, None))
     return key
 
 
