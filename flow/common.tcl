@@ -41,7 +41,9 @@ set memory_step   0.10
 set memory_stages 8
 
 # Repair
-set hold_margin 0.10
+# The flow reads the wires as sign-off does, so hold needs only the
+# residue of the two extractions' difference.
+set hold_margin 0.02
 
 # Routing
 # Sparing the lower layers in global routing keeps the detailed router
@@ -54,9 +56,7 @@ set antenna_margin 10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Routed repair
-# Hold into the memories needs this margin at sign-off, whose fast corner
-# takes the wires about 11% lighter than nominal.
-set eco_hold_margin 0.10
+set eco_hold_margin 0.02
 set eco_rounds      3
 
 # The level's own file is read last, so that it can override any of these.
@@ -96,6 +96,7 @@ proc corner_libs {corner} {
 }
 
 proc read_corner {corner} {
+    set ::loaded_corners [list $corner]
     foreach lib [corner_libs $corner] { read_liberty $lib }
 }
 
@@ -103,9 +104,83 @@ proc read_corner {corner} {
 # stand for one corner are written in a session of their own.
 proc read_corners {corners} {
     if {[llength $corners] == 1} { return [read_corner $corners] }
+    set ::loaded_corners $corners
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Sign-off extracts with the kit's rules and the cut resistances of the
+# technology LEF, and scales the wires' capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one. The router's own extraction read 3.2%
+# more capacitance than sign-off's on the same routed partition, so its
+# factors are sign-off's over 1.032.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_scale {slow 1.085 fast 0.853 typ 0.969}
+set estimate_scale   {slow 1.12  fast 0.88  typ 1.0}
+
+# Estimates take the platform's wire values with the corner's capacitance
+# factor. Its cut values are a tenth of the LEF's, which left the estimated
+# resistance at half the extracted on the routed partition. At 11.5 ohms a
+# cut the totals agree.
+set estimate_cut_ohms {Via1 11.5 Via2 11.5 Via3 11.5 Via4 11.5 TopVia1 2.3 TopVia2 1.3}
+
+proc set_wire_values {} {
+    global platform estimate_scale estimate_cut_ohms
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $::loaded_corners {
+        set scale [dict get $estimate_scale $corner]
+        set where [expr {[llength $::loaded_corners] > 1 ? [list -corner $corner] : {}}]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+                set_layer_rc {*}$where -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+            } elseif {[regexp {^set_wire_rc (-\S+) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+                set_wire_rc {*}$where $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+            }
+        }
+        dict for {via ohms} $estimate_cut_ohms {
+            set_layer_rc {*}$where -via $via -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+}
+
+proc set_cut_resistance {} {
+    global cut_ohms
+    dict for {layer ohms} $cut_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+
+# Extracted parasitics reach the timer only through a SPEF file. The file
+# named keeps the unscaled extraction, and each loaded corner reads its
+# scaled copy beside it.
+proc extract {spef} {
+    set_cut_resistance
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_scaled_spef $spef
+}
+
+proc read_scaled_spef {spef} {
+    global extraction_scale
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach corner $::loaded_corners {
+        set scale [dict get $extraction_scale $corner]
+        set copy [file rootname $spef].$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF"]
+        close $file
+        if {[llength $::loaded_corners] > 1} {
+            read_spef -corner $corner $copy
+        } else {
+            read_spef $copy
+        }
     }
 }
 
@@ -119,7 +194,7 @@ proc load_stage {name {corners slow} {mode func}} {
     read_db $build/$name.odb
     read_corners $corners
     read_constraints constraints/$level.$mode.sdc
-    source $::platform/setRC.tcl
+    set_wire_values
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -142,17 +217,218 @@ proc connect_supplies {} {
     global_connect
 }
 
-# Extracted parasitics reach the timer only through a SPEF file.
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
-
 proc save_stage {name {def 0}} {
     global build
     write_db $build/$name.odb
     if {$def} { write_def $build/$name.def }
+}
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Repair gives every tied input a tie cell of its own, most of them on the
+# memories' unused inputs. Inputs that lie within tie_span of each other
+# share one tie cell, up to the cells' fanout limit, placed amid them.
+# Ties of ports and of cells kept from touching stay as they are. Repair
+# splits a shared tie cell again unless it is kept from touching too.
+set tie_pins   {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set tie_fanout 8
+set tie_span   30.0
+set tie_count  0
+
+proc share_ties {} {
+    global tie_pins tie_fanout tie_span
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set kept  0
+    set freed 0
+    dict for {master_name pin} $tie_pins {
+        set ties  {}
+        set loads {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            if {[$inst isDoNotTouch]} {
+                incr kept
+                continue
+            }
+            set held 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getInst] isDoNotTouch]} { set held 1 }
+            }
+            if {$held} {
+                incr kept
+                continue
+            }
+            lappend ties $inst
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                lassign [centre_of [list $iterm]] x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+
+        # Runs along each row band, cut at the fanout limit or the span
+        set row_h  [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+        set loads  [lsort -real -index 1 $loads]
+        set loads  [lsort -command {apply {{a b} {
+            expr {int([lindex $a 2] / 20.0) - int([lindex $b 2] / 20.0)}
+        }}} $loads]
+        set groups {}
+        set group  {}
+        foreach load $loads {
+            if {[llength $group]} {
+                set first [lindex $group 0]
+                set far [expr {abs([lindex $load 1] - [lindex $first 1]) + abs([lindex $load 2] - [lindex $first 2])}]
+                if {[llength $group] >= $tie_fanout || $far > $tie_span} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $load
+        }
+        if {[llength $group]} { lappend groups $group }
+
+        # One tie cell a group, the others removed
+        set spare  $ties
+        set shared {}
+        foreach group $groups {
+            if {[llength $spare]} {
+                set inst  [lindex $spare 0]
+                set spare [lrange $spare 1 end]
+                set net   [[$inst findITerm $pin] getNet]
+            } else {
+                set name  tie_shared_[incr ::tie_count]
+                set inst  [odb::dbInst_create $block [$db findMaster $master_name] $name]
+                set net   [odb::dbNet_create $block $name]
+                [$inst findITerm $pin] connect $net
+            }
+            set xs {}
+            set ys {}
+            foreach load $group {
+                lassign $load iterm x y
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setLocation [dbu $x] [dbu [expr {round($y / $row_h) * $row_h}]]
+            $inst setPlacementStatus PLACED
+            lappend shared $inst $net
+            incr kept
+        }
+        foreach inst $spare {
+            set net [[$inst findITerm $pin] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+            incr freed
+        }
+        foreach object $shared { $object setDoNotTouch 1 }
+    }
+    connect_supplies
+    puts "ties: $kept kept, $freed removed"
+}
+
+# ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+# Nets that reach mostly the registers' reset and scan enable pins get a
+# tree of buffers by place, each driving at most the fanout limit. The
+# repairs built these as long chains, with a third more buffers than the
+# limit needs and up to 13 stages.
+set tree_pins     {RESET_B SCE}
+set tree_min_load 64
+set tree_fanout   8
+set tree_buffer   sg13g2_buf_1
+set tree_count    0
+set tree_nets     {}
+
+# The trees are kept from the placer's own buffering, which grew them by
+# half again, and free for the repairs after it.
+proc keep_trees {keep} {
+    foreach net $::tree_nets { $net setDoNotTouch $keep }
+}
+
+proc bisect {items} {
+    global tree_fanout
+    set count [llength $items]
+    if {$count <= $tree_fanout} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -real -index [expr {$wide >= $high ? 1 : 2}] $items]
+    set groups [expr {int(ceil($count / double($tree_fanout)))}]
+    set split  [expr {($groups / 2) * $tree_fanout}]
+    concat [bisect [lrange $items 0 $split-1]] [bisect [lrange $items $split end]]
+}
+
+proc build_tree {net} {
+    global tree_fanout tree_buffer
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $tree_buffer]
+    set row_h  [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre_of [list $iterm]] x y
+        lappend loads [list $iterm $x $y]
+    }
+    set buffers 0
+    while {[llength $loads] > $tree_fanout} {
+        set next {}
+        foreach group [bisect $loads] {
+            set name   fanout_tree_[incr ::tree_count]
+            set inst   [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            [$inst findITerm X] connect $branch
+            set xs {}
+            set ys {}
+            foreach load $group {
+                lassign $load iterm x y
+                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+                $iterm connect $branch
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setLocation [dbu $x] [dbu [expr {round($y / $row_h) * $row_h}]]
+            $inst setPlacementStatus PLACED
+            lappend ::tree_nets $branch
+            lappend next [list [$inst findITerm A] $x $y]
+            incr buffers
+        }
+        set loads $next
+    }
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
+    }
+    return $buffers
+}
+
+proc build_fanout_trees {} {
+    global tree_pins tree_min_load
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set loads 0
+        set tree  0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[$iterm getMTerm] getName] in $tree_pins} { incr tree }
+        }
+        if {$loads < $tree_min_load || $tree < 0.9 * $loads} continue
+        set name [$net getName]
+        puts "trees: $name, $loads loads, [build_tree $net] buffers"
+    }
+    connect_supplies
 }
 
 # Flip-flops by master, as the scan swap left them
@@ -295,12 +571,24 @@ proc route_markers {report} {
     count_markers $report
 }
 
+# Setup repair runs only where a path misses, on wires read as sign-off
+# reads them. It sizes first, and buffers only where sizing left a miss.
+# Repairs of met paths, which the repair also makes for a margin of its
+# own, had added about a thousand buffers to each level.
+proc size_setup {} { repair_timing -setup -setup_margin 0.0 -skip_buffering }
+
+proc repair_setup {} {
+    if {[sta::worst_slack_cmd max] >= 0} return
+    size_setup
+    if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin 0.0 }
+}
+
 # Repair of a routed level, which reroute routes and extracts again
 proc repair_routed {} {
     global eco_hold_margin
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
+    repair_setup
     repair_timing -hold -hold_margin $eco_hold_margin
     reroute
 }

@@ -203,7 +203,7 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

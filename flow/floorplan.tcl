@@ -13,7 +13,7 @@ read_corner slow
 read_verilog $build/synth/netlist.v
 link_design $level
 read_constraints constraints/$level.func.sdc
-source $platform/setRC.tcl
+set_wire_values
 set_dont_use $dont_use
 
 source flow/$level.floorplan.tcl

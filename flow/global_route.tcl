@@ -52,7 +52,8 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0
+share_ties
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build/8_groute.guide \

@@ -10,7 +10,9 @@ set partitions {}
 # ----------------------------------------------------------------------------
 set utilization           0.52
 set utilization_tolerance 0.015
-set cell_growth           1.09
+# Routed cells over the scan netlist's, as the flow of release 1.3 left
+# them at both grades
+set cell_growth           1.12
 set core_aspect           2.60
 set core_margin_x         4.32
 set core_margin_y         3.78
@@ -65,7 +67,9 @@ set place_density 0.60
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_max_skew 0.20
+# No skew on purpose: the tree builder's useful skew took a third more
+# leaf buffers.
+set cts_max_skew 0.0
 
 # The tree is built to the constraints' clock-path limit divided by 1.37,
 # the most by which sign-off's extraction raised the slew of a long clock

@@ -14,8 +14,10 @@ set channel_width     30.0
 set side_margin       4.80
 set south_margin      3.78
 set band_min          400.0
-set band_use          0.55
-set cell_growth       1.09
+# The top's routed cells over its scan netlist's at both grades, and the
+# band's use at which release 1.2 routed
+set band_use          0.59
+set cell_growth       1.18
 
 set macro_halo    40.0
 set macro_gap     10.0
@@ -79,8 +81,9 @@ set place_density 0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 # The partitions' clock pins are balanced by the insertion delay that
-# their views state.
-set cts_max_skew 0.20
+# their views state. No skew on purpose: the tree builder's useful skew
+# took a third more leaf buffers.
+set cts_max_skew 0.0
 
 # The tree is built to the constraints' clock-path limit divided by 1.37,
 # the most by which sign-off's extraction raised the slew of a long clock

@@ -8,7 +8,12 @@ load_stage 5_stitch
 set_layers
 set_dont_use $dont_use
 
+# The reset and scan enable nets get their trees ahead of the placer,
+# whose buffering made them long chains.
+build_fanout_trees
+keep_trees 1
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
+keep_trees 0
 
 estimate_parasitics -placement
 
@@ -23,7 +28,8 @@ keep_port_buffers 1
 # The scan enable and test mode stay under case analysis in both modes, so
 # their nets are only buffered when asked for.
 repair_design_ports
-repair_timing -setup -setup_margin 0.0
+share_ties
+repair_setup
 detailed_placement
 check_placement
 
