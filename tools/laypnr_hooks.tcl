@@ -14,10 +14,15 @@ proc align_layer_tracks {} { align_tracks }
 # unless asked for.
 proc repair_design_ports {} { repair_design -case_ports }
 
+# -skip_buffering leaves on the buffering that the repair does for a margin
+# of its own, so the moves are named instead.
+proc size_setup {} { repair_timing -setup -setup_margin 0.0 -sequence size,swap }
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder spends skew on timing unless -max_skew bounds it.
+# The tree builder spends skew on timing unless -max_skew bounds it, and
+# with -max_skew 0 it spends none.
 proc build_clock_tree {} {
     global cts_cluster_size cts_max_skew
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
@@ -33,14 +38,4 @@ proc route_markers {report} {
     file delete $report
     detailed_route -check_only -output_drc $report
     count_markers $report
-}
-
-# repair_routed_timing extracts, repairs, routes and extracts again in one
-# call, and takes back a round that made timing worse.
-proc repair_routed {} {
-    global eco_hold_margin platform min_route_layer max_route_layer spef
-    repair_routed_timing -setup_margin 0.0 -hold_margin $eco_hold_margin \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer]
-    extract $spef
 }
