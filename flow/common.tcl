@@ -299,9 +299,9 @@ proc share_ties {} {
                 set spare [lrange $spare 1 end]
                 set net   [[$inst findITerm $pin] getNet]
             } else {
-                set name  tie_shared_[incr ::tie_count]
-                set inst  [odb::dbInst_create $block [$db findMaster $master_name] $name]
-                set net   [odb::dbNet_create $block $name]
+                set index [incr ::tie_count]
+                set inst  [odb::dbInst_create $block [$db findMaster $master_name] tie_shared_$index]
+                set net   [odb::dbNet_create $block tie_net_$index]
                 [$inst findITerm $pin] connect $net
             }
             set xs {}
@@ -383,9 +383,9 @@ proc build_tree {net} {
     while {[llength $loads] > $tree_fanout} {
         set next {}
         foreach group [bisect $loads] {
-            set name   fanout_tree_[incr ::tree_count]
-            set inst   [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set index  [incr ::tree_count]
+            set inst   [odb::dbInst_create $block $master fanout_tree_$index]
+            set branch [odb::dbNet_create $block tree_net_$index]
             [$inst findITerm X] connect $branch
             set xs {}
             set ys {}
@@ -576,11 +576,12 @@ proc route_markers {report} {
 # Repairs of met paths, which the repair also makes for a margin of its
 # own, had added about a thousand buffers to each level.
 proc size_setup {} { repair_timing -setup -setup_margin 0.0 -skip_buffering }
+proc buffer_setup {} { repair_timing -setup -setup_margin 0.0 }
 
 proc repair_setup {} {
     if {[sta::worst_slack_cmd max] >= 0} return
     size_setup
-    if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin 0.0 }
+    if {[sta::worst_slack_cmd max] < 0} buffer_setup
 }
 
 # Repair of a routed level, which reroute routes and extracts again
