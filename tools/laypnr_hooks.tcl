@@ -15,8 +15,11 @@ proc align_layer_tracks {} { align_tracks }
 proc repair_design_ports {} { repair_design -case_ports }
 
 # -skip_buffering leaves on the buffering that the repair does for a margin
-# of its own, so the moves are named instead.
-proc size_setup {} { repair_timing -setup -setup_margin 0.0 -sequence size,swap }
+# of its own, so the moves are named instead. -few_cells keeps both passes
+# to the cells of the paths that miss: without it one missed output port
+# at the top resized 2,679 cells and rebuilt 600 buffers.
+proc size_setup {} { repair_timing -setup -setup_margin 0.0 -sequence size,swap -few_cells }
+proc buffer_setup {} { repair_timing -setup -setup_margin 0.0 -few_cells }
 
 # ----------------------------------------------------------------------------
 # Clock tree
