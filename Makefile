@@ -440,9 +440,9 @@ recovery-table:
 	$(PYTHON) scripts/recovery_table.py --before $(RECOVERY_BEFORE) --after $(RECOVERY_AFTER) \
 	    -o $(RECOVERY_TABLE) || { rm -f $(RECOVERY_TABLE); exit 1; }
 
-# Each report of the view, cell count and recovery table scripts under
-# tests/cases must give the listed faults. A recovery table case is one
-# build, read as both before and after.
+# Each report of the view, cell count, recovery table and hold buffer
+# scripts under tests/cases must give the listed faults. A recovery table
+# case is one build, read as both before and after.
 .PHONY: report-cases
 report-cases:
 	$(call run_cases,$(wildcard tests/cases/views_arcs_*),$(PYTHON) scripts/views_compare.py arcs \
@@ -452,6 +452,8 @@ report-cases:
 	  -o /dev/null)
 	$(call run_cases,$(wildcard tests/cases/recovery_table_*),$(PYTHON) scripts/recovery_table.py \
 	  --before $$case --after $$case -o /dev/null)
+	$(call run_cases,$(wildcard tests/cases/hold_buffers_*),$(PYTHON) scripts/hold_buffers.py \
+	  --level case $$case/level.def -o /dev/null)
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
