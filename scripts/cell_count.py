@@ -12,6 +12,7 @@ import sys
 ADDED = [
     ("clock tree",        r"(clkbuf_|clkload|clk_memory_|clk_root_)"),
     ("hold buffers",      r"hold\d"),
+    ("fanout trees",      r"fanout_tree_\d"),
     ("repair buffers",    r"(rebuffer|remap|fanout|load_slew|max_cap|max_length|split|wire)\d"),
     ("port buffers",      r"(input|output|port)\d"),
     ("antenna diodes",    r"(port_diode_|ANTENNA_)"),

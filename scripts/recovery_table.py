@@ -33,6 +33,7 @@ REPAIR = [
 LABELS = {
     "synthesized":    "synthesized, kept in layout",
     "hold buffers":   "hold buffers, ``hold*``",
+    "fanout trees":   "reset and scan enable trees, ``fanout_tree_*``",
     "tie cells":      "tie cells, ``sg13g2_tielo``, ``sg13g2_tiehi``",
     "port buffers":   "port buffers, ``input*``, ``output*``, ``port*``",
     "clock tree":     "clock tree, ``clkbuf*``, ``clkload*``, ``clk_memory_*``, ``clk_root_*``",
@@ -40,7 +41,7 @@ LABELS = {
     "fill":           "fill, ``FILLER_*``",
 }
 CLASSES = (["synthesized"] + [label for label, _ in REPAIR]
-           + ["hold buffers", "tie cells", "port buffers", "clock tree"])
+           + ["fanout trees", "hold buffers", "tie cells", "port buffers", "clock tree"])
 UNPLACED = ["antenna diodes", "fill"]
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
