@@ -36,31 +36,14 @@ proc read_parasitics {} {
     foreach inst $instances { read_spef -path $inst $::env(PARTITION_SPEF) }
 }
 
-# Flat, all_registers also returns the partitions' registers, and the port
-# budgets would count from the mean clock arrival of them all. Their pins
-# are kept out of all_registers while the constraints are read, so that
-# the budgets count from the top's own registers, as they do at the top
-# through the partitions' views.
-proc top_registers {args} {
-    global instances
-    set pins {}
-    foreach pin [design_registers {*}$args] {
-        set head [lindex [split [get_full_name $pin] /] 0]
-        if {$head ni $instances} { lappend pins $pin }
-    }
-    return $pins
-}
+source flow/top_registers.tcl
 
 read_parasitics
 
 # A routed layout has its clock trees. The placed one is timed with ideal
 # clocks.
 if {$parasitics eq "extracted"} { set clock_tree_built 1 }
-rename all_registers design_registers
-rename top_registers all_registers
-read_constraints constraints/$level.$mode.sdc
-rename all_registers top_registers
-rename design_registers all_registers
+read_top_constraints constraints/$level.$mode.sdc
 if {$parasitics eq "extracted"} { set_propagated_clock [all_clocks] }
 
 read_parasitics
@@ -91,15 +74,7 @@ set file [open $applied]
 set lines [split [read $file] \n]
 close $file
 
-set pattern {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]}
-set budgets {}
-foreach line $lines {
-    if {[regexp -- $pattern $line -> clock pin]} { dict incr budgets [list $clock $pin] }
-}
-dict for {key count} $budgets {
-    lassign $key clock pin
-    record budget clock=$clock reference=$pin delays=$count
-}
+record_budgets $lines
 
 # Drivers without parasitics only count where they lie on a timed path.
 # Tie cells, unused memory outputs and unused ports have none. A name that

@@ -50,31 +50,14 @@ proc read_parasitics {} {
     }
 }
 
-# Flat, all_registers also returns the partitions' registers, and the port
-# budgets would count from the mean clock arrival of them all rather than
-# of the top's own registers, which alone the views leave visible. Their
-# pins are kept out of all_registers while the constraints are read, so
-# that both models apply the same budgets.
-proc top_registers {args} {
-    global instances
-    set pins {}
-    foreach pin [design_registers {*}$args] {
-        set head [lindex [split [get_full_name $pin] /] 0]
-        if {$head ni $instances} { lappend pins $pin }
-    }
-    return $pins
-}
+source flow/top_registers.tcl
 
 read_parasitics
 set ::clock_tree_built 1
 if {$model eq "flat"} {
-    rename all_registers design_registers
-    rename top_registers all_registers
-}
-read_constraints constraints/$level.func.sdc
-if {$model eq "flat"} {
-    rename all_registers top_registers
-    rename design_registers all_registers
+    read_top_constraints constraints/$level.func.sdc
+} else {
+    read_constraints constraints/$level.func.sdc
 }
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -107,15 +90,7 @@ set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}
 close $file
 record constraints sdc=$applied lines=[llength $lines] digest=[format %08x [zlib crc32 [join $lines \n]]]
 
-set pattern {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]}
-set budgets {}
-foreach line $lines {
-    if {[regexp -- $pattern $line -> clock pin]} { dict incr budgets [list $clock $pin] }
-}
-dict for {key count} $budgets {
-    lassign $key clock pin
-    record budget clock=$clock reference=$pin delays=$count
-}
+record_budgets $lines
 
 # Drivers without parasitics only count where they lie on a timed path.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

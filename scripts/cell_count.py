@@ -45,9 +45,8 @@ def synthesized(netlist):
     return names
 
 
-def placed(def_file, synth_names):
-    counts = dict.fromkeys(CLASSES, 0)
-    unknown = []
+def components(def_file, fail):
+    """Yields (name, master) of every standard cell of a DEF."""
     inside = False
     with open(def_file) as file:
         for line in file:
@@ -60,27 +59,37 @@ def placed(def_file, synth_names):
                 continue
             match = COMPONENT.match(line)
             if not match:
-                sys.exit(f"cell_count: unparsed line in {def_file}: {line.strip()}")
+                fail(f"unparsed line in {def_file}: {line.strip()}")
             name, master = plain(match.group(1)), match.group(2)
-            if not is_cell(master):
-                continue
-            if name in synth_names:
-                counts["synthesized"] += 1
-                continue
-            for kind, pattern in ADDED:
-                if re.match(pattern, name):
-                    counts[kind] += 1
-                    break
-            else:
-                if master.startswith("sg13g2_tie"):
-                    counts["tie cells"] += 1
-                    continue
-                unknown.append(f"{name} ({master})")
+            if is_cell(master):
+                yield name, master
     if not inside:
-        sys.exit(f"cell_count: no COMPONENTS section in {def_file}")
+        fail(f"no COMPONENTS section in {def_file}")
+
+
+def fail(text):
+    sys.exit(f"cell_count: {text}")
+
+
+def placed(def_file, synth_names):
+    counts = dict.fromkeys(CLASSES, 0)
+    unknown = []
+    for name, master in components(def_file, fail):
+        if name in synth_names:
+            counts["synthesized"] += 1
+            continue
+        for kind, pattern in ADDED:
+            if re.match(pattern, name):
+                counts[kind] += 1
+                break
+        else:
+            if master.startswith("sg13g2_tie"):
+                counts["tie cells"] += 1
+                continue
+            unknown.append(f"{name} ({master})")
     if unknown:
-        sys.exit(f"cell_count: {len(unknown)} cells of no known origin in {def_file}, "
-                 f"such as {', '.join(unknown[:5])}")
+        fail(f"{len(unknown)} cells of no known origin in {def_file}, "
+             f"such as {', '.join(unknown[:5])}")
     return counts
 
 

@@ -9,6 +9,8 @@ import re
 import statistics
 import sys
 
+from rst_table import simple_table, write_report
+
 GROUPS = ["registers", "inputs", "outputs", "memory inputs", "memory outputs",
           "partition inputs", "partition outputs", "reset"]
 
@@ -140,15 +142,9 @@ def main():
             rows.append([f"endpoints ({label})", str(result["count"]), "median diff",
                          f"{result['median']:+.3f}", "95% within", f"{result['p95']:.3f}"]
                         + [""] * (len(header) - 6))
-        widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-        rule = "  ".join("=" * width for width in widths)
-        lines += [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
-        lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)) for row in rows]
-        lines += [rule, ""]
+        lines += simple_table(header, rows) + [""]
 
-    with open(args.output, "w") as file:
-        file.write("\n".join(lines))
-    print("\n".join(lines))
+    write_report(args.output, lines)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,8 @@ import collections
 import re
 import sys
 
+from rst_table import simple_table, write_report
+
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 HOLD = re.compile(r"hold\d")
@@ -121,14 +123,8 @@ def main():
             rows.append((name, kind, str(count), reach))
         rows.append((name, "all", str(total), ""))
     header = ("Level", "Endpoints", "Buffers", "Mode")
-    widths = [max(len(row[i]) for row in rows + [header]) for i in range(4)]
-    rule = "  ".join("=" * width for width in widths)
-    lines += [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines += [rule, ""]
-    with open(args.output, "w") as file:
-        file.write("\n".join(lines))
-    print("\n".join(lines))
+    lines += simple_table(header, rows) + [""]
+    write_report(args.output, lines)
 
 
 if __name__ == "__main__":

@@ -99,35 +99,18 @@ def prefix(name):
 
 def cells(def_file, names):
     counts = dict.fromkeys(CLASSES + UNPLACED, 0)
-    inside = False
-    with open(need(def_file)) as file:
-        for line in file:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not inside or not line.lstrip().startswith("-"):
-                continue
-            match = cell_count.COMPONENT.match(line)
-            if not match:
-                fail(f"unparsed line in {def_file}: {line.strip()}")
-            name, master = cell_count.plain(match.group(1)), match.group(2)
-            if not cell_count.is_cell(master):
-                continue
-            if name in names:
-                kind = "synthesized"
-            else:
-                kind = next((kind for kind, pattern in cell_count.ADDED if re.match(pattern, name)), None)
-                if kind == "repair buffers":
-                    kind = next((label for label, pattern in REPAIR if re.match(pattern, name)), None)
-                elif kind is None and master in TIES:
-                    kind = "tie cells"
-                if kind is None:
-                    kind = f"unknown prefix ``{prefix(name)}*``"
-            counts[kind] = counts.get(kind, 0) + 1
-    if not inside:
-        fail(f"no COMPONENTS section in {def_file}")
+    for name, master in cell_count.components(need(def_file), fail):
+        if name in names:
+            kind = "synthesized"
+        else:
+            kind = next((kind for kind, pattern in cell_count.ADDED if re.match(pattern, name)), None)
+            if kind == "repair buffers":
+                kind = next((label for label, pattern in REPAIR if re.match(pattern, name)), None)
+            elif kind is None and master in TIES:
+                kind = "tie cells"
+            if kind is None:
+                kind = f"unknown prefix ``{prefix(name)}*``"
+        counts[kind] = counts.get(kind, 0) + 1
     return counts
 
 
