@@ -50,7 +50,7 @@ endef
 define flat_rule
 $(FLAT)/$(FLAT_PARASITICS)/$(1).$(2).rpt: $(call flat_netlist,mlse_branch) $(call flat_netlist,mlse_top) \
     $(call flat_spef,mlse_branch,$(1)) $(call flat_spef,mlse_top,$(1)) \
-    flow/flat_timing.tcl flow/common.tcl constraints/mlse_top.$(2).sdc
+    flow/flat_timing.tcl flow/top_registers.tcl flow/common.tcl constraints/mlse_top.$(2).sdc
 	@mkdir -p $$(@D)
 	rm -f $$@ $$@.paths
 	$$(call level_env,mlse_top) CORNER=$(1) MODE=$(2) PARASITICS=$(FLAT_PARASITICS) REPORT=$$@ \

@@ -56,7 +56,7 @@ views_spef = $(BUILD)/$(1)/views/$(1)_$(2).spef
 define views_top_rules
 $(VIEWS_TOP)/$(1).flat.rpt: $(BUILD)/mlse_branch/final/final.v $(BUILD)/mlse_top/final/final.v \
     $(call views_spef,mlse_branch,$(1)) $(call views_spef,mlse_top,$(1)) \
-    flow/views_top.tcl flow/common.tcl constraints/mlse_top.func.sdc
+    flow/views_top.tcl flow/top_registers.tcl flow/common.tcl constraints/mlse_top.func.sdc
 	@mkdir -p $$(@D)
 	rm -f $$@
 	$$(call views_env,mlse_top,$(1),flat,$$@) SPEF=$(call views_spef,mlse_top,$(1)) \
@@ -65,7 +65,7 @@ $(VIEWS_TOP)/$(1).flat.rpt: $(BUILD)/mlse_branch/final/final.v $(BUILD)/mlse_top
 	  $$(call views_run,$$@,flow/views_top.tcl) || { rm -f $$@; exit 1; }
 
 $(VIEWS_TOP)/$(1).top.rpt: $(BUILD)/mlse_top/final/final.odb $(BUILD)/mlse_branch/views/mlse_branch_$(1).lib \
-    $(call views_spef,mlse_top,$(1)) flow/views_top.tcl flow/common.tcl constraints/mlse_top.func.sdc
+    $(call views_spef,mlse_top,$(1)) flow/views_top.tcl flow/top_registers.tcl flow/common.tcl constraints/mlse_top.func.sdc
 	@mkdir -p $$(@D)
 	rm -f $$@
 	$$(call views_env,mlse_top,$(1),top,$$@) SPEF=$(call views_spef,mlse_top,$(1)) \
