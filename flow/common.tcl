@@ -223,6 +223,18 @@ proc save_stage {name {def 0}} {
     if {$def} { write_def $build/$name.def }
 }
 
+# Places a cell at the mean place of loads {iterm x y}, on a row, and
+# returns that place
+proc place_amid {inst loads} {
+    set block [ord::get_db_block]
+    set row_h [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+    $inst setLocation [dbu $x] [dbu [expr {round($y / $row_h) * $row_h}]]
+    $inst setPlacementStatus PLACED
+    list $x $y
+}
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
@@ -270,7 +282,6 @@ proc share_ties {} {
         }
 
         # Runs along each row band, cut at the fanout limit or the span
-        set row_h  [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
         set loads  [lsort -real -index 1 $loads]
         set loads  [lsort -command {apply {{a b} {
             expr {int([lindex $a 2] / 20.0) - int([lindex $b 2] / 20.0)}
@@ -304,21 +315,14 @@ proc share_ties {} {
                 set net   [odb::dbNet_create $block tie_net_$index]
                 [$inst findITerm $pin] connect $net
             }
-            set xs {}
-            set ys {}
             foreach load $group {
-                lassign $load iterm x y
+                set iterm [lindex $load 0]
                 if {[$iterm getNet] ne $net} {
                     $iterm disconnect
                     $iterm connect $net
                 }
-                lappend xs $x
-                lappend ys $y
             }
-            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            $inst setLocation [dbu $x] [dbu [expr {round($y / $row_h) * $row_h}]]
-            $inst setPlacementStatus PLACED
+            place_amid $inst $group
             lappend shared $inst $net
             incr kept
         }
@@ -372,7 +376,6 @@ proc build_tree {net} {
     global tree_fanout tree_buffer
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $tree_buffer]
-    set row_h  [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
     set loads  {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -387,19 +390,12 @@ proc build_tree {net} {
             set inst   [odb::dbInst_create $block $master fanout_tree_$index]
             set branch [odb::dbNet_create $block tree_net_$index]
             [$inst findITerm X] connect $branch
-            set xs {}
-            set ys {}
             foreach load $group {
-                lassign $load iterm x y
+                set iterm [lindex $load 0]
                 if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
                 $iterm connect $branch
-                lappend xs $x
-                lappend ys $y
             }
-            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            $inst setLocation [dbu $x] [dbu [expr {round($y / $row_h) * $row_h}]]
-            $inst setPlacementStatus PLACED
+            lassign [place_amid $inst $group] x y
             lappend ::tree_nets $branch
             lappend next [list [$inst findITerm A] $x $y]
             incr buffers
