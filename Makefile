@@ -440,8 +440,8 @@ recovery-table:
 	$(PYTHON) scripts/recovery_table.py --before $(RECOVERY_BEFORE) --after $(RECOVERY_AFTER) \
 	    -o $(RECOVERY_TABLE) || { rm -f $(RECOVERY_TABLE); exit 1; }
 
-# Each report of the view, cell count, recovery table and hold buffer
-# scripts under tests/cases must give the listed faults. A recovery table
+# Each report of the view, cell count, recovery table, hold buffer and pin
+# span scripts under tests/cases must give the listed faults. A recovery table
 # case is one build, read as both before and after.
 .PHONY: report-cases
 report-cases:
@@ -454,6 +454,7 @@ report-cases:
 	  --before $$case --after $$case -o /dev/null)
 	$(call run_cases,$(wildcard tests/cases/hold_buffers_*),$(PYTHON) scripts/hold_buffers.py \
 	  --level case $$case/level.def -o /dev/null)
+	$(call run_cases,$(wildcard tests/cases/pin_spans_*),$(PYTHON) scripts/pin_spans.py $$case/view.lef)
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
