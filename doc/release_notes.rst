@@ -7,7 +7,86 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit @RELEASE@ (runs/2026-12-25_release_1.3.rst). It holds
+both speed grades, laid out again by a flow that repairs on parasitics that
+track sign-off's and adds fewer cells, with outlines derived again from the
+growth that layout now adds. Scan capture is timed as a third mode. The RTL
+and the testbench are those of 1.2. The figures before and after are in
+Run record: area and power recovery. The following table lists the changes
+since 1.2 with their reasons and effects.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason and effect
+========= ============================================== ==================================================
+d02b48b   a mode ``capture`` (``test_mode`` 1,           the test-mode reset bypass and the clock gates'
+          ``scan_en`` 0, 25 MHz) at both levels of both  enables in capture were never timed; every capture
+          grades, with its own constraints               slack is positive (specification, 5.2; DR-23)
+0067c7e   the flow's extraction takes the LEF's cut      the flow read release 1.2's partition 0.13 ns
+          resistances, and each corner reads it with     (four lanes) and 0.16 ns (eight) better than
+          sign-off's capacitance factor; estimates take  sign-off in setup; now within 0.03 ns, 95% of
+          the same factors                               endpoints within 0.031 and 0.005 ns (setup, hold)
+0067c7e   hold margin 0.02 ns in place of 0.10           sign-off's fast corner is read as sign-off reads
+                                                         it; hold buffers fall from 500 to 98 in the
+                                                         partition and from 1,423 to 193 in the top
+0067c7e   repair tie cells are shared by up to eight     every tied input had its own; 768 tie cells fall
+          inputs within 30 um                            to 139 in the partition, 1,200 to 217 in the top
+0067c7e   the reset and scan enable nets get trees by    they were chains of up to 13 stages with a third
+          place ahead of the placer                      more buffers than the fanout limit of 8 needs
+0067c7e   setup repair runs only where a path misses,    repairs of met paths for the repair's own margin
+          first by sizing, then on the failing paths     added the remaps and rebuilt buffers everywhere
+          only (9c6144c)
+0067c7e   no skew on purpose in the clock tree           skew on purpose took a third more leaf buffers in
+                                                         a trial of the eight-lane partition
+0067c7e   outlines from the routed growth: 12% in the    release 1.2's 9% left the partitions at 53.0% and
+          partition, 18% at 59% band use in the top      53.1% routed against 52%; now 52.0% and 51.8%
+          (specification, 10.4)
+70a9584   ``make signoff`` runs the proofs of the routed they were run by hand for release 1.2 only
+          netlists at every level of both grades
+70a9584   ``make flat-timing`` counts the top's port     its port paths differed from the top's sign-off by
+          budgets from the top's own registers           the partitions' registers' earlier clock
+70a9584   ``make correlate`` and ``make                  the correlation and the figures before and after
+          recovery-table``                               are measured by the build
+========= ============================================== ==================================================
+
+The layouts of release 1.3 hold 4.0% (four lanes) and 5.0% (eight lanes)
+fewer cells than those of 1.2, but their standard-cell area and their power
+at the workload stay within 1% of 1.2's, and the outlines grew with the
+growth taken as measured. The cells that went (tie cells, hold buffers,
+remaps and the chains of the reset and scan enable) were small or do not
+switch in the workload. What holds the rest is given in Run record: area
+and power recovery, section 7.
+
+The following points are open at the release, in both grades.
+
+* The chip's supply feed points (``ir-sources``) and the frame mark's
+  agreement with the deinterleaver (``frame-mark``), which the pending list
+  of the sign-off configurations gives.
+* The sign-off DRC runs leave out the kit's density rules, and the layouts
+  carry no metal fill.
+* The mutants that survive the sign-off mutant check at each level of both
+  grades are argued equivalent to the design from the RTL and not proved
+  (runs/2026-12-24_mutants.rst, runs/2026-12-24_lanes8_function.rst).
+* At eight lanes, bit 15 of each squared error is always 0, and it is not
+  listed with the structure check, which finds no constant there
+  (specification, section 10.2).
+* ``scan_en`` is held by case analysis in every mode, so its own change
+  between shift and capture is not timed, and the tester must change it
+  with the clocks stopped (specification, section 5.2). The capture clock's
+  bars stand in the project's sign-off configurations, because the locked
+  limits give none for that mode.
+* ``make flat-timing`` and ``make clock-slew`` cover ``func`` and
+  ``shift``, not ``capture``.
+* Global-route estimates read setup 0.3 to 0.4 ns worse than the routed
+  extraction of the same layout, so the sizing at global route is partly
+  spent on paths that meet at sign-off.
+* Each layout stage's stamp holds its command line with the thread count,
+  so a target run with another thread count builds the stages again. The
+  results were seen to be the same.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
@@ -87,7 +166,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -153,7 +232,7 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

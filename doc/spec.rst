@@ -686,6 +686,8 @@ between partitions are 30 um wide. Macros keep 40 um halos on their pin
 edges. The sizes of the four-lane grade follow from the first synthesis and
 are derived in the run record of the first placement (Run record: first
 placement of both levels), and those of the eight-lane grade in section 10.4.
+Release 1.3 derived the sizes of both grades again from the cells' growth in
+the routed layouts (section 10.4).
 
 8 Power, scan and clock gating
 ==============================
@@ -817,45 +819,52 @@ The following table gives both grades' cell counts against the estimates,
 which were made for 8 lanes. Memories are not counted. The placed count
 excludes fill and antenna diodes, and the total counts four partitions and
 the top's own cells. The figures come from ``make cell-count`` of each grade
-(Run record: eight-lane grade, first pass, section 5, and Run record:
-release 1.1, section 4).
+on the layouts of release 1.3 (Run record: area and power recovery).
 
 ======================== =========== =========== =========== ===========
 Figure                   Estimate    8 lanes     4 lanes     8 / estimate
 ======================== =========== =========== =========== ===========
 Partition, synthesized   17,000      19,752      17,524      1.16
-Top's own, synthesized   16,000      14,912      13,180      0.93
-Total, synthesized       84,000      93,920      83,276      1.12
-Partition, placed                    25,327      22,338
-Top's own, placed                    24,199      21,347
-Total, placed                        125,507     110,699
+Top's own, synthesized   16,000      14,881      13,190      0.93
+Total, synthesized       84,000      93,889      83,286      1.12
+Partition, placed                    24,040      21,528
+Top's own, placed                    23,016      20,218
+Total, placed                        119,176     106,330
 ======================== =========== =========== =========== ===========
+
+Layout adds 27% to the synthesized cells at eight lanes and 28% at four.
+Most of it is the
+buffering that the cells' fanout limit of 8 and the slew and capacitance
+limits need on long or wide nets, among them the reset and scan enable
+trees, and the clock trees.
 
 The partition's outline follows from its synthesis as in section 7. The
 cells, with each flip-flop at the size of its scan twin, take 400,451 um2
-at 8 lanes (369,327 um2 at 4). They grow by 9% for the clock tree and
+at 8 lanes (369,327 um2 at 4). They grow by 12% for the clock tree and
 repair and, with the three tap memories (288,800 um2), fill the core at 52%
 utilization. The core keeps the aspect of 2.6 and the core-to-die margins
 (4.32 um and 3.78 um). The top's die is two partitions, the 30 um channel
 and 4.80 um side margins wide. Its height adds the south margin, two
-partitions, the band between the rows and the 15 um north strip. The band
-holds the top's own cells (450,877 um2 at 8 lanes) at 55% of the room that
-its six memories and their halos leave. The following table gives the
-outlines of both grades.
+partitions, the band between the rows and the 15 um north strip. The top's
+own cells take 450,897 um2 at 8 lanes (413,578 um2 at 4) and grow by 18% for
+the clock tree and repair. The band holds them at 59% of the room that its
+six memories and their halos leave. The following table gives the outlines
+of both grades.
 
 ======================== ======================== ========================
 Figure                   8 lanes                  4 lanes
 ======================== ======================== ========================
-Partition core           1,902.24 x 733.32 um     1,860.96 x 714.42 um
-Partition die            1,910.88 x 740.88 um     1,869.60 x 721.98 um
-Partition die area       1,415,733 um2            1,349,814 um2
-Band between the rows    427.1 um                 415.8 um
-Top die                  3,861.60 x 1,927.80 um   3,779.04 x 1,878.66 um
-Top die area             7,444,392 um2            7,099,531 um2
+Partition core           1,923.84 x 737.10 um     1,871.04 x 721.98 um
+Partition die            1,932.48 x 744.66 um     1,879.68 x 729.54 um
+Partition die area       1,439,041 um2            1,371,302 um2
+Band between the rows    423.4 um                 415.8 um
+Top die                  3,904.80 x 1,931.58 um   3,799.20 x 1,893.78 um
+Top die area             7,542,434 um2            7,194,849 um2
 ======================== ======================== ========================
 
-Both die areas of the grade with 2% of room are the locked goals of its
-limits, 1,444,000 um2 for the partition and 7,593,000 um2 for the top. The
+The locked goals of the eight-lane limits, 1,444,000 um2 for the partition
+and 7,593,000 um2 for the top, are the outlines of release 1.2 with 2% of
+room. The outlines above lie 0.34% and 0.67% below them. The
 partition's pins are packed from its band-side end, and in the top the
 contribution bus lies within 161 um and the winner bus within 232 um of the
 die's vertical centre line.

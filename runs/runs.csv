@@ -32,3 +32,7 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-24,both_lanes8,clean signoff and hand-off,b73043d,0.120,0.0,0.118,0,0,,2026-12-24_release_1.2.rst
 2026-12-24,both,release,b73043d,0.323,0.0,0.105,0,0,,2026-12-24_release_1.2.rst
 2026-12-24,both_lanes8,release,b73043d,0.120,0.0,0.118,0,0,,2026-12-24_release_1.2.rst
+2026-12-25,mlse_branch,recovered layout,9c6144c,0.357,0.0,0.053,0,0,413963,2026-12-25_area_power_recovery.rst
+2026-12-25,mlse_top,recovered layout,9c6144c,0.605,0.0,0.066,0,0,486393,2026-12-25_area_power_recovery.rst
+2026-12-25,mlse_branch_lanes8,recovered layout,9c6144c,0.282,0.0,0.051,0,0,446442,2026-12-25_area_power_recovery.rst
+2026-12-25,mlse_top_lanes8,recovered layout,9c6144c,0.450,0.0,0.067,0,0,538851,2026-12-25_area_power_recovery.rst
