@@ -19,8 +19,8 @@ table gives the two grades.
 
 | Grade | Lanes | Symbol period | Symbol rate at 137 MHz | Die, partition | Die, top | Build |
 |---|---|---|---|---|---|---|
-| `lanes4` | 4 | 144 cycles | 0.95 Msym/s | 1,869.60 x 721.98 um | 3,779.04 x 1,878.66 um | `make TARGET`, in build/ |
-| `lanes8` | 8 | 80 cycles | 1.71 Msym/s | 1,910.88 x 740.88 um | 3,861.60 x 1,927.80 um | `make lanes8-TARGET`, in build/lanes8/ |
+| `lanes4` | 4 | 144 cycles | 0.95 Msym/s | 1,879.68 x 729.54 um | 3,799.20 x 1,893.78 um | `make TARGET`, in build/ |
+| `lanes8` | 8 | 80 cycles | 1.71 Msym/s | 1,932.48 x 744.66 um | 3,904.80 x 1,931.58 um | `make lanes8-TARGET`, in build/lanes8/ |
 
 ![Top level of the eight-lane grade, routed](runs/mlse_top_lanes8_final.png)
 
@@ -30,15 +30,15 @@ tools and the step each one runs are listed in tools/README.rst.
 
 ## Targets and results
 
-This is release 1.2, which holds both grades. The four-lane layouts are
-those of release 1.1, byte for byte. The following table gives each target
-of the requirements against the measured figure of each grade, with the run
-that made it. "Sign-off" is the sign-off command's whole run of that level
-and grade in `make signoff` from a clean checkout of the release commit
-(runs/2026-12-24_release_1.2.rst), and the own checks are those that the
-same `make signoff` ran on the same layouts. The four-lane figures equal
-those of release 1.1, and the eight-lane figures those recorded in
-runs/2026-12-24_lanes8_signoff.rst, to the last digit given. Timing is at the slow corner
+This is release 1.3, which holds both grades, laid out again by a flow that
+repairs on parasitics that track sign-off's and adds fewer cells, with scan
+capture timed as a third mode. The RTL is that of release 1.2. The
+following table gives each target of the requirements against the measured
+figure of each grade, with the run that made it. "Sign-off" is the sign-off
+command's whole run of that level and grade, and the own checks are those
+that `make signoff` runs on the same layouts. The figures are those of the
+working build (runs/2026-12-25_area_power_recovery.rst), whose layouts a
+clean build of the release commit must repeat. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and extracted parasitics unless the row
 says otherwise.
 
@@ -47,55 +47,60 @@ says otherwise.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Symbol period | 64 x 8 / lanes + 16 cycles | 144 cycles (0.95 Msym/s) | 80 cycles (1.71 Msym/s) | testbench `workload` |
-| Core clock | 7.30 ns, setup met | partition +0.323 ns, top +0.985 ns, flat +0.323 ns | partition +0.120 ns, top +0.715 ns, flat +0.119 ns | sign-off; `make flat-timing` |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +3.267 ns and +1.246 ns | flat +2.360 ns and +0.874 ns | `make flat-timing` |
-| Hold, fast corner | met with 50 ps uncertainty | partition +0.116 ns, top +0.105 ns, flat +0.105 ns | partition +0.125 ns, top +0.118 ns, flat +0.097 ns | sign-off; `make flat-timing` |
-| Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in both modes at every corner | met in both modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, and shift at 25 MHz | both met | both met | sign-off `slack`; `make flat-timing` |
+| Core clock | 7.30 ns, setup met | partition +0.357 ns, top +0.605 ns, flat +0.660 ns | partition +0.282 ns, top +0.450 ns, flat +0.549 ns | sign-off; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +2.385 ns and +0.540 ns | flat +2.118 ns and +0.397 ns | `make flat-timing` |
+| Hold, fast corner | met with 50 ps uncertainty | partition +0.053 ns, top +0.066 ns, flat +0.054 ns | partition +0.051 ns, top +0.067 ns, flat +0.051 ns | sign-off; `make flat-timing` |
+| Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in all three modes at every corner | met in all three modes at every corner | sign-off `sdc`, `slack` |
+| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.456 ns (partition), +22.823 ns (top) | all three met; capture setup +12.381 ns (partition), +23.199 ns (top) | sign-off `slack` |
 | Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk) | partition 8 chains of 482 or 483; top 14 of 366 or 367 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
-| Utilization per partition | 52% | 51.8% placed, 53.0% routed | 51.8% placed, 53.1% routed | `make mlse_branch-check mlse_branch-check-routed` |
-| Outline | at most the locked die area | 1,349,814 um2 of 1,380,000 (partition), 7,099,531 um2 of 7,260,000 (top) | 1,415,733 um2 of 1,444,000 (partition), 7,444,392 um2 of 7,593,000 (top) | sign-off `goals` |
+| Utilization per partition | 52% | 50.8% placed, 52.0% routed | 50.7% placed, 51.8% routed | `make mlse_branch-check mlse_branch-check-routed` |
+| Outline | at most the locked die area | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top) | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top) | sign-off `goals` |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.09%, top 0.10%; edge-fed: partition 0.09%, top 0.52% | every top strap fed: partition 0.09%, top 0.11%; edge-fed: partition 0.09%, top 0.77% | sign-off `ir`; `make edge-ir` |
-| Power, workload | none set | partition 19.16 mW, top 92.77 mW with four partitions | partition 35.89 mW, top 168.92 mW with four partitions | sign-off `power` |
-| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,276 (partition 17,524, top's own 13,180); placed without fill or diodes 110,699 | synthesized 93,920 (partition 19,752, top's own 14,912); placed without fill or diodes 125,507 | `make cell-count` |
+| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.08%, top 0.12%; edge-fed: partition 0.09%, top 0.56% | every top strap fed: partition 0.07%, top 0.11%; edge-fed: partition 0.07%, top 0.72% | sign-off `ir`; `make edge-ir` |
+| Power, workload | none set | partition 19.28 mW, top 93.36 mW with four partitions | partition 35.66 mW, top 168.53 mW with four partitions | sign-off `power` |
+| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,286 (partition 17,524, top's own 13,190); placed without fill or diodes 106,330 | synthesized 93,889 (partition 19,752, top's own 14,881); placed without fill or diodes 119,176 | `make cell-count` |
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
+| Routed netlists against the RTL | proved equal | both levels proved | both levels proved | `make LEVEL-eq-final` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances | 212 IHP and 215 sky130 instances | `make remap-check` |
-| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.224 ns | worst 0.223 ns | `make clock-slew` |
+| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.234 ns | worst 0.223 ns | `make clock-slew` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations; density rules not run, no metal fill | the same | sign-off `drc`, `lvs`, `antenna` |
 
 The clock trees are measured by `make clock-report` on the signed-off
-layouts, at the slow corner. The core clock reaches the four-lane top's
-registers at 2.258 ns on average with 0.208 ns of skew and the four-lane
-partition's at 1.576 ns with 0.137 ns, and the eight-lane grade's at
-2.490 ns with 0.173 ns and 1.466 ns with 0.147 ns. The memories on the
-core clock lead their registers by 0.48 to 0.66 ns at four lanes and by
-0.51 to 0.74 ns at eight lanes (runs/2026-12-24_lanes8_signoff.rst). Every SDC limits the slew at every clock-path pin to 0.25 ns,
-and `make clock-slew`, part of `make signoff`, measures it at every pin of
-the trees at each corner and mode and fails where a pin is over.
+layouts, at the slow corner. The core clock reaches the four-lane top's registers at 2.011 ns on
+average with 0.140 ns of skew and the four-lane partition's at 1.463 ns with
+0.146 ns, and the eight-lane grade's at 2.320 ns with 0.271 ns and 1.653 ns
+with 0.241 ns. The memories on the core clock lead their registers by 0.45
+to 0.58 ns at four lanes and by 0.49 to 0.61 ns at eight lanes
+(runs/2026-12-25_area_power_recovery.rst). Every SDC limits the slew at every
+clock-path pin to 0.25 ns, and `make clock-slew`, part of `make signoff`,
+measures it at every pin of the trees at each corner and mode and fails
+where a pin is over.
 
 ## Status
 
-Release 1.2 is commit b73043d, and both grades are signed off at both
-levels. A clean checkout of it gave SIGNOFF PASS at all four levels in
-`make signoff` and in `signoff run --release`, every own check of both
-grades passed, and `make handoff` built both hand-off sets
-(runs/2026-12-24_release_1.2.rst, which gives the checksums of both grades'
-GDS and netlists). The four-lane GDS and netlists are those of release 1.1,
-byte for byte. Release 1.1 was commit 766bc27, four lanes only
-(runs/2026-12-24_release_1.1.rst). doc/release_notes.rst lists every change
-since 1.1 with its reason. Two points remain open for chip integration in
-both grades, as signoff/pending lists them. The chip must give the real
-supply feed points, against which the static drop is computed again, and
-the frame mark's definition must be agreed with the deinterleaver. The
-release notes list the other open points, among them the density rules,
-which were not run, and the surviving mutants, which are argued equivalent
-and not proved. doc/integration.rst gives the views, outline, power, clocks,
-resets, scan and port timing of both grades for placing the block on a
-chip, and how a chip selects a grade.
+This is release 1.3, and both grades are signed off at both levels by the
+whole runs of the working build, which gave SIGNOFF PASS at all four levels
+with every own check of both grades passed
+(runs/2026-12-25_area_power_recovery.rst). The clean build of the release
+commit, with `make signoff`, `signoff run --release` and `make handoff`, is
+recorded in runs/2026-12-25_release_1.3.rst. Release 1.2 was commit b73043d
+(runs/2026-12-24_release_1.2.rst). doc/release_notes.rst lists every change
+since 1.2 with its reason and effect. The layout of release 1.3 adds 4.0%
+(four lanes) and 5.0% (eight lanes) fewer cells than that of 1.2, but the
+standard-cell area and the power at the workload stayed within 1% of 1.2's,
+and the outlines grew by 1.6% (partition) and 1.3% (top),
+because the growth that layout adds was taken as measured. Two points remain
+open for chip integration in both grades, as signoff/pending lists them.
+The chip must give the real supply feed points, against which the static
+drop is computed again, and the frame mark's definition must be agreed with
+the deinterleaver. The release notes list the other open points, among them
+the density rules, which were not run, and the surviving mutants, which are
+argued equivalent and not proved. doc/integration.rst gives the views,
+outline, power, clocks, resets, scan and port timing of both grades for
+placing the block on a chip, and how a chip selects a grade.
 
 ## Building and testing
 
@@ -109,12 +114,17 @@ schedule margins, the partition's flow through placement with its
 equivalence proof and floorplan check, and the early constraint checks of
 both levels. `make signoff` rebuilds all four levels from a clean checkout
 to GDS, runs the whole sign-off of each level of each grade and every own
-check of both grades, and fails if any fails. `make handoff` then writes
+check of both grades, among them the equivalence proofs of the routed
+netlists, and fails if any fails. `make handoff` then writes
 one hand-off set per grade, build/handoff/lanes4 and build/handoff/lanes8,
 each with a manifest and checksums. `GRADE=lanes4` or `GRADE=lanes8` keeps
 either target to one grade. `make edge-ir`, `make clock-report` and
 `make exceptions` give the edge-fed drop, the clock trees and the endpoints
-of every timing exception. `make help` lists the flow's targets.
+of every timing exception. `make correlate` compares the flow's timing of
+each routed level with its whole sign-off run by path group, and
+`make recovery-table RECOVERY_BEFORE=DIR` sets both grades' cells and
+sign-off figures against another build. `make help` lists the flow's
+targets.
 
 Tools needed: the installed sign-off command `signoff` (its verdict
 SIGNOFF PASS alone means signed off), and the synthesis, layout, simulation
