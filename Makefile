@@ -519,3 +519,4 @@ help:
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
 	@echo "  make sim | cell-count | clock-slew | flat-timing | LEVEL-congestion"
+	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"
