@@ -19,11 +19,12 @@ settings. The block contains four copies of the hardened partition
 handed over as one hard block with its own supply grid, clock trees and 48
 scan chains.
 
-Release 1.2, commit b73043d, hands the block over in two speed grades,
-built from a clean checkout by ``make signoff`` and ``make handoff``
-(Run record: release 1.2). Both grades come from the same sources, with the
-lane count set by the define ``MLSE_LANES`` (specification, section 10).
-The grades are given in the following table.
+Release 1.3 hands the block over in two speed grades, built from a clean
+checkout by ``make signoff`` and ``make handoff`` (Run record: release 1.3,
+which names the commit). Both grades were laid out again for this release,
+with new outlines, and their RTL is that of release 1.2. Both grades come
+from the same sources, with the lane count set by the define ``MLSE_LANES``
+(specification, section 10). The grades are given in the following table.
 
 =========================== ========================== ==========================
 Figure                      lanes4                     lanes8
@@ -31,8 +32,7 @@ Figure                      lanes4                     lanes8
 Transition lanes (LANES)    4                          8
 Cycles per symbol           144 (1,051.2 ns)           80 (584.0 ns)
 Symbol rate at 137 MHz      0.95 Msym/s                1.71 Msym/s
-Layouts                     those of release 1.1,      built for release 1.2
-                            byte for byte
+Layouts                     built for release 1.3      built for release 1.3
 Sign-off configurations     ``mlse_branch``,           ``mlse_branch_lanes8``,
                             ``mlse_top``               ``mlse_top_lanes8``
 Hand-off set                ``lanes4/``                ``lanes8/``
@@ -45,15 +45,14 @@ power and drop (section 5), their clock trees (section 6) and the lengths
 of their scan chains (section 8). A table with one column of figures holds
 for both grades.
 
-The four-lane figures are those of release 1.1, whose GDS and routed
-netlists release 1.2 hands over unchanged (Run record: release 1.1,
-section 3, gives their SHA-256 sums). The eight-lane figures come from the
-grade's sign-off runs, own checks and clock reports for release 1.2 (Run
-record: eight-lane grade within its outline). In the tables, "sign-off" names the sign-off run of the
-level in its grade. For the four-lane grade it is the run of release 1.1,
-and for the eight-lane grade the run of ``mlse_branch_lanes8`` or
-``mlse_top_lanes8`` for release 1.2. Timing is at the slow corner on
-sign-off's extraction unless a row names another corner.
+The figures of both grades are those of the layouts of release 1.3, from
+each grade's sign-off runs, own checks and clock reports on them (Run
+record: area and power recovery), unless a table names another run. In the
+tables, "sign-off" names the sign-off run of the level in its grade, that of
+``mlse_branch`` or ``mlse_top`` for the four-lane grade and that of
+``mlse_branch_lanes8`` or ``mlse_top_lanes8`` for the eight-lane grade.
+Timing is at the slow corner on sign-off's extraction unless a row names
+another corner.
 
 The sign-off results of both grades are given in the following table. Hold
 slack is taken at the fast corner.
@@ -65,15 +64,14 @@ Figure                          lanes4                 lanes8
                                 30 checks              30 checks
 ``mlse_top``, verdict           SIGNOFF PASS,          SIGNOFF PASS,
                                 31 checks              31 checks
-``mlse_branch``, setup slack    +0.323 ns              +0.120 ns
-``mlse_branch``, hold slack     +0.116 ns              +0.125 ns
-``mlse_top``, setup slack       +0.985 ns              +0.715 ns
-``mlse_top``, hold slack        +0.105 ns              +0.118 ns
+``mlse_branch``, setup slack    +0.357 ns              +0.282 ns
+``mlse_branch``, hold slack     +0.053 ns              +0.051 ns
+``mlse_top``, setup slack       +0.605 ns              +0.450 ns
+``mlse_top``, hold slack        +0.066 ns              +0.067 ns
 =============================== ====================== ======================
 
 The verdicts are those of the whole runs in the clean build of release
-1.2, and the slacks equal those of the runs named above to the digit given
-(Run record: release 1.2, section 3).
+1.3 (Run record: release 1.3).
 
 The corners of the views are given in the following table. Sign-off
 extracts the wires once with the platform's rules and scales every
@@ -102,8 +100,8 @@ hand-off set that its flow reads, in the following steps.
    manifest of the set names the grade, the lane count and the symbol
    period of every file.
 2. Reserve the outline of that grade's ``mlse_top``, which is
-   3,779.04 x 1,878.66 um for the four-lane grade and
-   3,861.60 x 1,927.80 um for the eight-lane grade, with the pins of
+   3,799.20 x 1,893.78 um for the four-lane grade and
+   3,904.80 x 1,931.58 um for the eight-lane grade, with the pins of
    section 4.1 and the supply straps of section 5.1.
 3. For a chip-level RTL simulation, compile the detector's RTL with
    ``MLSE_LANES=4`` or ``MLSE_LANES=8``. The define has no default, and the
@@ -122,8 +120,6 @@ following.
   budgets. The chip's RTL, netlist and scripts therefore instantiate
   ``mlse_top`` in either grade, and the grade is selected by the hand-off
   set that they read and, for RTL simulation, by ``MLSE_LANES``.
-* A new name would change the signed-off GDS and netlists of the four-lane
-  grade, which is released as it was in release 1.1.
 * A chip carries one detector, so the two grades never meet in one library.
 
 The hazard is a mix of files from the two grades. The manifest names the
@@ -148,9 +144,9 @@ clock-cell map with the grade's counts (``remap_counts.rst``), a manifest
 (``MANIFEST.rst``) and ``SHA256SUMS``. The manifest gives every file with
 its grade, lane count and symbol period, its use, size and SHA-256, and the
 commit that built the set. The scripts of every stage are the repository
-itself, which the manifest points to. Chip integration needs the
-``mlse_top`` files. The views of each level are given in the following
-table.
+itself, which the manifest points to. A set holds 30 files, 12 in each
+level's folder. Chip integration needs the ``mlse_top`` files. The views of
+each level are given in the following table.
 
 =================== ================================ =========================================
 View                File                             Use
@@ -166,11 +162,11 @@ Netlist             ``LEVEL.v``                      routed level with its scan 
 SPEF                ``LEVEL.slow_1p08V_125C.spef``,  sign-off's extraction of the routed
                     ``LEVEL.typ_1p20V_25C.spef``,    level at each RC corner: max RC, nominal,
                     ``LEVEL.fast_1p32V_m40C.spef``   min RC
-SDC                 ``LEVEL.func.sdc``,              constraints of each mode with every port
-                    ``LEVEL.shift.sdc``              delay resolved to a number and its
-                                                     reference pin stated, generated from the
-                                                     working constraints by
-                                                     ``flow/handoff_sdc.tcl``
+SDC                 ``LEVEL.func.sdc``,              constraints of each of the three modes
+                    ``LEVEL.shift.sdc``,             (section 7) with every port delay
+                    ``LEVEL.capture.sdc``            resolved to a number and its reference
+                                                     pin stated, generated from the working
+                                                     constraints by ``flow/handoff_sdc.tcl``
 =================== ================================ =========================================
 
 The generated constraints read back in a fresh session and give the
@@ -189,22 +185,20 @@ and the technology LEF's via resistances, and scales every capacitance by
 1.12 at the slow corner and by 0.88 at the fast one, resistance unchanged,
 as sign-off does. The router then writes the view from that SPEF, one corner
 a session. The checks of the views in each grade are given in the following
-table, from the release build of the four-lane grade (Run record: release
-1.1, section 3) and the eight-lane grade's own checks (Run record:
-eight-lane grade within its outline, section 5) with the top-through-views
-check as now corrected (Run record: fe_clk row of the top through the
-views).
+table. The comparisons of the views with the routed levels are those of
+each grade's own checks on the layouts of release 1.3, and so is the
+comparison of the parasitics with sign-off's.
 
 ================================================ =================== ===================
 Check                                            lanes4              lanes8            
 ================================================ =================== ===================
 each net's capacitance and resistance against    6 files, within     6 files, within
 sign-off's, ``make views-spef``                  1e-4 of each net    1e-4 of each net
-partition's slow view against the routed         17 port groups,     worst 0.0013 ns
-partition on sign-off's slow extraction,         worst 0.0013 ns     (``scan_out[7]``)
-``make views-compare``
+partition's slow view against the routed         17 port groups,     16 port groups,
+partition on sign-off's slow extraction,         worst 0.0017 ns     worst 0.0013 ns
+``make views-compare``                           (``scan_out[7]``)   (``contrib_data``)
 top through the partition views against flat     32 path groups,     32 path groups,
-timing, paths between registers across the       within 0.003 ns     within 0.001 ns
+timing, paths between registers across the       within 0.003 ns     within 0.002 ns
 partitions, slow and fast, ``make views-top``
 ================================================ =================== ===================
 
@@ -214,29 +208,29 @@ to 0.045 ns optimistic in the partition's setup requirements and 0.180 ns in
 its clock-to-output delays (Run record: timing views from each corner's
 extraction, sections 3 to 5).
 
-The four-lane routed netlists were proved equal to the RTL
-(``make mlse_branch-eq-final`` and ``make mlse_top-eq-final``, the latter
-with the partitions and memories as boxes), and so were the eight-lane
-routed netlists after the release build (Run record: eight-lane grade
-within its outline, section 6). Sign-off's own check of the eight-lane
-grade, with ``scan_en`` and ``test_mode`` at 0, proved every output of the
-top and the next states of all 5,690 registers that it compared equal to
-the RTL. In the partition it proved every output and 3,488 of the 3,858 registers' next states, and tested the other
-370 compare points (``u_lms.l1_scaled``) in 64 random runs of 20,000 cycles
-without a difference.
+``make signoff`` proves the routed netlists of both levels of both grades
+equal to the RTL (``make mlse_branch-eq-final`` and ``make
+mlse_top-eq-final``, the latter with the partitions and memories as boxes),
+with ``scan_en`` at 0. All four were proved equal on the layouts of release
+1.3. Sign-off's own check, with ``scan_en`` and ``test_mode`` at 0, proved
+every output but ``scan_out`` and the next states, clocks and resets of
+every register equal to the synthesized netlist at both levels of both
+grades. The registers are 3,678 (lanes4) and 3,858 (lanes8) in the
+partition, and 5,319 (lanes4) and 5,702 (lanes8) in the top.
 
 The top's sign-off timing across the partition boundary rests on the
 partition's Liberty views. Flat timing of both levels on sign-off's
 extraction is given in the following table (``make flat-timing`` and
-``make lanes8-flat-timing``).
+``make lanes8-flat-timing``). It counts the top's port budgets from the mean
+clock arrival at the top's own registers, as sign-off of the top does.
 
 ============================ ============== ===================
 Flat timing                  lanes4         lanes8            
 ============================ ============== ===================
-setup, ``clk``               +0.323 ns      +0.119 ns
-setup, ``fe_clk``            +3.267 ns      +2.360 ns
-setup, ``hclk``              +1.246 ns      +0.874 ns
-hold, fast corner            +0.105 ns      +0.097 ns
+setup, ``clk``               +0.660 ns      +0.549 ns
+setup, ``fe_clk``            +2.385 ns      +2.118 ns
+setup, ``hclk``              +0.540 ns      +0.397 ns
+hold, fast corner            +0.054 ns      +0.051 ns
 ============================ ============== ===================
 
 Some figures rest on an abstract or on a model of one corner, and they are
@@ -246,8 +240,8 @@ in their place.
 ========================================= ============================ ========================================
 Estimate                                  Rests on                     Measured in its place
 ========================================= ============================ ========================================
-static drop (section 5.2)                 a source on every top strap  edge-fed, 0.09% and 0.52% (lanes4),
-                                                                       0.09% and 0.77% (lanes8)
+static drop (section 5.2)                 a source on every top strap  edge-fed, 0.09% and 0.56% (lanes4),
+                                                                       0.07% and 0.72% (lanes8)
 sky130 figures (section 11)               typical corner, synthesis    not measured
 ========================================= ============================ ========================================
 
@@ -264,11 +258,11 @@ those of the sign-off goals check.
 =============================== ======================== ========================
 Figure                          lanes4                   lanes8
 =============================== ======================== ========================
-``mlse_branch`` die             1,869.60 x 721.98 um     1,910.88 x 740.88 um
-``mlse_branch`` die area        1,349,814 um2            1,415,733 um2
+``mlse_branch`` die             1,879.68 x 729.54 um     1,932.48 x 744.66 um
+``mlse_branch`` die area        1,371,302 um2            1,439,041 um2
 ``mlse_branch`` goal            at most 1,380,000 um2    at most 1,444,000 um2
-``mlse_top`` die                3,779.04 x 1,878.66 um   3,861.60 x 1,927.80 um
-``mlse_top`` die area           7,099,531 um2            7,444,392 um2
+``mlse_top`` die                3,799.20 x 1,893.78 um   3,904.80 x 1,931.58 um
+``mlse_top`` die area           7,194,849 um2            7,542,434 um2
 ``mlse_top`` goal               at most 7,260,000 um2    at most 7,593,000 um2
 =============================== ======================== ========================
 
@@ -282,27 +276,28 @@ and the spans move with the outline.
 ============== ======= ============== ======= ======================= ======================= ==========================
 Edge           Layer   Pins           Pitch   Span, lanes4            Span, lanes8            Ports
 ============== ======= ============== ======= ======================= ======================= ==========================
-top, north     Metal4  86             1.44 um x = 1,820.64 to         x = 1,860.96 to         ``ahb_*``, ``hclk``,
-                                              1,958.88 um             1,999.20 um             ``hresetn``, ``clk``,
+top, north     Metal4  86             1.44 um x = 1,830.72 to         x = 1,882.56 to         ``ahb_*``, ``hclk``,
+                                              1,968.96 um             2,020.80 um             ``hresetn``, ``clk``,
                                                                                               ``rst_n``
-top, west      Metal3  137            1.68 um y = 735.84 to           y = 756.00 to           ``smp_*``, ``fe_clk``,
-                                              1,130.64 um             1,160.88 um             ``fe_rst_n``,
+top, west      Metal3  137            1.68 um y = 744.24 to           y = 759.36 to           ``smp_*``, ``fe_clk``,
+                                              1,139.04 um             1,160.88 um             ``fe_rst_n``,
                                                                                               ``scan_en``,
                                                                                               ``test_mode``,
                                                                                               ``scan_in``
-top, east      Metal3  62             1.68 um y = 735.84 to           y = 756.00 to           ``dec_*``, ``scan_out``
-                                              1,130.64 um             1,160.88 um
-partition,     Metal4  181 (lanes4),  0.96 um x = 1,659.84 to         x = 1,639.68 to         every signal port, in R0
-south                  245 (lanes8)           1,847.04 um             1,888.32 um
+top, east      Metal3  62             1.68 um y = 744.24 to           y = 759.36 to           ``dec_*``, ``scan_out``
+                                              1,139.04 um             1,160.88 um
+partition,     Metal4  181 (lanes4),  0.96 um x = 1,670.40 to         x = 1,661.76 to         every signal port, in R0
+south                  245 (lanes8)           1,857.60 um             1,910.40 um
 ============== ======= ============== ======= ======================= ======================= ==========================
 
 The supply pins are the straps of section 5.1. The partition's pins are its
-TopMetal1 straps, 24 ``VDD`` and 25 ``VSS`` at four lanes and 25 of each at
-eight lanes. The four-lane top's LEF also gives 50 ``VDD`` shapes on
-TopMetal1 at the north edge (2.2 x 1.64 um, centred at x = 56.20 to
-3,760.60 um every 75.6 um), where its TopMetal1 straps reach the die edge.
-They are joined to the TopMetal2 straps inside the block, and the
-eight-lane LEF has none.
+TopMetal1 straps, 25 ``VDD`` and 25 ``VSS`` at four lanes and 25 ``VDD`` and
+26 ``VSS`` at eight lanes. Each top's LEF also gives two TopMetal1 shapes of
+2.2 x 1.64 um, one at the north and one at the south edge, where the
+TopMetal1 strap in the channel between the partitions reaches the die edge.
+They belong to ``VSS`` at x = 1,907.30 to 1,909.50 um at four lanes and to
+``VDD`` at x = 1,945.10 to 1,947.30 um at eight lanes. The strap is joined to
+the TopMetal2 straps inside the block.
 
 4.2 Keep-outs, layers and diodes
 --------------------------------
@@ -311,7 +306,7 @@ The top's abstract obstructs Metal1 to TopMetal2 over the whole outline,
 and the partition's obstructs Metal1 to TopMetal1, so the chip routes
 nothing over the block and reaches its pins at the edges only. No halo
 around the outline was set. Inside, the channel between the partitions
-(x = 1,874.40 to 1,904.16 um at four lanes, 1,915.68 to 1,945.44 um at
+(x = 1,884.48 to 1,914.24 um at four lanes, 1,937.28 to 1,967.04 um at
 eight) and the 15 um north strip hold no cells, and the memories keep 40 um
 halos on their pin edges.
 
@@ -322,7 +317,9 @@ partition's grid uses Metal5 and TopMetal1, and the top adds TopMetal2.
 A diode (``sg13g2_antennanp``) stands beside each of the partition's 107
 signal inputs, every input but ``clk``, in both grades, for the top's long
 wires to them (Run record: routed branch partition to GDS). The top puts no
-diode at its own ports. Its LEF gives the gate area of every input and the
+diode beside its own ports, and the router's antenna repair placed 32
+diodes (four lanes) and 36 (eight lanes) on its long nets, some of them on
+the ``scan_en`` and ``test_mode`` nets. Its LEF gives the gate area of every input and the
 diffusion area of every output, and of each input where the router placed a
 diode, against which the chip's router must check its wires into the block.
 Both levels of both grades have no antenna violation at sign-off.
@@ -357,7 +354,7 @@ Straps         lanes4                    lanes8
                1,831.78 um               1,907.38 um
 ``VDD``        25, y = 55.18 to          25, y = 55.18 to
                1,869.58 um               1,869.58 um
-Length         3,779.04 um               3,861.60 um
+Length         3,799.20 um               3,904.80 um
 ============== ========================= =========================
 
 TopMetal2 is the kit's top metal and the abstract obstructs it over the
@@ -376,15 +373,15 @@ and the top's figure includes its four partitions.
 ============================== ================ ================ ===============================
 Figure                         lanes4           lanes8           Run
 ============================== ================ ================ ===============================
-power, ``mlse_branch``         19.16 mW         35.89 mW         sign-off
-power, ``mlse_top``            92.77 mW         168.92 mW        sign-off
-drop over every top strap,     0.09% (1.11 mV)  0.09% (1.03 mV)  sign-off
+power, ``mlse_branch``         19.28 mW         35.66 mW         sign-off
+power, ``mlse_top``            93.36 mW         168.53 mW        sign-off
+drop over every top strap,     0.08% (0.99 mV)  0.07% (0.80 mV)  sign-off
 ``mlse_branch``
-drop over every top strap,     0.10% (1.20 mV)  0.11% (1.33 mV)  sign-off
+drop over every top strap,     0.12% (1.45 mV)  0.11% (1.29 mV)  sign-off
 ``mlse_top``
-edge-fed drop, ``mlse_branch`` 0.09% (1.13 mV)  0.09% (1.05 mV)  ``make edge-ir``
-edge-fed drop, ``mlse_top``    0.52% (6.25 mV)  0.77% (9.27 mV)  ``make edge-ir``
-edge-fed drop, both levels     0.61%            0.86%
+edge-fed drop, ``mlse_branch`` 0.09% (1.03 mV)  0.07% (0.80 mV)  ``make edge-ir``
+edge-fed drop, ``mlse_top``    0.56% (6.71 mV)  0.72% (8.59 mV)  ``make edge-ir``
+edge-fed drop, both levels     0.65%            0.78%
 limit                          1.5% a level,    1.5% a level,    specification
                                3% in all        3% in all
 ============================== ================ ================ ===============================
@@ -393,47 +390,50 @@ The first feed puts a source on every top strap, because the chip's bumps
 are not placed at this level, and its figures are a lower bound. The
 edge-fed run feeds the top only at both ends of each TopMetal2 strap, and
 each partition where the top's TopMetal2 straps cross its TopMetal1. The
-eight-lane top draws 1.8 times the four-lane power, because its symbols
-come 1.8 times as often, and its edge-fed drop rises with it. The chip must
-give the feed points it will provide (bump positions on the straps, or
-connections at their ends), and the drop of both levels must then be
-computed again from those points.
+partition is run with the feed points of ``u_branch0`` and with those of
+``u_branch2``, and the table gives the worse of the two. The eight-lane top
+draws 1.8 times the four-lane power, because its symbols come 1.8 times as
+often, and its edge-fed drop rises with it. The chip must give the feed
+points it will provide (bump positions on the straps, or connections at
+their ends), and the drop of both levels must then be computed again from
+those points.
 
 6 Clocks
 ========
 
 The three clocks are asynchronous to each other, and every crossing
-passes a synchronizer (specification, section 5.4), bound by one core or
-fabric cycle with no hold check. In shift mode all three ports carry the
-25 MHz tester clock. The clocks are given in the following table, with a
-setup uncertainty of 3% of the period (1.2 ns in shift mode).
+passes a synchronizer (specification, section 5.4), bound with no hold
+check by one core or fabric cycle in ``func`` mode and by one shift period
+in the other two. In the shift and capture modes all three ports carry the
+25 MHz tester clock, each from a tester channel of its own. The clocks are
+given in the following table, with a setup uncertainty of 3% of the period
+(1.2 ns in the shift and capture modes).
 
-========= ====== ======================= ======= ============ ========== ===================
-Clock     Edge   Period, func            Shift   Setup unc.   Hold unc.  Domain
-========= ====== ======================= ======= ============ ========== ===================
-clk       north  7.30 ns (137 MHz)       40 ns   0.219 ns     0.05 ns    core, partitions
-fe_clk    west   16.276 ns (61.44 MHz)   40 ns   0.488 ns     0.05 ns    sample buffer write
-hclk      north  10.0 ns (100 MHz)       40 ns   0.30 ns      0.05 ns    AHB-Lite registers
-========= ====== ======================= ======= ============ ========== ===================
+========= ====== ======================= ================ ============ ========== ===================
+Clock     Edge   Period, func            Shift, capture   Setup unc.   Hold unc.  Domain
+========= ====== ======================= ================ ============ ========== ===================
+clk       north  7.30 ns (137 MHz)       40 ns            0.219 ns     0.05 ns    core, partitions
+fe_clk    west   16.276 ns (61.44 MHz)   40 ns            0.488 ns     0.05 ns    sample buffer write
+hclk      north  10.0 ns (100 MHz)       40 ns            0.30 ns      0.05 ns    AHB-Lite registers
+========= ====== ======================= ================ ============ ========== ===================
 
 The insertion delay from each clock port to the registers' clock pins, and
 the skew between those pins, are given in the following table. The
 partitions' registers are sinks of ``clk``. The figures come from
 ``make clock-report`` and ``make lanes8-clock-report`` with sign-off's
-extraction of each corner, on the layouts of release 1.1 (lanes4) and of
-release 1.2 (lanes8).
+extraction of each corner, on the layouts of release 1.3.
 
 ================= ======= ================== ========= ================== =========
 Sinks             Corner  Delay, lanes4      Skew      Delay, lanes8      Skew
 ================= ======= ================== ========= ================== =========
-clk, top          slow    2.165 to 2.373 ns  0.208 ns  2.408 to 2.582 ns  0.173 ns
-clk, partitions   slow    2.130 to 2.274 ns  0.144 ns  2.181 to 2.336 ns  0.155 ns
-fe_clk            slow    1.072 to 1.141 ns  0.070 ns  1.080 to 1.119 ns  0.039 ns
-hclk              slow    1.236 to 1.311 ns  0.075 ns  1.210 to 1.251 ns  0.041 ns
-clk, top          fast    0.888 to 0.995 ns  0.108 ns  0.944 to 1.028 ns  0.084 ns
-clk, partitions   fast    0.883 to 0.953 ns  0.070 ns  0.886 to 0.968 ns  0.082 ns
-fe_clk            fast    0.445 to 0.495 ns  0.050 ns  0.453 to 0.476 ns  0.024 ns
-hclk              fast    0.507 to 0.537 ns  0.031 ns  0.508 to 0.536 ns  0.028 ns
+clk, top          slow    1.934 to 2.073 ns  0.140 ns  2.242 to 2.514 ns  0.271 ns
+clk, partitions   slow    1.984 to 2.132 ns  0.148 ns  2.119 to 2.362 ns  0.243 ns
+fe_clk            slow    1.119 to 1.141 ns  0.023 ns  1.134 to 1.174 ns  0.041 ns
+hclk              slow    1.205 to 1.255 ns  0.050 ns  1.281 to 1.324 ns  0.042 ns
+clk, top          fast    0.788 to 0.870 ns  0.082 ns  0.936 to 1.030 ns  0.094 ns
+clk, partitions   fast    0.836 to 0.920 ns  0.084 ns  0.871 to 0.980 ns  0.109 ns
+fe_clk            fast    0.473 to 0.491 ns  0.017 ns  0.485 to 0.502 ns  0.017 ns
+hclk              fast    0.481 to 0.518 ns  0.037 ns  0.531 to 0.562 ns  0.031 ns
 ================= ======= ================== ========= ================== =========
 
 The registers that each clock reaches are counted in the following table,
@@ -448,31 +448,39 @@ fe_clk            151            151
 hclk              430            430
 ================= ============== ==============
 
-The partitions' clock pins are reached within 8 ps of each other in both
+The partitions' clock pins are reached within 5 ps of each other in both
 grades, and their registers then sit behind the pin as given in the
 following table, from the same reports.
 
 ============================== ======================= =======================
 Figure                         lanes4                  lanes8
 ============================== ======================= =======================
-partitions' clock pins, slow   0.649 to 0.656 ns       0.799 to 0.807 ns
-partitions' clock pins, fast   0.265 to 0.273 ns       0.310 to 0.317 ns
-registers behind the pin, slow 1.48 to 1.62 ns         1.382 to 1.529 ns
-skew inside a partition, slow  0.137 ns                0.147 ns
+partitions' clock pins, slow   0.603 to 0.605 ns       0.634 to 0.637 ns
+partitions' clock pins, fast   0.256 to 0.261 ns       0.267 to 0.270 ns
+registers behind the pin, slow 1.381 to 1.527 ns       1.485 to 1.725 ns
+skew inside a partition, slow  0.146 ns                0.241 ns
 ============================== ======================= =======================
 
 The constraints limit the slew at every pin of the clock networks to
 0.25 ns at every corner (specification, section 5.6). ``make clock-slew``
-measures it at every pin of the trees, at each corner and mode with
-sign-off's extraction. At four lanes the worst is 0.224 ns at the slow
-corner, at the input of a repeater on a memory branch of ``clk`` at the
-top, and 0.169 ns in the partition, and at the registers' clock pins the
-worst is 0.133 ns at the slow corner (Run record: clock slew limit). At
-eight lanes the grade's clock reports give 0.223 ns at the input of a repeater on a memory
-branch of ``clk`` at the top, 0.181 ns in the partition and 0.133 ns at the
-registers' clock pins of both levels, at the slow corner in ``func`` mode.
-Sign-off gives the eight-lane registers at most 86 ps at the typical corner,
-against its limit of 150 ps.
+measures it at every pin of the trees with sign-off's extraction, at each
+corner in the ``func`` and ``shift`` modes, and found no pin over the limit
+in either grade. The worst slew at the slow corner in ``func`` mode is given
+in the following table, from the clock reports.
+
+======================================== =========== ===========
+Pins                                     lanes4      lanes8
+======================================== =========== ===========
+top, net of the ``clk`` port, at the     0.234 ns    0.223 ns
+root and the memory branches' repeaters
+top, input of the root inverter of       0.198 ns    0.192 ns
+``hclk``, where its wire enters the band
+partition, worst pin                     0.158 ns    0.162 ns
+registers' clock pins, both levels       0.130 ns    0.129 ns
+======================================== =========== ===========
+
+Sign-off gives the registers' clock pins at most 84 ps at the typical
+corner in both grades, against its limit of 150 ps.
 
 The memories' clock pins have branches of their own that arrive ahead of
 the registers' mean, which adds read time and eases the macros' address
@@ -484,9 +492,9 @@ lead as the core's do.
 ===================================== ======= ================ ================
 Memories                              Clock   lanes4           lanes8
 ===================================== ======= ================ ================
-tap memories, 3 per partition         clk     0.50 to 0.59 ns  0.51 to 0.61 ns
-survivor and sample buffer read side  clk     0.59 to 0.66 ns  0.63 to 0.74 ns
-sample buffer write side              fe_clk  0.48 to 0.52 ns  0.44 to 0.57 ns
+tap memories, 3 per partition         clk     0.47 to 0.58 ns  0.49 to 0.59 ns
+survivor and sample buffer read side  clk     0.45 to 0.57 ns  0.56 to 0.61 ns
+sample buffer write side              fe_clk  0.48 to 0.52 ns  0.49 to 0.53 ns
 ===================================== ======= ================ ================
 
 The block builds its trees from its clock ports, where the chip's tree
@@ -494,11 +502,9 @@ ends. At each clock pin the chip must give the following.
 
 * A drive at least as strong as ``sg13g2_buf_4``, which the constraints put
   on every input. The slow Liberty view, written from the slow extraction,
-  gives the pins 130 fF (``clk``), 23 fF (``fe_clk``) and 109 fF (``hclk``)
-  at four lanes, and 127 fF, 26 fF and 109 fF at eight lanes. With that
-  drive the trees of both grades see at most 0.19 ns of slew at the slow
-  corner where the ``hclk`` wire enters the band, and 0.224 ns (lanes4) or
-  0.223 ns (lanes8) on the memory branches of ``clk``.
+  gives the pins 133 fF (``clk``), 25 fF (``fe_clk``) and 114 fF (``hclk``)
+  at four lanes, and 127 fF, 28 fF and 109 fF at eight lanes. With that
+  drive the trees see the slews given above.
 * An edge balanced against the block's registers, whose insertion delay the
   Liberty views state. Any difference from the block's mean arrival adds to
   or takes from the budgets of section 9.
@@ -539,20 +545,27 @@ The resets follow these rules.
   rises, the first word taken is the one offered at the third ``fe_clk``
   edge.
 
-The test inputs are given in the following table. Both are constant within
-a mode and meet logic at the port without a buffer (Run record: port
-buffers and memory clock slew). The slow Liberty view gives ``test_mode``
-0.27 pF in both grades, and ``scan_en`` 47 fF at four lanes and 59 fF at
-eight.
+The block has three timing modes, ``func``, ``shift`` and ``capture``
+(specification, section 5.2), which the two test inputs select as given in
+the following table. ``capture`` is the scan capture between the load and
+the unload of the chains, with every clock at the shift period. Both inputs
+are constant within a mode.
 
-=========== ====== ======= ======================================================
-Input       func   shift   Effect at 1
-=========== ====== ======= ======================================================
-test_mode   0      1       takes ``rst_n`` and ``fe_rst_n`` past their own reset
-                           synchronizers, straight to the clear pins
-scan_en     0      1       selects every flip-flop's scan input and opens every
-                           clock gate
-=========== ====== ======= ======================================================
+=========== ====== ======= ========= ======================================================
+Input       func   shift   capture   Effect at 1
+=========== ====== ======= ========= ======================================================
+test_mode   0      1       1         takes ``rst_n`` and ``fe_rst_n`` past their own reset
+                                     synchronizers, straight to the clear pins
+scan_en     0      1       0         selects every flip-flop's scan input and opens every
+                                     clock gate
+=========== ====== ======= ========= ======================================================
+
+In the routed DEF of each grade, ``scan_en`` meets the two root buffers of
+its tree at the port. ``test_mode`` meets the partitions' ``test_mode``
+inputs and two multiplexers without a buffer at four lanes, and a
+multiplexer and a buffer at eight lanes. The slow Liberty view gives
+``test_mode`` 0.57 pF at four lanes and 0.16 pF at eight, and ``scan_en``
+0.25 pF at four lanes and 0.30 pF at eight.
 
 8 Scan
 ======
@@ -562,10 +575,9 @@ the flip-flops of one clock. Chain n runs from ``scan_in[n]`` on the west
 edge to ``scan_out[n]`` on the east edge, and partition r holds chains 8r
 to 8r+7 in both grades. The chains are given in the following table, from
 the stitching reports of both levels. The scan shift of the routed netlists
-(``make scan-shift-branch scan-shift-top SCAN_STAGE=final``, in the release
-build of the four-lane grade and in the own checks of the eight-lane grade)
-measured every length as listed, and the chains traced through each
-grade's routed netlists have the same lengths.
+(``make scan-shift-branch scan-shift-top SCAN_STAGE=final``, in the own
+checks of both grades) measured every length as listed. The lengths are
+those of release 1.2.
 
 ============ ========= ====================================== ======================================
 Chains       Clock     lanes4                                 lanes8
@@ -583,33 +595,44 @@ No chain ends on a synchronizer's first stage. The memories are not on the
 chains, and their BIST ports are tied off inside the block (README, section
 Memory and clock-cell map).
 
-The shift mode is constrained as given in the following table.
+The shift and capture modes are constrained as given in the following
+table. The slacks are the worst of the three corners.
 
 ========================= ================================ ================================
 Item                      lanes4                           lanes8
 ========================= ================================ ================================
-Shift clock               40 ns (25 MHz) into ``clk``,     same
+Clocks                    40 ns (25 MHz) into ``clk``,     same
                           ``fe_clk`` and ``hclk``
-scan_en, test_mode        1 for the whole shift            same
+scan_en, test_mode        held for the whole shift or      same
+                          capture (section 7)
 Resets                    inactive (high) for the whole    same
-                          shift
+                          shift, in capture as
+                          specification section 5.2 gives
 Scan ports                12.0 ns in and out, 30% of the   same
                           period
 Other ports               their functional budgets         same
                           (section 9)
 Longest chain             460 flip-flops, 18.4 us a load   483 flip-flops, 19.32 us a load
-Shift setup slack, top    +20.03 ns (sign-off)             +20.04 ns (sign-off)
-Shift hold slack, top     +0.105 ns (sign-off)             +0.118 ns (sign-off)
+Shift setup slack, top    +22.82 ns (sign-off)             +23.20 ns (sign-off)
+Shift hold slack, top     +0.066 ns (sign-off)             +0.067 ns (sign-off)
+Capture setup slack, top  +22.82 ns (sign-off)             +23.20 ns (sign-off)
+Capture hold slack, top   +0.066 ns (sign-off)             +0.067 ns (sign-off)
 ========================= ================================ ================================
 
 A chip-level test tool should take the 48 chains as they are stitched, with
 the lengths above, and not reorder them. The trees of the three clocks are
 not balanced against each other, so a lockup latch must stand wherever the
 tool joins chains of different clocks, or a block chain to a chip chain on
-another clock. A capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
-not a mode of the constraints and was not timed. The tool should pulse one
-clock per capture, or mask the flip-flops that receive a crossing between
-clocks.
+another clock.
+
+A capture is timed as the mode ``capture`` of section 7. Its paths within
+a domain are timed as in ``func``, and the crossings between domains stay
+asynchronous, bounded by one shift period with no hold check. The tester
+must therefore pulse one clock per capture cycle, or mask the flip-flops
+that receive a crossing. The constraints hold ``scan_en`` by case analysis
+in every mode, so its change between shift and capture is not timed, and
+the tester changes it only while the clocks are stopped (specification,
+section 5.2).
 
 9 Port timing
 =============
@@ -618,28 +641,30 @@ Each budget is the part of the period that the outside may use, counted
 from the mean clock arrival at the block's registers of that clock. The
 minimum is the earliest that the outside may change a signal after that
 arrival. The budgets are given in the following table. They are the same in
-both grades, and sign-off of the top met all of them in both modes at every
-corner.
+both grades, and sign-off of the top met all of them in each of the three
+modes at every corner.
 
-===================== ================================ ======== ====== ========= ======
-Interface             Ports                            Clock    Mode   Max       Min
-===================== ================================ ======== ====== ========= ======
-samples, in           ``smp_valid``, ``smp_data``      fe_clk   both   7.3 ns    0 ns
-decisions, in         ``dec_ready``                    clk      both   4.75 ns   0 ns
-decisions, out        ``dec_valid``, ``dec_data``      clk      both   4.75 ns   0 ns
-AHB-Lite, in          ``ahb_*`` inputs, ``hresetn``    hclk     both   5.0 ns    0 ns
-AHB-Lite, out         ``ahb_*`` outputs                hclk     both   5.0 ns    0 ns
-scan, chains 0 to 45  ``scan_in``, ``scan_out``        clk      func   2.19 ns   0 ns
-scan, chain 46        ``scan_in``, ``scan_out``        fe_clk   func   4.883 ns  0 ns
-scan, chain 47        ``scan_in``, ``scan_out``        hclk     func   3.0 ns    0 ns
-scan, every chain     ``scan_in``, ``scan_out``        chain's  shift  12.0 ns   0 ns
-===================== ================================ ======== ====== ========= ======
+===================== ================================ ======== ========= ========= ======
+Interface             Ports                            Clock    Mode      Max       Min
+===================== ================================ ======== ========= ========= ======
+samples, in           ``smp_valid``, ``smp_data``      fe_clk   all       7.3 ns    0 ns
+decisions, in         ``dec_ready``                    clk      all       4.75 ns   0 ns
+decisions, out        ``dec_valid``, ``dec_data``      clk      all       4.75 ns   0 ns
+AHB-Lite, in          ``ahb_*`` inputs, ``hresetn``    hclk     all       5.0 ns    0 ns
+AHB-Lite, out         ``ahb_*`` outputs                hclk     all       5.0 ns    0 ns
+scan, chains 0 to 45  ``scan_in``, ``scan_out``        clk      func      2.19 ns   0 ns
+scan, chain 46        ``scan_in``, ``scan_out``        fe_clk   func      4.883 ns  0 ns
+scan, chain 47        ``scan_in``, ``scan_out``        hclk     func      3.0 ns    0 ns
+scan, every chain     ``scan_in``, ``scan_out``        chain's  shift,    12.0 ns   0 ns
+                                                                capture
+===================== ================================ ======== ========= ========= ======
 
 ``rst_n`` and ``fe_rst_n`` are asynchronous and have no budget. The
 constraints bound their path inside the block, from the port to the
-synchronizers, by one core cycle (7.30 ns), or one shift period in shift
-mode. The path of ``hresetn`` into the core domain is bound by one fabric
-cycle from the port (Run record: clock trees of the top level).
+synchronizers, by one core cycle (7.30 ns) in ``func`` mode and by one
+shift period in the shift and capture modes. The path of ``hresetn`` into
+the core domain is bound by one fabric cycle from the port (Run record:
+clock trees of the top level).
 
 The mean clock arrival at the top's registers, from which the budgets
 count, is given in the following table as each grade's sign-off of the top
@@ -648,30 +673,41 @@ measured it.
 ========= ======= =========== ===========
 Clock     Corner  lanes4      lanes8
 ========= ======= =========== ===========
-clk       slow    2.258 ns    2.490 ns
-clk       typ     1.424 ns    1.542 ns
-clk       fast    0.942 ns    0.995 ns
-fe_clk    slow    1.117 ns    1.093 ns
-fe_clk    typ     0.704 ns    0.690 ns
-fe_clk    fast    0.477 ns    0.467 ns
-hclk      slow    1.253 ns    1.231 ns
-hclk      typ     0.784 ns    0.778 ns
-hclk      fast    0.521 ns    0.524 ns
+clk       slow    2.011 ns    2.320 ns
+clk       typ     1.257 ns    1.462 ns
+clk       fast    0.827 ns    0.978 ns
+fe_clk    slow    1.126 ns    1.145 ns
+fe_clk    typ     0.710 ns    0.725 ns
+fe_clk    fast    0.484 ns    0.495 ns
+hclk      slow    1.236 ns    1.302 ns
+hclk      typ     0.772 ns    0.818 ns
+hclk      fast    0.505 ns    0.548 ns
 ========= ======= =========== ===========
 
-In the eight-lane top the registers at the ports are clocked within
-0.051 ns (``clk``, 45 registers), 0.025 ns (``fe_clk``, 103) and 0.021 ns
-(``hclk``, 430) of that mean at the slow corner, against sign-off's limit of
-0.5 ns. The eight-lane partition's port registers are within 0.084 ns of its
-mean of 1.465 ns. The budgets of the chip's interfaces must be counted from
-the mean of the grade that the chip takes.
+Sign-off measures how far from that mean the registers at the ports are
+clocked, against its limit of 0.5 ns. The spreads at the slow corner are
+given in the following table. Those of the partition are counted from its
+own mean arrival, 1.463 ns (lanes4) and 1.653 ns (lanes8).
+
+============================ ===================== =====================
+Port registers               lanes4                lanes8
+============================ ===================== =====================
+top, ``clk``, 45 registers   0.029 ns              0.163 ns
+top, ``fe_clk``, 103         0.007 ns              0.027 ns
+top, ``hclk``, 430           0.031 ns              0.021 ns
+partition, ``clk``           0.082 ns              0.168 ns
+============================ ===================== =====================
+
+The budgets of the chip's interfaces must be counted from the mean of the
+grade that the chip takes.
 
 The budgets hold with every input driven by ``sg13g2_buf_4`` and every
 output loaded with 10 fF. The Liberty views give each pin's capacitance,
-up to 0.34 pF (lanes4) and 0.38 pF (lanes8) on ``ahb_wdata`` with the
-block's wire to its port buffer, and a limit of 0.30 pF on the outputs. A
-chip that drives or loads the ports otherwise must time the interfaces
-again with the views and its own wires.
+among the functional ports up to 0.34 pF (lanes4) and 0.36 pF (lanes8) on
+``ahb_wdata`` with the block's wire to its port buffer, and a limit of
+0.30 pF on the outputs. The test inputs are given in section 7. A chip that
+drives or loads the ports otherwise must time the interfaces again with the
+views and its own wires.
 
 10 Open points
 ==============
