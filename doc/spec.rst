@@ -371,6 +371,7 @@ gives them.
 
 ========= ========== =================== =============== ====================
 Clock     Port       Period, func        Period, shift   Domain
+                                         and capture
 ========= ========== =================== =============== ====================
 core      clk        7.30 ns (137 MHz)   40 ns           partitions, trellis,
                                                          survivor, decisions
@@ -591,7 +592,7 @@ seed load that it interrupts completes, but the detector stays stopped.
 The slew at every pin of the clock networks, from a clock port through the
 buffers, inverters and clock gates to the clock pins of the registers,
 memories and partitions, must be at most 0.25 ns at the slow corner. The
-constraints of both levels carry it in both modes as a clock-path limit on
+constraints of both levels carry it in every mode as a clock-path limit on
 every clock. The following table gives what the limit protects, with the
 kit's slow-corner Liberty figures.
 
