@@ -10,7 +10,7 @@ MLSE Detector: Release Notes
 1 Release 1.3
 =============
 
-Release 1.3 is commit @RELEASE@ (runs/2026-12-25_release_1.3.rst). It holds
+Release 1.3 is commit b8aff0b (runs/2026-12-25_release_1.3.rst). It holds
 both speed grades, laid out again by a flow that repairs on parasitics that
 track sign-off's and adds fewer cells, with outlines derived again from the
 growth that layout now adds. Scan capture is timed as a third mode. The RTL

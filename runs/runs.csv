@@ -36,3 +36,7 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-25,mlse_top,recovered layout,9c6144c,0.605,0.0,0.066,0,0,486393,2026-12-25_area_power_recovery.rst
 2026-12-25,mlse_branch_lanes8,recovered layout,9c6144c,0.282,0.0,0.051,0,0,446442,2026-12-25_area_power_recovery.rst
 2026-12-25,mlse_top_lanes8,recovered layout,9c6144c,0.450,0.0,0.067,0,0,538851,2026-12-25_area_power_recovery.rst
+2026-12-25,both,clean signoff and hand-off,b8aff0b,0.357,0.0,0.053,0,0,,2026-12-25_release_1.3.rst
+2026-12-25,both_lanes8,clean signoff and hand-off,b8aff0b,0.282,0.0,0.051,0,0,,2026-12-25_release_1.3.rst
+2026-12-25,both,release,b8aff0b,0.357,0.0,0.053,0,0,,2026-12-25_release_1.3.rst
+2026-12-25,both_lanes8,release,b8aff0b,0.282,0.0,0.051,0,0,,2026-12-25_release_1.3.rst

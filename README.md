@@ -81,12 +81,13 @@ where a pin is over.
 
 ## Status
 
-This is release 1.3, and both grades are signed off at both levels by the
-whole runs of the working build, which gave SIGNOFF PASS at all four levels
-with every own check of both grades passed
-(runs/2026-12-25_area_power_recovery.rst). The clean build of the release
-commit, with `make signoff`, `signoff run --release` and `make handoff`, is
-recorded in runs/2026-12-25_release_1.3.rst. Release 1.2 was commit b73043d
+Release 1.3 is commit b8aff0b, and both grades are signed off at both
+levels. A clean checkout of it gave SIGNOFF PASS at all four levels in
+`make signoff` and in `signoff run --release`, every own check of both
+grades passed, and `make handoff` built both hand-off sets
+(runs/2026-12-25_release_1.3.rst, which gives the checksums of both grades'
+GDS and netlists). Its layouts are those of the working build on which the
+figures above were recorded, byte for byte. Release 1.2 was commit b73043d
 (runs/2026-12-24_release_1.2.rst). doc/release_notes.rst lists every change
 since 1.2 with its reason and effect. The layout of release 1.3 adds 4.0%
 (four lanes) and 5.0% (eight lanes) fewer cells than that of 1.2, but the
