@@ -52,7 +52,7 @@ says otherwise.
 | Hold, fast corner | met with 50 ps uncertainty | partition +0.053 ns, top +0.066 ns, flat +0.054 ns | partition +0.051 ns, top +0.067 ns, flat +0.051 ns | sign-off; `make flat-timing` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in all three modes at every corner | met in all three modes at every corner | sign-off `sdc`, `slack` |
 | Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.456 ns (partition), +22.823 ns (top) | all three met; capture setup +12.381 ns (partition), +23.199 ns (top) | sign-off `slack` |
-| Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk) | partition 8 chains of 482 or 483; top 14 of 366 or 367 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk) | partition 8 chains of 482 or 483; top 14 of 365 or 366 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
 | Utilization per partition | 52% | 50.8% placed, 52.0% routed | 50.7% placed, 51.8% routed | `make mlse_branch-check mlse_branch-check-routed` |
 | Outline | at most the locked die area | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top) | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top) | sign-off `goals` |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
