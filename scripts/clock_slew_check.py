@@ -113,17 +113,32 @@ def check_session(path, records, faults, worst, most):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def parse_clocks(text):
+    """Returns {level: [clock]} from 'level=clock,clock level=clock'."""
+    clocks = {}
+    for item in text.split():
+        level, _, names = item.partition("=")
+        clocks[level] = [name for name in names.split(",") if name]
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the clock slew reports.")
     parser.add_argument("reports", nargs="*")
     parser.add_argument("--levels", default="mlse_branch mlse_top")
     parser.add_argument("--corners", default="slow typ fast")
-    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--modes", default="func shift capture")
+    parser.add_argument("--clocks", default="mlse_branch=clk mlse_top=clk,fe_clk,hclk",
+                        help="the clocks that each level's reports must hold, as level=clock,clock")
     parser.add_argument("--limit", type=float, default=None,
                         help="the loosest clock-path limit that the constraints may set, ns")
     args = parser.parse_args()
 
-    faults, worst, seen = [], {}, {}
+    levels, corners, modes = args.levels.split(), args.corners.split(), args.modes.split()
+    expected = [(level, corner, mode) for level in levels for corner in corners for mode in modes]
+    clocks_wanted = parse_clocks(args.clocks)
+
+    faults, worst, seen, clocks_seen = [], {}, {}, {}
     for path in args.reports:
         records = read_report(path, faults)
         if records is None:
@@ -133,24 +148,40 @@ def main():
             continue
         if key in seen:
             faults.append(f"{path}: {', '.join(key)} also in {seen[key]}")
+        elif key not in expected:
+            faults.append(f"{path}: {', '.join(key)} is no level, corner and mode that "
+                          f"the check expects")
         seen[key] = path
+        clocks_seen[key] = {fields.get("clock") for kind, fields in records
+                            if kind in ("limit", "pin")}
 
-    for level in args.levels.split():
-        for corner in args.corners.split():
-            for mode in args.modes.split():
-                if (level, corner, mode) not in seen:
-                    faults.append(f"{level}, corner {corner}, mode {mode}: no report")
+    # Every clock of the level in every session, so that a tree whose clock
+    # the constraints of one mode lose is not left unread
+    for key in expected:
+        if key not in seen:
+            continue
+        for clock in clocks_wanted.get(key[0], []):
+            if clock not in clocks_seen[key]:
+                faults.append(f"{seen[key]} ({', '.join(key)}): clock {clock} is not reported")
 
-    print(f"{'level':<12} {'corner':<6} {'mode':<6} {'extraction':<10} {'clock':<7} "
+    for key in expected:
+        if key not in seen:
+            faults.append(f"{key[0]}, corner {key[1]}, mode {key[2]}: no report")
+
+    print(f"expected: {len(levels)} levels x {len(corners)} corners x {len(modes)} modes "
+          f"({' '.join(modes)}), {len(expected)} reports")
+    for key in expected:
+        print(f"  {key[0]:<12} {key[1]:<6} {key[2]:<8} {seen.get(key, 'MISSING')}")
+    print(f"{'level':<12} {'corner':<6} {'mode':<8} {'extraction':<10} {'clock':<7} "
           f"{'worst, ns':>9} {'limit, ns':>9}  pin")
     for key in sorted(worst):
         for (source, clock), (slew, limit, pin, kind) in sorted(worst[key].items()):
-            print(f"{key[0]:<12} {key[1]:<6} {key[2]:<6} {source:<10} {clock:<7} "
+            print(f"{key[0]:<12} {key[1]:<6} {key[2]:<8} {source:<10} {clock:<7} "
                   f"{slew:>9.3f} {limit:>9.3f}  {pin} ({kind})")
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"clock slew: {'FAILED' if faults else 'passed'}, {len(seen)} reports, "
-          f"{len(faults)} faults")
+    print(f"clock slew: {'FAILED' if faults else 'passed'}, {len(seen)} of {len(expected)} "
+          f"reports, {len(faults)} faults")
     return 1 if faults else 0
 
 

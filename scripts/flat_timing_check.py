@@ -161,11 +161,14 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the flat timing reports.")
     parser.add_argument("reports", nargs="*")
     parser.add_argument("--corners", default="slow fast")
-    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--modes", default="func shift capture")
     parser.add_argument("--clocks", default="clk fe_clk hclk")
     parser.add_argument("--parasitics", default="",
                         help="the parasitics every report must rest on")
     args = parser.parse_args()
+
+    corners, modes = args.corners.split(), args.modes.split()
+    expected = [(corner, mode) for corner in corners for mode in modes]
 
     faults, lines, seen = [], [], {}
     for path in args.reports:
@@ -175,27 +178,33 @@ def main():
             continue
         if key in seen:
             faults.append(f"{path}: corner {key[0]} and mode {key[1]} also in {seen[key]}")
+        elif key not in expected:
+            faults.append(f"{path}: corner {key[0]} and mode {key[1]} is no corner and mode "
+                          f"that the check expects")
         seen[key] = path
         source = records[0][1]["parasitics"]
         if args.parasitics and source != args.parasitics:
             faults.append(f"{path}: rests on {source} parasitics, not {args.parasitics}")
 
-    for corner in args.corners.split():
-        for mode in args.modes.split():
-            if (corner, mode) not in seen:
-                faults.append(f"corner {corner}, mode {mode}: no report")
+    for corner, mode in expected:
+        if (corner, mode) not in seen:
+            faults.append(f"corner {corner}, mode {mode}: no report")
 
-    print(f"{'corner':<6} {'mode':<6} {'parasitics':<10} {'clock or path':<28} "
+    print(f"expected: {len(corners)} corners x {len(modes)} modes ({' '.join(modes)}), "
+          f"{len(expected)} reports")
+    for key in expected:
+        print(f"  {key[0]:<6} {key[1]:<8} {seen.get(key, 'MISSING')}")
+    print(f"{'corner':<6} {'mode':<8} {'parasitics':<10} {'clock or path':<28} "
           f"{'check':<5} {'WNS, ns':>8} {'TNS, ns':>9} {'failing':>7}")
     for corner, mode, source, name, check, wns, tns, failing in lines:
         wns_text = "-" if wns is None else f"{wns:.3f}"
         tns_text = "-" if tns is None else f"{tns:.3f}"
-        print(f"{corner:<6} {mode:<6} {source:<10} {name:<28} {check:<5} "
+        print(f"{corner:<6} {mode:<8} {source:<10} {name:<28} {check:<5} "
               f"{wns_text:>8} {tns_text:>9} {failing or '-':>7}")
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"flat timing: {'FAILED' if faults else 'passed'}, {len(seen)} sessions, "
-          f"{len(faults)} faults")
+    print(f"flat timing: {'FAILED' if faults else 'passed'}, {len(seen)} of {len(expected)} "
+          f"sessions, {len(faults)} faults")
     return 1 if faults else 0
 
 
