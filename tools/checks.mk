@@ -15,7 +15,7 @@ level_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # exist. Until then the placed netlists are timed with parasitics estimated
 # from the placement, which every report line names.
 FLAT_CORNERS := slow fast
-FLAT_MODES   := func shift
+FLAT_MODES   := func shift capture
 FLAT         := $(CHECKS)/flat
 
 SPEF_CORNER_slow := slow_1p08V_125C
@@ -147,7 +147,8 @@ endef
 
 .PHONY: flat-timing-cases
 flat-timing-cases:
-	$(call run_cases,$(wildcard tests/cases/flat_timing_*),$(PYTHON) scripts/flat_timing_check.py $$case/*.rpt)
+	$(call run_cases,$(wildcard tests/cases/flat_timing_*),$(PYTHON) scripts/flat_timing_check.py \
+	  --corners "$(FLAT_CORNERS)" --modes "$(FLAT_MODES)" $$case/*.rpt)
 
 .PHONY: scan-shift-cases
 scan-shift-cases:
@@ -155,4 +156,4 @@ scan-shift-cases:
 	  --level mlse_top --chains $$case/top_chains.txt --partition-chains $$case/branch_chains.txt)
 
 .PHONY: checks-cases
-checks-cases: flat-timing-cases scan-shift-cases
+checks-cases: flat-timing-cases clock-slew-cases scan-shift-cases

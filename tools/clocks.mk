@@ -39,10 +39,14 @@ clock-report: $(foreach level,mlse_branch mlse_top,$(foreach corner,$(CLOCK_CORN
 # Clock slew
 # ----------------------------------------------------------------------------
 # Every pin of the clock networks against the constraints' clock-path
-# limit, one session a level, corner and mode. The verdict also fails on a
-# missing report or section and on any line it cannot read.
+# limit, one session a level, corner and mode: every mode whose constraints
+# set the limit, scan capture included. The verdict names every level,
+# corner and mode that it expects, and also fails on a missing report,
+# section or clock and on any line it cannot read.
 SLEW_CORNERS := slow typ fast
-SLEW_MODES   := func shift
+SLEW_MODES   := func shift capture
+SLEW_LEVELS  := mlse_branch mlse_top
+SLEW_CLOCKS  := mlse_branch=clk mlse_top=clk,fe_clk,hclk
 SLEW_REPORTS := $(CHECKS)/slew
 
 # The specification's limit, which no clock's constraint may exceed
@@ -59,10 +63,10 @@ $(SLEW_REPORTS)/$(1).$(2).$(3).rpt: $(BUILD)/$(1)/final/final.odb $(call clock_s
 	  -log $$(@D)/$(1).$(2).$(3).log flow/clock_slew.tcl > /dev/null || { rm -f $$@ $$@.tmp; exit 1; }
 endef
 
-$(foreach level,mlse_branch mlse_top,$(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),\
+$(foreach level,$(SLEW_LEVELS),$(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),\
     $(eval $(call slew_rule,$(level),$(corner),$(mode))))))
 
-SLEW_FILES := $(foreach level,mlse_branch mlse_top,$(foreach corner,$(SLEW_CORNERS),\
+SLEW_FILES := $(foreach level,$(SLEW_LEVELS),$(foreach corner,$(SLEW_CORNERS),\
     $(foreach mode,$(SLEW_MODES),$(SLEW_REPORTS)/$(level).$(corner).$(mode).rpt)))
 
 # A session that stops leaves no report, and the verdict names it.
@@ -70,5 +74,16 @@ SLEW_FILES := $(foreach level,mlse_branch mlse_top,$(foreach corner,$(SLEW_CORNE
 clock-slew:
 	@mkdir -p $(SLEW_REPORTS)
 	@status=0; $(MAKE) -k $(SLEW_FILES) || status=1; \
-	$(PYTHON) scripts/clock_slew_check.py --levels "mlse_branch mlse_top" --corners "$(SLEW_CORNERS)" \
-	  --modes "$(SLEW_MODES)" --limit $(SLEW_LIMIT) $(SLEW_FILES) | tee $(SLEW_REPORTS)/verdict.txt && exit $$status
+	$(PYTHON) scripts/clock_slew_check.py $(SLEW_CHECK_ARGS) $(SLEW_FILES) \
+	  | tee $(SLEW_REPORTS)/verdict.txt && exit $$status
+
+SLEW_CHECK_ARGS = --levels "$(SLEW_LEVELS)" --corners "$(SLEW_CORNERS)" --modes "$(SLEW_MODES)" \
+    --clocks "$(SLEW_CLOCKS)" --limit $(SLEW_LIMIT)
+
+# Each case holds the reports of every level, corner and mode, shortened to
+# the pins that the verdict names. A case with an empty expected.txt must
+# pass, every other must fail with the faults that it lists.
+.PHONY: clock-slew-cases
+clock-slew-cases:
+	$(call run_cases,$(wildcard tests/cases/clock_slew_*),$(PYTHON) scripts/clock_slew_check.py \
+	  $(SLEW_CHECK_ARGS) $$case/*.rpt)
