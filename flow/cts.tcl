@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 set_max_transition -clock_path $cts_slew_limit [all_clocks]
 build_clock_tree
 set_propagated_clock [all_clocks]
+
+# The spare flip-flops stay free until their clock pins hang on the tree.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

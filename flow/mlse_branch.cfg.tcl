@@ -64,6 +64,9 @@ set sync_first_stage {*.stage\[0\]*}
 # ----------------------------------------------------------------------------
 set place_density 0.60
 
+# Units that get spare clusters of their own, with their count
+set spare_units {u_tap_store 3 u_lms 3}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

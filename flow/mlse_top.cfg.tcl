@@ -77,6 +77,9 @@ set sync_first_stage {*.stage\[0\]*}
 # ----------------------------------------------------------------------------
 set place_density 0.60
 
+# Units that get spare clusters of their own, with their count
+set spare_units {u_ahb_regs 2 u_config_cdc 2 u_sequencer 2 u_decision_queue 2}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -4,9 +4,14 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/spare_cells.tcl
 load_stage 5_stitch
 set_layers
 set_dont_use $dont_use
+
+# Spare clusters go in first, fixed, so that the placer spreads the logic
+# around them.
+insert_spare_cells $build/reports/spare_cells.txt
 
 # The reset and scan enable nets get their trees ahead of the placer,
 # whose buffering made them long chains.
