@@ -12,6 +12,14 @@ synth = "build/lanes8/mlse_branch/synth/netlist.v"
 def   = "build/lanes8/mlse_branch/final/final.def"
 gds   = "build/lanes8/mlse_branch/final/final.gds"
 
+# Outline, pins and pin order as released in 1.3, which the chip's
+# floorplan holds. The start view is that release's routed DEF cut down to
+# its die, rows and pins by scripts/start_view.py.
+[frozen]
+start  = "signoff/start/mlse_branch_lanes8.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the chip floorplan holds the outline and pins of release 1.3"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
