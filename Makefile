@@ -382,7 +382,7 @@ grade-signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/vi
 .PHONY: own-checks
 own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check mlse_branch-check-routed \
     mlse_top-check-routed mlse_branch-eq-final mlse_top-eq-final remap-check stream-compare margins \
-    cell-count views-spef views-compare views-top clock-slew
+    cell-count views-spef views-compare views-top clock-slew spare-check
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 
@@ -455,6 +455,25 @@ report-cases:
 	$(call run_cases,$(wildcard tests/cases/hold_buffers_*),$(PYTHON) scripts/hold_buffers.py \
 	  --level case $$case/level.def -o /dev/null)
 	$(call run_cases,$(wildcard tests/cases/pin_spans_*),$(PYTHON) scripts/pin_spans.py $$case/view.lef)
+	$(call run_cases,$(wildcard tests/cases/spare_list_*),$(PYTHON) scripts/spare_list.py \
+	  --def $$case/level.def --lef $(CELL_LEF) --level case)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare cell of a routed level is fixed, with its inputs on its own
+# cluster's ties or its clock on a clock net and its outputs open. The
+# list goes to the hand-off set.
+SPARES := $(BUILD)/checks/spares
+
+.PHONY: spare-check
+spare-check: $(foreach level,mlse_branch mlse_top,$(SPARES)/$(level).spares.csv)
+
+$(SPARES)/%.spares.csv: $(BUILD)/%/final/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py --def $< --lef $(CELL_LEF) --level $* -o $@ > $(@D)/$*.rpt \
+	  || { cat $(@D)/$*.rpt; rm -f $@; exit 1; }
+	cat $(@D)/$*.rpt
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
@@ -518,5 +537,5 @@ help:
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
-	@echo "  make sim | cell-count | clock-slew | flat-timing | LEVEL-congestion"
+	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | LEVEL-congestion"
 	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"

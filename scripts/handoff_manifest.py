@@ -45,6 +45,8 @@ def purpose(path):
         return "Abstract view"
     if name == f"{level}.v":
         return "Routed netlist, physical-only cells left out"
+    if name == f"{level}.spares.csv":
+        return "Spare cells: instance, cluster, kind, cell, place and clock net"
     match = re.fullmatch(rf"{level}_(slow|typ|fast)\.lib", name)
     if match:
         return f"Timing view, {CORNERS[match.group(1)]}"
