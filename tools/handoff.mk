@@ -12,6 +12,7 @@ HANDOFF_MODES   := func shift capture
 HANDOFF_RC      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SKY130  := $(BUILD)/sky130/synth/summary.rpt
 HANDOFF_REMAP   := $(HANDOFF_WORK)/remap_counts.rst
+HANDOFF_SPARES  := $(BUILD)/checks/spares
 
 handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
 
@@ -75,6 +76,7 @@ endif
 HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) $(HANDOFF_REMAP) \
     $(foreach level,$(HANDOFF_LEVELS),\
       $(foreach name,final.gds final.v final.def,$(BUILD)/$(level)/final/$(name)) \
+      $(HANDOFF_SPARES)/$(level).spares.csv \
       $(foreach name,$(level).lef $(level)_slow.lib $(level)_typ.lib $(level)_fast.lib,$(BUILD)/$(level)/views/$(name)) \
       $(foreach corner,$(HANDOFF_RC),$(call handoff_spef,$(level),$(corner))))
 
@@ -84,6 +86,7 @@ HANDOFF_INPUTS := README.md $(HANDOFF_GUIDE) $(HANDOFF_SKY130) $(HANDOFF_REMAP) 
 # The views' rules stand later in the Makefile, so their stamps are named
 # here in full.
 grade-handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) $(HANDOFF_REMAP) \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SPARES)/$(level).spares.csv) \
     $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/views/views.ok)
 	@status=0; for file in $(HANDOFF_INPUTS); do \
 	  [ -f $$file ] || { echo "missing $$file"; status=1; }; \
@@ -102,6 +105,7 @@ grade-handoff: $(HANDOFF_SDCS) scripts/handoff_manifest.py $(HANDOFF_SKY130) $(H
 	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/ && \
+	  cp $(HANDOFF_SPARES)/$$level.spares.csv $(HANDOFF)/$$level/ && \
 	  for corner in slow typ fast; do \
 	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
 	  done && \
