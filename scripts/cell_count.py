@@ -15,6 +15,7 @@ ADDED = [
     ("fanout trees",      r"fanout_tree_\d"),
     ("repair buffers",    r"(rebuffer|remap|fanout|load_slew|max_cap|max_length|split|wire)\d"),
     ("port buffers",      r"(input|output|port)\d"),
+    ("spare cells",       r"spare_c\d+_"),
     ("antenna diodes",    r"(port_diode_|ANTENNA_)"),
     ("fill",              r"FILLER_"),
 ]
