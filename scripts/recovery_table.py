@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # recovery_table.py
-# Before and after figures of an area and power recovery
+# Before and after figures of two builds
 # ============================================================================
 
 import argparse
@@ -39,9 +39,10 @@ LABELS = {
     "clock tree":     "clock tree, ``clkbuf*``, ``clkload*``, ``clk_memory_*``, ``clk_root_*``",
     "antenna diodes": "antenna diodes, ``ANTENNA_*``, ``port_diode_*``",
     "fill":           "fill, ``FILLER_*``",
+    "spare cells":    "spare cells and their ties, ``spare_c*``",
 }
 CLASSES = (["synthesized"] + [label for label, _ in REPAIR]
-           + ["fanout trees", "hold buffers", "tie cells", "port buffers", "clock tree"])
+           + ["fanout trees", "hold buffers", "tie cells", "port buffers", "clock tree", "spare cells"])
 UNPLACED = ["antenna diodes", "fill"]
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
@@ -57,12 +58,21 @@ FIGURES = [
     ("power, logic, mW",           "combinational_power_mw", 2),
     ("power, memories, mW",        "macro_power_mw",         2),
     ("power, total, mW",           "power_mw",               2),
+    ("power, leakage, mW",         "leakage_power_mw",       3),
     ("static drop, %",             "ir_drop_pct",            2),
+    ("clock skew, ns",             "clock_skew_ns",          3),
+    ("clock insertion delay, ns",  "clock_latency_ns",       3),
 ]
+
+# Worst slack of each mode over the corners
+MODE_FIGURES = [(f"{check} slack, {mode}, ns", f"{check}_slack_{mode}_")
+                for mode in ("func", "shift", "capture") for check in ("setup", "hold")]
 
 # Utilization as the floorplan check measures it. The core margins come from
 # this checkout's level settings, whichever build the DEF belongs to.
-STAGES = [("utilization placed, %", "6_place.def"), ("utilization routed, %", "final/final.def")]
+STAGES = [("utilization placed, %", "6_place.def", True), ("utilization routed, %", "final/final.def", True),
+          ("utilization placed, no spares, %", "6_place.def", False),
+          ("utilization routed, no spares, %", "final/final.def", False)]
 UTILIZATION = re.compile(r"(?:utilization|cover) (\d+(?:\.\d+)?)% of")
 
 
@@ -89,6 +99,12 @@ def figures(path):
         if not isinstance(found.get(key), (int, float)):
             fail(f"no figure {key} in {path}")
         values[key] = found[key]
+    for label, prefix_key in MODE_FIGURES:
+        found_values = [value for key, value in found.items()
+                        if key.startswith(prefix_key) and isinstance(value, (int, float))]
+        if not found_values:
+            fail(f"no figure {prefix_key}CORNER_ns in {path}")
+        values[label] = min(found_values)
     return values
 
 
@@ -114,9 +130,12 @@ def cells(def_file, names):
     return counts
 
 
-def utilization(level, def_file, lefs):
+def utilization(level, def_file, lefs, spares=True):
     settings = check_floorplan.read_settings(need(os.path.join(ROOT, "flow", f"{level}.cfg.tcl")))
     design = check_floorplan.read_def(need(def_file))
+    if not spares:
+        design["components"] = {name: value for name, value in design["components"].items()
+                                if not name.startswith("spare_")}
     if not design["components"] or "die" not in design or "dbu" not in design:
         fail(f"no COMPONENTS section, DIEAREA or UNITS in {def_file}")
     sizes, _ = check_floorplan.read_sizes([need(lef) for lef in lefs])
@@ -147,8 +166,8 @@ def read_build(build):
             entry["cells"] = cells(os.path.join(base, design, "final", "final.def"), names)
             entry["placed"] = sum(count for kind, count in entry["cells"].items() if kind not in UNPLACED)
             lefs = kit + ([block_lef] if level == "top" else [])
-            for label, stage in STAGES:
-                entry[label] = utilization(design, os.path.join(base, design, stage), lefs)
+            for label, stage, spares in STAGES:
+                entry[label] = utilization(design, os.path.join(base, design, stage), lefs, spares)
             data[grade, level] = entry
     return data
 
@@ -196,7 +215,7 @@ def main():
 
     lines = [".. " + "=" * 75,
              f".. {os.path.basename(args.out)}",
-             ".. Before and after figures of an area and power recovery",
+             ".. Before and after figures of two builds",
              ".. " + "=" * 75,
              ""]
     lines += paragraph(f"The figures are those of the build in ``{args.before}`` before and of the build "
@@ -239,8 +258,10 @@ def main():
     for grade, _ in GRADES:
         rows = [[label, f"``{key}``"] + compare(lambda data, level: data[grade, level][key], decimals)
                 for label, key, decimals in FIGURES]
+        rows[2:2] = [[label, "worst over the corners"]
+                     + compare(lambda data, level: data[grade, level][label], 3) for label, _ in MODE_FIGURES]
         rows[2:2] = [[label, f"floorplan check, ``{stage}``"]
-                     + compare(lambda data, level: data[grade, level][label], 1) for label, stage in STAGES]
+                     + compare(lambda data, level: data[grade, level][label], 1) for label, stage, _ in STAGES]
         lines += paragraph(f"The following table gives the {grade} grade's sign-off figures by their "
                            "report key, in which the top's power holds its partitions at the power of "
                            "their own run.")
