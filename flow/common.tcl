@@ -352,10 +352,97 @@ set tree_buffer   sg13g2_buf_1
 set tree_count    0
 set tree_nets     {}
 
-# The trees are kept from the placer's own buffering, which grew them by
-# half again, and free for the repairs after it.
+# The trees are kept from the placer's buffering and from every repair
+# after it. Released to the repairs, they got up to seven more stages: the
+# repair splits nets into reset and scan enable pins whose pins span some
+# 100 um, against crosstalk that no limit asks for, and buffers the slew
+# of the weak first cells. Each tree buffer is sized instead, once placed.
 proc keep_trees {keep} {
     foreach net $::tree_nets { $net setDoNotTouch $keep }
+}
+
+set tree_slew  0.25
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Worst slew at the loads of a tree net
+proc tree_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# From the leaves up, each tree buffer takes the least drive that keeps the
+# slew at its loads under tree_slew, or the strongest.
+proc size_trees {} {
+    global tree_slew tree_sizes
+    set height [dict create]
+    set drivers [dict create]
+    foreach net $::tree_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [$net getName] [$iterm getInst] }
+        }
+    }
+    set pending $::tree_nets
+    while {[llength $pending]} {
+        set later {}
+        foreach net $pending {
+            set level 1
+            set ready 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {![string match fanout_tree_* [[$iterm getInst] getName]]} continue
+                set load [[[$iterm getInst] findITerm X] getNet]
+                if {![dict exists $height [$load getName]]} { set ready 0; break }
+                set level [expr {max($level, [dict get $height [$load getName]] + 1)}]
+            }
+            if {$ready} { dict set height [$net getName] $level } else { lappend later $net }
+        }
+        if {[llength $later] == [llength $pending]} { error "trees: loop among tree nets" }
+        set pending $later
+    }
+
+    set counts [dict create]
+    foreach net [lsort -command {apply {{a b} {
+        upvar height height
+        expr {[dict get $height [$a getName]] - [dict get $height [$b getName]]}
+    }}} $::tree_nets] {
+        set inst [dict get $drivers [$net getName]]
+        foreach size $tree_sizes {
+            if {[[$inst getMaster] getName] ne $size} { replace_cell [$inst getName] $size }
+            if {[tree_load_slew $net] <= $tree_slew} break
+        }
+        dict incr counts [[$inst getMaster] getName]
+    }
+
+    # A port buffer ahead of a root is sized the same way, and its net kept.
+    foreach net $::tree_nets {
+        set root [dict get $drivers [$net getName]]
+        set feed [[$root findITerm A] getNet]
+        if {[lsearch -exact $::tree_nets $feed] >= 0} continue
+        set driver {}
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        foreach size $tree_sizes {
+            if {[[$driver getMaster] getName] ne $size} { replace_cell [$driver getName] $size }
+            if {[tree_load_slew $feed] <= $tree_slew} break
+        }
+        $feed setDoNotTouch 1
+        dict incr counts [[$driver getMaster] getName]
+    }
+    puts "trees: sized [join [lmap {size count} $counts { list $size $count }] {, }]"
+
+    # Each root's net spans the die, and only the repair's repeaters keep
+    # its crosstalk from flipping a reset, so it goes back to the repair.
+    foreach net $::tree_nets {
+        set root [dict get $drivers [$net getName]]
+        if {[lsearch -exact $::tree_nets [[$root findITerm A] getNet]] < 0} { $net setDoNotTouch 0 }
+    }
 }
 
 proc bisect {items} {
@@ -383,7 +470,7 @@ proc build_tree {net} {
         lappend loads [list $iterm $x $y]
     }
     set buffers 0
-    while {[llength $loads] > $tree_fanout} {
+    while {[llength $loads] > 1} {
         set next {}
         foreach group [bisect $loads] {
             set index  [incr ::tree_count]

@@ -18,13 +18,13 @@ insert_spare_cells $build/reports/spare_cells.txt
 build_fanout_trees
 keep_trees 1
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
-keep_trees 0
 
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own, which sign-off asks
 # for and which keeps the outside load off the logic.
 buffer_ports
+size_trees
 
 # Later repairs could hang logic on a port's own net beside its buffer, or
 # take the buffer out, which sign-off fails.
