@@ -344,7 +344,8 @@ proc share_ties {} {
 # Nets that reach mostly the registers' reset and scan enable pins get a
 # tree of buffers by place, each driving at most the fanout limit. The
 # repairs built these as long chains, with a third more buffers than the
-# limit needs and up to 13 stages.
+# limit needs and up to 13 stages. The trees are built on the placed
+# registers, so that no leaf net spans further than its own group.
 set tree_pins     {RESET_B SCE}
 set tree_min_load 64
 set tree_fanout   8
@@ -352,11 +353,12 @@ set tree_buffer   sg13g2_buf_1
 set tree_count    0
 set tree_nets     {}
 
-# The trees are kept from the placer's buffering and from every repair
-# after it. Released to the repairs, they got up to seven more stages: the
-# repair splits nets into reset and scan enable pins whose pins span some
-# 100 um, against crosstalk that no limit asks for, and buffers the slew
-# of the weak first cells. Each tree buffer is sized instead, once placed.
+# The nets are kept from the placer's buffering, and the trees from every
+# repair after it. Released to the repairs, the trees got up to seven more
+# stages: the repair puts repeaters on nets into reset pins that are long
+# enough for crosstalk to flip them, which trees built before placement had
+# where the placer took registers away from their group, and it buffers the
+# slew of weak first cells. Each tree buffer is sized instead.
 proc keep_trees {keep} {
     foreach net $::tree_nets { $net setDoNotTouch $keep }
 }
@@ -496,8 +498,10 @@ proc build_tree {net} {
     return $buffers
 }
 
-proc build_fanout_trees {} {
+# Nets that reach mostly reset and scan enable pins
+proc tree_candidates {} {
     global tree_pins tree_min_load
+    set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
         set loads 0
@@ -507,9 +511,46 @@ proc build_fanout_trees {} {
             incr loads
             if {[[$iterm getMTerm] getName] in $tree_pins} { incr tree }
         }
-        if {$loads < $tree_min_load || $tree < 0.9 * $loads} continue
-        set name [$net getName]
-        puts "trees: $name, $loads loads, [build_tree $net] buffers"
+        if {$loads >= $tree_min_load && $tree >= 0.9 * $loads} { lappend found $net }
+    }
+    return $found
+}
+
+# Takes a tree down to its root net again, its loads back on that net
+proc remove_tree {root} {
+    set leaves  {}
+    set buffers {}
+    set queue   [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match fanout_tree_* [$inst getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                lappend leaves $iterm
+            }
+        }
+    }
+    foreach iterm $leaves {
+        if {[$iterm getNet] eq $root} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    foreach inst $buffers {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+
+proc build_fanout_trees {nets} {
+    foreach net $nets {
+        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+        puts "trees: [$net getName], $loads loads, [build_tree $net] buffers"
     }
     connect_supplies
 }

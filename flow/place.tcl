@@ -13,11 +13,24 @@ set_dont_use $dont_use
 # around them.
 insert_spare_cells $build/reports/spare_cells.txt
 
-# The reset and scan enable nets get their trees ahead of the placer,
-# whose buffering made them long chains.
-build_fanout_trees
+# The reset and scan enable nets get trees ahead of the placer, whose own
+# buffering made them long chains, and new ones on the placed registers.
+# Without a tree the placer's timing took these nets as one slow wire and
+# left a 3 ns setup miss behind, and with the first tree kept the leaf
+# nets span as far as the placer took their registers.
+set tree_roots [tree_candidates]
+build_fanout_trees $tree_roots
 keep_trees 1
+foreach net $tree_roots { $net setDoNotTouch 1 }
 global_placement -incremental -timing_driven -density $place_density -random_seed 1
+keep_trees 0
+foreach net $tree_roots {
+    $net setDoNotTouch 0
+    remove_tree $net
+}
+set tree_nets {}
+build_fanout_trees $tree_roots
+keep_trees 1
 
 estimate_parasitics -placement
 
