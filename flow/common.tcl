@@ -381,6 +381,10 @@ proc tree_load_slew {net} {
 # slew at its loads under tree_slew, or the strongest.
 proc size_trees {} {
     global tree_slew tree_sizes
+
+    # The scan enable's case analysis leaves its nets without a slew, so it
+    # is lifted while the trees are sized.
+    unset_case_analysis [get_ports scan_en]
     set height [dict create]
     set drivers [dict create]
     foreach net $::tree_nets {
@@ -437,6 +441,7 @@ proc size_trees {} {
         $feed setDoNotTouch 1
         dict incr counts [[$driver getMaster] getName]
     }
+    set_case_analysis 0 [get_ports scan_en]
     puts "trees: sized [join [lmap {size count} $counts { list $size $count }] {, }]"
 
     # Each root's net spans the die, and only the repair's repeaters keep
