@@ -42,6 +42,11 @@ SYMBOL_CYCLES := $(shell echo $$((64 * 8 / $(LANES) + 16)))
 # $(1) level
 config = signoff/$(1)$(GRADE_SUFFIX).toml
 
+# Outline and pins of the level as released, which the chip's floorplan
+# holds, from the start view of its frozen check
+# $(1) level
+released_pins = signoff/start/$(1)$(GRADE_SUFFIX).def
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
@@ -144,7 +149,7 @@ $(BUILD)/$(1)/synth.ok: $(5) FORCE
 	$$(call guard,$$@,$(RTL) tools/synth.tcl constraints/$(1).func.sdc $(3),$$(call synth_cmd,$(1),$(RTL),$(2),$(3)))
 
 $(BUILD)/$(1)/1_floorplan.ok: $(BUILD)/$(1)/synth.ok $(5) FORCE
-	$$(call guard,$$@,$(BUILD)/$(1)/synth/netlist.v $(call FLOW_COMMON,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl $(4),$$(call pnr_cmd,$(1),floorplan,1_floorplan))
+	$$(call guard,$$@,$(BUILD)/$(1)/synth/netlist.v $(call FLOW_COMMON,$(1)) flow/floorplan.tcl flow/$(1).floorplan.tcl $(4) $(call released_pins,$(1)),RELEASED_PINS=$(call released_pins,$(1)) $$(call pnr_cmd,$(1),floorplan,1_floorplan))
 
 $(BUILD)/$(1)/2_scan.ok: $(BUILD)/$(1)/1_floorplan.ok FORCE
 	$$(call guard,$$@,$(BUILD)/$(1)/1_floorplan.odb $(call FLOW_COMMON,$(1)) flow/scan_replace.tcl,$$(call pnr_cmd,$(1),scan_replace,2_scan))

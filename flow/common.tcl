@@ -45,6 +45,11 @@ set memory_stages 8
 # residue of the two extractions' difference.
 set hold_margin 0.02
 
+# Percent of each capacitance limit kept in hand at global route, where
+# the routed wires still come out longer: a 300 fF limit was passed by
+# 1.2% at sign-off on a long net of the four-lane top.
+set cap_margin 5
+
 # Routing
 # Sparing the lower layers in global routing keeps the detailed router
 # out of crowded Metal2, which costs it most of its time.
@@ -235,6 +240,29 @@ proc place_amid {inst loads} {
     list $x $y
 }
 
+# Signal pins where a released layout put them, from the PINS section of its
+# DEF: each pin's layer, centre and size
+proc place_released_pins {def} {
+    set file [open $def]
+    set text [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "pins: no PINS section in $def" }
+    set count 0
+    foreach statement [split $pins ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+        if {[string match "*+ SPECIAL*" $statement]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer x0 y0 x1 y1]
+            || ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N} $statement -> x y]} {
+            error "pins: $name has no single shape placed N in $def"
+        }
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [microns [expr {$x + ($x0 + $x1) / 2}]] [microns [expr {$y + ($y0 + $y1) / 2}]]] \
+            -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+        incr count
+    }
+    puts "pins: $count placed as in $def"
+}
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
@@ -382,9 +410,11 @@ proc tree_load_slew {net} {
 proc size_trees {} {
     global tree_slew tree_sizes
 
-    # The scan enable's case analysis leaves its nets without a slew, so it
-    # is lifted while the trees are sized.
+    # The scan enable's case analysis leaves its nets without wires in the
+    # estimate and so without a slew, so it is lifted while the trees are
+    # sized.
     unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
     set height [dict create]
     set drivers [dict create]
     foreach net $::tree_nets {

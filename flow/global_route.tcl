@@ -51,7 +51,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 share_ties
 repair_setup
 repair_timing -hold -hold_margin $hold_margin

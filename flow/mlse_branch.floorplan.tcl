@@ -92,17 +92,23 @@ cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Interfaces stand side by side on the south edge, from its east end
-# westwards, in the order of pin_groups.
-set right [expr {$die_w - $pin_end_gap}]
-foreach {group place} $pin_groups {
-    lassign $place edge patterns
-    set names [get_ports $patterns]
-    set width [expr {([llength $names] + 2) * $pin_pitch}]
-    set left  [expr {$right - $width}]
-    set_io_pin_constraint -pin_names $names -region $edge:$left-$right
-    puts [format "pins: %-8s %3d on %s %.1f-%.1f" $group [llength $names] $edge $left $right]
-    set right [expr {$left - $pin_pitch}]
+# The chip's floorplan holds the pins of the released layout, which the
+# pin placer, reading a new netlist, would not give again.
+if {[info exists ::env(RELEASED_PINS)]} {
+    place_released_pins $::env(RELEASED_PINS)
+} else {
+    # Interfaces stand side by side on the south edge, from its east end
+    # westwards, in the order of pin_groups.
+    set right [expr {$die_w - $pin_end_gap}]
+    foreach {group place} $pin_groups {
+        lassign $place edge patterns
+        set names [get_ports $patterns]
+        set width [expr {([llength $names] + 2) * $pin_pitch}]
+        set left  [expr {$right - $width}]
+        set_io_pin_constraint -pin_names $names -region $edge:$left-$right
+        puts [format "pins: %-8s %3d on %s %.1f-%.1f" $group [llength $names] $edge $left $right]
+        set right [expr {$left - $pin_pitch}]
+    }
+    place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
+        -min_distance $pin_pitch
 }
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
-    -min_distance $pin_pitch

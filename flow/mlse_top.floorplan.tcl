@@ -124,19 +124,25 @@ cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The fabric's pins sit on the north edge over the channel, the others on
-# the west and east edges within the band.
-set centre_x [expr {($channel_x0 + $channel_x1) / 2}]
-foreach {group place} $pin_groups {
-    lassign $place edge patterns
-    set names [get_ports $patterns]
-    if {$edge eq "top"} {
-        set region top:[expr {$centre_x - $north_pin_span / 2}]-[expr {$centre_x + $north_pin_span / 2}]
-    } else {
-        set region $edge:[expr {$band_y0 + $macro_gap}]-[expr {$band_y1 - $macro_gap}]
+# The chip's floorplan holds the pins of the released layout, which the
+# pin placer, reading a new netlist, would not give again.
+if {[info exists ::env(RELEASED_PINS)]} {
+    place_released_pins $::env(RELEASED_PINS)
+} else {
+    # The fabric's pins sit on the north edge over the channel, the others on
+    # the west and east edges within the band.
+    set centre_x [expr {($channel_x0 + $channel_x1) / 2}]
+    foreach {group place} $pin_groups {
+        lassign $place edge patterns
+        set names [get_ports $patterns]
+        if {$edge eq "top"} {
+            set region top:[expr {$centre_x - $north_pin_span / 2}]-[expr {$centre_x + $north_pin_span / 2}]
+        } else {
+            set region $edge:[expr {$band_y0 + $macro_gap}]-[expr {$band_y1 - $macro_gap}]
+        }
+        set_io_pin_constraint -pin_names $names -region $region
+        puts [format "pins: %-8s %3d on %s" $group [llength $names] $region]
     }
-    set_io_pin_constraint -pin_names $names -region $region
-    puts [format "pins: %-8s %3d on %s" $group [llength $names] $region]
+    place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
+        -min_distance $pin_pitch
 }
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
-    -min_distance $pin_pitch
