@@ -509,6 +509,21 @@ eq-final-cases: $(BUILD)/mlse_branch/final.ok
 checks-cases: eq-final-cases
 
 # ----------------------------------------------------------------------------
+# Metal-only changes
+# ----------------------------------------------------------------------------
+ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# Each change under tests/cases is checked against the routed partition.
+# A case with an empty expected.txt must pass the check.
+.PHONY: eco-cases
+eco-cases: $(BUILD)/mlse_branch/final.ok
+	$(call run_cases,$(wildcard tests/cases/eco_*),$(PYTHON) scripts/eco_check.py \
+	  --def $(BUILD)/mlse_branch/final/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --change $$case/change.eco)
+
+checks-cases: eco-cases
+
+# ----------------------------------------------------------------------------
 # Eight-lane grade
 # ----------------------------------------------------------------------------
 # lanes8-TARGET makes TARGET of the eight-lane grade in build/lanes8, and
@@ -539,3 +554,4 @@ help:
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
 	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | LEVEL-congestion"
 	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"
+	@echo "  make eco-cases"
