@@ -42,3 +42,14 @@ proc route_markers {report} {
     detailed_route -check_only -output_drc $report
     count_markers $report
 }
+
+# ----------------------------------------------------------------------------
+# Metal-only changes
+# ----------------------------------------------------------------------------
+# The router's own antenna cure may add repeaters, which a metal-only change
+# cannot take. -bridge_antennas keeps it to metal bridges.
+proc route_change {report} {
+    global min_route_layer max_route_layer
+    detailed_route -output_drc $report -bridge_antennas \
+        -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+}
