@@ -90,6 +90,7 @@ include tools/sky130.mk
 -include tools/handoff.mk
 -include tools/views.mk
 -include tools/margins.mk
+-include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -511,7 +512,38 @@ checks-cases: eq-final-cases
 # ----------------------------------------------------------------------------
 # Metal-only changes
 # ----------------------------------------------------------------------------
-ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+# ECO=eco/NAME.eco rewires the spares of a routed level, and the variant
+# goes to $(BUILD)/eco/NAME/LEVEL with its own stream, netlist and
+# parasitics. The routed level itself is left as it is.
+ECO       ?=
+ECO_NAME   = $(basename $(notdir $(ECO)))
+ECO_BUILD  = $(BUILD)/eco/$(ECO_NAME)
+ECO_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# $(1) level, $(2) variant folder, $(3) layouts of hardened blocks
+eco_gds_cmd = $(PYTHON) flow/merge_gds.py --def $(2)/final.def \
+    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+    $(foreach lef,$(ECO_LEFS) $(if $(3),$(BRANCH_VIEWS)/mlse_branch.lef),--lef $(lef)) \
+    $(foreach gds,$(CELL_GDS) $(MACRO_GDS),--gds $(gds)) $(foreach block,$(3),--block $(block)) \
+    --out $(2)/final.gds > $(2)/gds.log 2>&1
+
+# $(1) level, $(2) black boxes, $(3) layouts of hardened blocks
+define eco_rules
+.PHONY: $(1)-eco-change $(1)-eco-eq
+$(1)-eco-change:
+	@[ -n "$$(ECO)" ] && [ -f "$$(ECO)" ] || { echo "$(1)-eco-change: give ECO=eco/NAME.eco"; exit 1; }
+	rm -rf $$(ECO_BUILD)/$(1) && mkdir -p $$(ECO_BUILD)/$(1)
+	$$(call eco_change_cmd,$(1),$$(ECO),$$(ECO_BUILD)/$(1)) || { tail -n 30 $$(ECO_BUILD)/$(1)/eco_change.log; exit 1; }
+	$$(call eco_gds_cmd,$(1),$$(ECO_BUILD)/$(1),$(3))
+	cat $$(ECO_BUILD)/$(1)/eco.rpt
+
+$(1)-eco-eq:
+	@[ -f "$$(ECO_BUILD)/$(1)/final.v" ] || { echo "$(1)-eco-eq: no variant in $$(ECO_BUILD)/$(1)"; exit 1; }
+	$$(call eq_case_cmd,$(1),$$(ECO_BUILD)/$(1)/final.v,$(RTL),$(2),$$(realpath $$(BUILD))/eco/$$(ECO_NAME)/$(1)/eq)
+endef
+
+$(eval $(call eco_rules,mlse_branch,,))
+$(eval $(call eco_rules,mlse_top,mlse_branch,$(BUILD)/mlse_branch/final/final.gds))
 
 # Each change under tests/cases is checked against the routed partition.
 # A case with an empty expected.txt must pass the check.
@@ -554,4 +586,4 @@ help:
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
 	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | LEVEL-congestion"
 	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"
-	@echo "  make eco-cases"
+	@echo "  make LEVEL-eco-change ECO=eco/NAME.eco | LEVEL-eco-eq ECO=eco/NAME.eco | eco-cases"
