@@ -41,6 +41,44 @@ proc slacks {} {
     return $values
 }
 
+# Worst slack at the loads of nets, unconstrained loads left out
+proc load_slacks {nets} {
+    set worst {max {} min {}}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || $pin eq "NULL"} { error "eco_change: no timer pin for [$iterm getName /]" }
+            foreach side {max min} {
+                set slack [get_property $pin slack_$side]
+                if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+                dict lappend worst $side $slack
+            }
+        }
+    }
+    lmap side {max min} {
+        set values [dict get $worst $side]
+        expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}
+    }
+}
+
+# Nets that a change file names or whose pins it names, as they stand
+proc named_nets {file} {
+    set block [ord::get_db_block]
+    set channel [open $file]
+    set nets {}
+    foreach line [split [read $channel] \n] {
+        set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
+        if {[lindex $words 0] ni {connect disconnect}} continue
+        set text  [lindex $words 1]
+        set slash [string last / $text]
+        set iterm [[$block findInst [string range $text 0 $slash-1]] findITerm [string range $text $slash+1 end]]
+        lappend nets [$iterm getNet] [$block findNet [lindex $words 2]]
+    }
+    close $channel
+    lsort -unique [lmap net $nets { if {$net eq "NULL" || $net eq ""} continue; set net }]
+}
+
 # Wire length and extent of every net, to tell which nets the router moved
 proc wire_prints {} {
     set prints {}
@@ -52,6 +90,11 @@ proc wire_prints {} {
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     return $prints
+}
+
+proc fmt_slack {value} {
+    if {[string is double -strict $value]} { return [format %.3f $value] }
+    return $value
 }
 
 proc cell_prints {} {
@@ -91,6 +134,7 @@ timed load {
 }
 set block  [ord::get_db_block]
 set before [slacks]
+set loads_before [load_slacks [named_nets $change]]
 set cells_before [cell_prints]
 set wires_before [wire_prints]
 
@@ -253,6 +297,7 @@ timed extract {
     extract $out/final.spef
 }
 set after [slacks]
+set loads_after [load_slacks [dict values $touched_nets]]
 
 set wires_after [wire_prints]
 set rerouted {}
@@ -294,6 +339,10 @@ foreach corner {slow fast} {
             [dict get $before $corner $side] [dict get $after $corner $side]]
     }
 }
+
+note [format "%-12s %10s %10s" "setup loads" {*}[lmap values [list $loads_before $loads_after] { fmt_slack [lindex $values 0] }]]
+note [format "%-12s %10s %10s" "hold loads" {*}[lmap values [list $loads_before $loads_after] { fmt_slack [lindex $values 1] }]]
+note "(loads: worst slack at the loads of the edited nets, over both corners)"
 
 note ""
 note [format "%-12s %10s" step "time (s)"]
