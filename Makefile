@@ -516,7 +516,7 @@ checks-cases: eq-final-cases
 # goes to $(BUILD)/eco/NAME/LEVEL with its own stream, netlist and
 # parasitics. The routed level itself is left as it is.
 ECO       ?=
-ECO_NAME   = $(basename $(notdir $(ECO)))
+ECO_NAME  ?= $(basename $(notdir $(ECO)))
 ECO_BUILD  = $(BUILD)/eco/$(ECO_NAME)
 ECO_LEFS   = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
@@ -555,6 +555,16 @@ eco-cases: $(BUILD)/mlse_branch/final.ok
 
 checks-cases: eco-cases
 
+# Each change under tests/cases/eq_eco_* alters the function. The stage
+# makes it on the routed partition, and the proof of the variant must find
+# the difference.
+.PHONY: eq-eco-cases
+eq-eco-cases: $(BUILD)/mlse_branch/final.ok
+	$(call run_cases,$(wildcard tests/cases/eq_eco_*),$(MAKE) --no-print-directory \
+	  mlse_branch-eco-change mlse_branch-eco-eq ECO=$$case/change.eco ECO_NAME=$${case##*/})
+
+checks-cases: eq-eco-cases
+
 # ----------------------------------------------------------------------------
 # Eight-lane grade
 # ----------------------------------------------------------------------------
@@ -586,4 +596,4 @@ help:
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
 	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | LEVEL-congestion"
 	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"
-	@echo "  make LEVEL-eco-change ECO=eco/NAME.eco | LEVEL-eco-eq ECO=eco/NAME.eco | eco-cases"
+	@echo "  make LEVEL-eco-change ECO=eco/NAME.eco | LEVEL-eco-eq ECO=eco/NAME.eco | eco-cases | eq-eco-cases"
