@@ -12,10 +12,13 @@ def   = "build/eco/trial_branch/mlse_branch/final.def"
 gds   = "build/eco/trial_branch/mlse_branch/final.gds"
 
 # The change rewires spares and must leave every cell, fill cell, port and
-# pin of the routed level where it was.
+# pin of the routed level where it was. Logic is left out, because it
+# takes a register cloned on a spare flip-flop for a register whose logic
+# changed. The proof of the variant against the RTL (make
+# mlse_branch-eco-eq) and the equiv check stand in for it.
 [frozen]
 start  = "build/mlse_branch/final/final.def"
-keep   = ["base_layers", "outline", "pins", "pin_order", "ports", "placement", "clock_tree", "logic"]
+keep   = ["base_layers", "outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 reason = "a metal-only change on spare cells: only wires and vias may differ"
 
 # Memories
