@@ -463,6 +463,8 @@ report-cases:
 	$(call run_cases,$(wildcard tests/cases/pin_spans_*),$(PYTHON) scripts/pin_spans.py $$case/view.lef)
 	$(call run_cases,$(wildcard tests/cases/spare_list_*),$(PYTHON) scripts/spare_list.py \
 	  --def $$case/level.def --lef $(CELL_LEF) --level case)
+	$(call run_cases,$(wildcard tests/cases/tree_depth_*),$(PYTHON) scripts/tree_depth.py \
+	  --def $$case/level.def $$(sed 's/^/--root /' $$case/roots.txt))
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -480,6 +482,25 @@ $(SPARES)/%.spares.csv: $(BUILD)/%/final/final.def scripts/spare_list.py
 	$(PYTHON) scripts/spare_list.py --def $< --lef $(CELL_LEF) --level $* -o $@ > $(@D)/$*.rpt \
 	  || { cat $(@D)/$*.rpt; rm -f $@; exit 1; }
 	cat $(@D)/$*.rpt
+
+# ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+# Buffer stages from each tree's root to its loads in the routed levels,
+# with the roots that placement names in its log.
+TREE_DEPTH := $(BUILD)/checks/tree_depth.rpt
+
+.PHONY: tree-depth
+tree-depth: $(foreach level,mlse_branch mlse_top,$(BUILD)/$(level)/final/final.def) scripts/tree_depth.py
+	@mkdir -p $(dir $(TREE_DEPTH))
+	rm -f $(TREE_DEPTH)
+	for level in mlse_branch mlse_top; do \
+	  roots=$$(sed -n 's/^trees: \([^ ,]*\), [0-9]* loads.*/--root \1/p' $(BUILD)/$$level/logs/6_place.log | sort -u); \
+	  [ -n "$$roots" ] || { echo "tree-depth: no trees in $(BUILD)/$$level/logs/6_place.log"; exit 1; }; \
+	  echo "$$level ($(GRADE_NAME))" >> $(TREE_DEPTH); \
+	  $(PYTHON) scripts/tree_depth.py --def $(BUILD)/$$level/final/final.def $$roots >> $(TREE_DEPTH) || exit 1; \
+	done
+	cat $(TREE_DEPTH)
 
 # ----------------------------------------------------------------------------
 # Floorplan checker
@@ -599,6 +620,6 @@ help:
 	@echo "  make LEVEL-cts | LEVEL-groute | LEVEL-route | LEVEL-eco | LEVEL-final | LEVEL-final-image"
 	@echo "  make LEVEL-views | views | handoff | signoff | edge-ir | clock-report | exceptions"
 	@echo "  make check-floorplan-cases | checks-cases | eq-final-cases | report-cases"
-	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | LEVEL-congestion"
+	@echo "  make sim | cell-count | clock-slew | flat-timing | spare-check | tree-depth | LEVEL-congestion"
 	@echo "  make correlate | recovery-table RECOVERY_BEFORE=DIR"
 	@echo "  make LEVEL-eco-change ECO=eco/NAME.eco | LEVEL-eco-eq ECO=eco/NAME.eco | eco-cases | eq-eco-cases"
