@@ -59,6 +59,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Pin markers are drawn outside the die, so the picture keeps a margin for
 # them and for these labels.
+# Spare cells
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { gui::highlight_inst [$inst getName] 3 }
+}
+
 set ports [dict create \
     mlse_top    {smp_* samples dec_* decisions ahb_* AHB-Lite} \
     mlse_branch {* ports}]
