@@ -83,9 +83,10 @@ proc way_points {from to} {
 }
 
 # A branch starts beside the tree's root with the buffer that drives the
-# way to the memory, ahead of it memory_port_buffer where a level sets one.
-# Repeaters follow at most memory_hop apart, because one buffer on the
-# whole way left up to 0.36 ns of slew at its far end. The other stages
+# way to the memory. Where a level sets memory_port_buffer, all branches of
+# a clock port hang behind one such buffer, so that the port's net has two
+# loads. Repeaters follow at most memory_hop apart, because one buffer on
+# the whole way left up to 0.36 ns of slew at its far end. The other stages
 # stand beside the memory, one at a time until its clock arrives
 # memory_lead ahead of the registers' mean at the slow corner, and every
 # branch has at least one there.
@@ -95,6 +96,24 @@ set feet [dict create]
 dict for {key pins} $branches {
     set net_name [lindex $key 1]
     if {![dict exists $feet $net_name]} { dict set feet $net_name [root_place [$block findNet $net_name]] }
+}
+
+if {$memory_port_buffer ne ""} {
+    set shared [dict create]
+    dict for {key pins} $branches {
+        lassign $key name net_name
+        foreach pin $pins {
+            [[$block findInst $name] findITerm $pin] connect [$block findNet $net_name]
+            dict lappend shared $net_name [get_pins $name/$pin]
+        }
+    }
+    set port_index 0
+    dict for {net_name loads} $shared {
+        insert_buffer -buffer_cell $memory_port_buffer -load_pins $loads \
+            -buffer_name clk_memory_port_${port_index}_ -net_name clk_memory_port_${port_index}_ \
+            -location [dict get $feet $net_name]
+        incr port_index
+    }
 }
 
 set report [open $build/reports/memory_clocks.txt w]
@@ -107,16 +126,14 @@ dict for {key pins} $branches {
     set clock  [clock_of_port [[lindex [$net getBTerms] 0] getName]]
     set target [expr {[register_latency $clock slow] - $memory_lead}]
     set iterms [lmap pin $pins { $inst findITerm $pin }]
-    foreach iterm $iterms { $iterm connect $net }
+    foreach iterm $iterms {
+        if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
+    }
     set loads  [lmap pin $pins { get_pins $name/$pin }]
 
     set foot  [dict get $feet $net_name]
     set way   [concat [list $foot] [way_points $foot [centre_of $iterms]]]
     set cells [lrepeat [llength $way] $memory_buffer]
-    if {$memory_port_buffer ne ""} {
-        set way   [concat [list $foot] $way]
-        set cells [concat [list $memory_port_buffer] $cells]
-    }
     set along [expr {[llength $way] - 1}]
     set stages 0
     foreach at $way cell $cells {

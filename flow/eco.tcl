@@ -69,6 +69,11 @@ dict for {branch stages} $branches {
     set last  [lindex $chain end]
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$last getName]/X]] -filter "direction == input"]
     set root  [[[lindex $chain 0] findITerm A] getNet]
+    while {![llength [$root getBTerms]]} {
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set root [[[$iterm getInst] findITerm A] getNet] }
+        }
+    }
     set clock [clock_of_port [[lindex [$root getBTerms] 0] getName]]
     set start [pin_latency [get_pins [[lindex $chain 0] getName]/A] slow]
     set end   [pin_latency [lindex $loads 0] slow]

@@ -99,9 +99,10 @@ set cts_slew_limit 0.18
 set memory_hop 900.0
 
 # The clock ports' wires come down a channel that holds no cells, and the
-# chip's driver sees every load at their far end. A small first buffer on
-# each memory branch keeps that end near the slew of a port with one load.
-set memory_port_buffer sg13g2_buf_2
+# chip's driver sees every load at their far end. One first buffer for all
+# memory branches of a port keeps that end near the slew of a port with one
+# load; a buffer for each branch left the core clock's port at 0.257 ns.
+set memory_port_buffer sg13g2_buf_4
 
 # The sample buffer's memories are written on fe_clk, whose register tree
 # is shallower than their branches. Its root is delayed so that they lead
