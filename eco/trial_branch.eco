@@ -4,31 +4,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clone of u_tap_store.write_entry[0]
+# Clone of u_tap_hold.s1_group[10]
 # ----------------------------------------------------------------------------
-# The spare flip-flop shares the register's clock leaf (clknet_leaf_24_clk)
-# and takes two of its four loads. Its scan inputs stay tied low, because
-# the scan enable leaf of the register (tree_net_918) is at the fanout limit
-# of 8. The clone therefore loads D in shift mode too, which the test
-# patterns must allow for.
-net eco_write_entry_0_clone
-connect spare_c12_dff_0/D        _08751_
-connect spare_c12_dff_0/RESET_B  tree_net_388
-connect spare_c12_dff_0/Q        eco_write_entry_0_clone
-connect _22545_/A                eco_write_entry_0_clone
-connect _22555_/A1               eco_write_entry_0_clone
+# The spare flip-flop stands 69 um from the register on another leaf of
+# the ungated clock and takes two of its three data loads. The register's
+# reset leaf already holds 8 loads, so the clone takes its reset from the
+# nearest leaf of the same tree with room (tree_net_1520, 6 loads). Its
+# scan inputs stay tied low, so it is not on a chain.
+net eco_s1_group_10_clone
+connect spare_c03_dff_0/D        cmd_sample_q[5]
+connect spare_c03_dff_0/RESET_B  tree_net_1520
+connect spare_c03_dff_0/Q        eco_s1_group_10_clone
+connect u_tap_hold.g_group[1].stored[10]$_DFF_PN0_/D  eco_s1_group_10_clone
+connect u_tap_hold.g_group[2].stored[10]$_DFF_PN0_/D  eco_s1_group_10_clone
 
 # ----------------------------------------------------------------------------
-# Inverter pair on _07159_
+# Inverter pair on net958
 # ----------------------------------------------------------------------------
-# The AND gate _20962_ drives six loads 530 um away. The pair stands beside
-# the driver and takes three of them.
-net eco_07159_inverted
-net eco_07159_far
-connect spare_c07_inv_0/A  _07159_
-connect spare_c07_inv_0/Y  eco_07159_inverted
-connect spare_c07_inv_1/A  eco_07159_inverted
-connect spare_c07_inv_1/Y  eco_07159_far
-connect _20963_/A          eco_07159_far
-connect _26364_/A          eco_07159_far
-connect _26384_/A1         eco_07159_far
+# The buffer rebuffer958 drives five loads about 1,050 um away. The pair
+# stands beside it and takes three of them.
+net eco_net958_inverted
+net eco_net958_far
+connect spare_c18_inv_0/A  net958
+connect spare_c18_inv_0/Y  eco_net958_inverted
+connect spare_c18_inv_1/A  eco_net958_inverted
+connect spare_c18_inv_1/Y  eco_net958_far
+connect _21984_/B          eco_net958_far
+connect _22061_/A          eco_net958_far
+connect _21997_/A2         eco_net958_far

@@ -4,31 +4,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clone of u_survivor.state[3]
+# Clone of u_decision_queue.read_ptr[1]
 # ----------------------------------------------------------------------------
-# The spare flip-flop shares the register's clock leaf (clknet_leaf_56_clk)
-# and takes three of its five loads. Its scan inputs stay tied low, because
-# the scan enable leaf of the register (tree_net_1402) is at the fanout
-# limit of 8. The clone therefore loads D in shift mode too, which the test
-# patterns must allow for.
-net eco_state_3_clone
-connect spare_c09_dff_0/D        _01779_
-connect spare_c09_dff_0/RESET_B  tree_net_561
-connect spare_c09_dff_0/Q        eco_state_3_clone
-connect _09317_/A                eco_state_3_clone
-connect _09321_/A                eco_state_3_clone
-connect _09345_/A                eco_state_3_clone
+# The spare flip-flop shares the register's clock leaf (clknet_leaf_58_clk)
+# and takes three of its six logic loads. The register's reset leaf holds
+# 8 loads, so the clone takes its reset from the nearest leaf of the same
+# tree with room (tree_net_2131, 4 loads). Its scan inputs stay tied low,
+# so it is not on a chain.
+net eco_read_ptr_1_clone
+connect spare_c11_dff_1/D        _01484_
+connect spare_c11_dff_1/RESET_B  tree_net_2131
+connect spare_c11_dff_1/Q        eco_read_ptr_1_clone
+connect _09200_/C                eco_read_ptr_1_clone
+connect _09199_/A                eco_read_ptr_1_clone
+connect _09195_/A                eco_read_ptr_1_clone
 
 # ----------------------------------------------------------------------------
-# Inverter pair on net1446
+# Inverter pair on _01638_
 # ----------------------------------------------------------------------------
-# The buffer rebuffer1446 drives four path metric registers 295 to 516 um
-# away. The pair stands beside the buffer and takes the two farthest.
-net eco_net1446_inverted
-net eco_net1446_far
-connect spare_c05_inv_0/A  net1446
-connect spare_c05_inv_0/Y  eco_net1446_inverted
-connect spare_c05_inv_1/A  eco_net1446_inverted
-connect spare_c05_inv_1/Y  eco_net1446_far
-connect u_acs.g_bank[0].g_group[6].metric[97]$_DFF_PP0_/D  eco_net1446_far
-connect u_acs.g_bank[0].g_group[7].metric[97]$_DFF_PP0_/D  eco_net1446_far
+# The gate _09433_ drives three loads about 280 um away. The pair stands
+# beside it and takes two of them.
+net eco_01638_inverted
+net eco_01638_far
+connect spare_c09_inv_0/A  _01638_
+connect spare_c09_inv_0/Y  eco_01638_inverted
+connect spare_c09_inv_1/A  eco_01638_inverted
+connect spare_c09_inv_1/Y  eco_01638_far
+connect _09509_/A1         eco_01638_far
+connect _09537_/A1         eco_01638_far
