@@ -388,8 +388,15 @@ grade-signoff: $(BUILD)/mlse_top/gds.ok $(BRANCH_VIEWS)/views.ok $(TOP_VIEWS)/vi
 .PHONY: own-checks
 own-checks: xcheck-rtl xcheck-netlist mlse_branch-check mlse_top-check mlse_branch-check-routed \
     mlse_top-check-routed mlse_branch-eq-final mlse_top-eq-final remap-check stream-compare margins \
-    cell-count views-spef views-compare views-top clock-slew spare-check
+    cell-count views-spef views-compare views-top clock-slew spare-check flat-timing-extracted scan-shift-final
+
+# As prerequisites of own-checks, these run under make -k even where
+# another check failed.
+.PHONY: flat-timing-extracted scan-shift-final
+flat-timing-extracted:
 	$(MAKE) flat-timing FLAT_PARASITICS=extracted
+
+scan-shift-final:
 	$(MAKE) scan-shift-branch scan-shift-top SCAN_STAGE=final
 
 # ----------------------------------------------------------------------------
