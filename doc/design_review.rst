@@ -98,6 +98,16 @@ DR-23  Scan capture (test_mode 1, scan_en 0) is not a   minor    A capture mode 
        are never timed, and a capture can race across a          tester pulses one clock per capture cycle or     exceptions and crossings in mode ``capture``,
        crossing between trees that are not balanced.             masks the receiving flip-flops (specification,   every corner)
                                                                  5.2).
+DR-24  The layouts hold no spare cells, so a fix once   minor    Clusters of 15 spare cells (gates and two scan   ``make spare-check`` (cases spare_list_*);
+       the base masks are ordered needs new base                 flip-flops) and their ties, 2% of the            sign-off's frozen check of outline, pins and
+       layers.                                                   synthesized cells, fixed amid the units where    pin order against release 1.3 at all four
+                                                                 fixes are likeliest and on a lattice elsewhere   levels; structure, equivalence and rtl with
+                                                                 (specification, section 11).                     the spares in
+DR-25  The routed repair stage repairs timing only, so  minor    A metal-only change stage: a change file of      ``make eco-cases`` (a case for each
+       a functional fix has no scripted way into the             connections on spare cells, an input check that  refusal); trial changes at the four-lane
+       metal layers.                                             refuses any cell change, and an incremental      partition and top with sign-off's frozen
+                                                                 route of the touched nets (integration notes,    base layers, DRC, LVS and the proof of the
+                                                                 section 10).                                     changed netlist
 ====== ================================================ ======== ================================================ ==============================================
 
 2 Open points

@@ -64,14 +64,15 @@ Figure                          lanes4                 lanes8
                                 30 checks              30 checks
 ``mlse_top``, verdict           SIGNOFF PASS,          SIGNOFF PASS,
                                 31 checks              31 checks
-``mlse_branch``, setup slack    +0.357 ns              +0.282 ns
-``mlse_branch``, hold slack     +0.053 ns              +0.051 ns
-``mlse_top``, setup slack       +0.605 ns              +0.450 ns
-``mlse_top``, hold slack        +0.066 ns              +0.067 ns
+``mlse_branch``, setup slack    +0.710 ns              +0.647 ns
+``mlse_branch``, hold slack     +0.054 ns              +0.059 ns
+``mlse_top``, setup slack       +0.456 ns              +0.103 ns
+``mlse_top``, hold slack        +0.019 ns              +0.065 ns
 =============================== ====================== ======================
 
-The verdicts are those of the whole runs in the clean build of release
-1.3 (Run record: release 1.3).
+The figures are those of the whole runs of release 1.4's layouts in the
+working build (Run record: spare cells and metal-only changes), which the
+clean build of the release commit repeats (Run record: release 1.4).
 
 The corners of the views are given in the following table. Sign-off
 extracts the wires once with the platform's rules and scales every
@@ -242,7 +243,7 @@ Estimate                                  Rests on                     Measured 
 ========================================= ============================ ========================================
 static drop (section 5.2)                 a source on every top strap  edge-fed, 0.09% and 0.56% (lanes4),
                                                                        0.07% and 0.72% (lanes8)
-sky130 figures (section 11)               typical corner, synthesis    not measured
+sky130 figures (section 12)               typical corner, synthesis    not measured
 ========================================= ============================ ========================================
 
 4 Outline
@@ -373,20 +374,22 @@ and the top's figure includes its four partitions.
 ============================== ================ ================ ===============================
 Figure                         lanes4           lanes8           Run
 ============================== ================ ================ ===============================
-power, ``mlse_branch``         19.28 mW         35.66 mW         sign-off
-power, ``mlse_top``            93.36 mW         168.53 mW        sign-off
-drop over every top strap,     0.08% (0.99 mV)  0.07% (0.80 mV)  sign-off
+power, ``mlse_branch``         19.85 mW         36.49 mW         sign-off
+power, ``mlse_top``            95.64 mW         171.66 mW        sign-off
+drop over every top strap,     0.07% (0.84 mV)  0.10% (1.22 mV)  sign-off
 ``mlse_branch``
-drop over every top strap,     0.12% (1.45 mV)  0.11% (1.29 mV)  sign-off
+drop over every top strap,     0.12% (1.43 mV)  0.11% (1.29 mV)  sign-off
 ``mlse_top``
-edge-fed drop, ``mlse_branch`` 0.09% (1.03 mV)  0.07% (0.80 mV)  ``make edge-ir``
-edge-fed drop, ``mlse_top``    0.56% (6.71 mV)  0.72% (8.59 mV)  ``make edge-ir``
+edge-fed drop, ``mlse_branch`` 0.09% (1.03 mV)  0.07% (0.80 mV)  ``make edge-ir``, release 1.3
+edge-fed drop, ``mlse_top``    0.56% (6.71 mV)  0.72% (8.59 mV)  ``make edge-ir``, release 1.3
 edge-fed drop, both levels     0.65%            0.78%
 limit                          1.5% a level,    1.5% a level,    specification
                                3% in all        3% in all
 ============================== ================ ================ ===============================
 
-The first feed puts a source on every top strap, because the chip's bumps
+The edge-fed figures are those of release 1.3's layouts, whose grids and
+feed points release 1.4 keeps; ``make edge-ir`` was not run again on the
+layouts with spare cells. The first feed puts a source on every top strap, because the chip's bumps
 are not placed at this level, and its figures are a lower bound. The
 edge-fed run feeds the top only at both ends of each TopMetal2 strap, and
 each partition where the top's TopMetal2 straps cross its TopMetal1. The
@@ -455,28 +458,28 @@ following table, from the same reports.
 ============================== ======================= =======================
 Figure                         lanes4                  lanes8
 ============================== ======================= =======================
-partitions' clock pins, slow   0.603 to 0.605 ns       0.634 to 0.637 ns
-partitions' clock pins, fast   0.256 to 0.261 ns       0.267 to 0.270 ns
-registers behind the pin, slow 1.381 to 1.527 ns       1.485 to 1.725 ns
-skew inside a partition, slow  0.146 ns                0.241 ns
+partitions' clock pins, slow   0.661 to 0.667 ns       0.720 to 0.728 ns
+partitions' clock pins, fast   0.273 to 0.275 ns       0.297 to 0.309 ns
+registers behind the pin, slow 1.360 to 1.523 ns       1.388 to 1.562 ns
+skew inside a partition, slow  0.163 ns                0.175 ns
 ============================== ======================= =======================
 
 The constraints limit the slew at every pin of the clock networks to
 0.25 ns at every corner (specification, section 5.6). ``make clock-slew``
 measures it at every pin of the trees with sign-off's extraction, at each
-corner in the ``func`` and ``shift`` modes, and found no pin over the limit
-in either grade. The worst slew at the slow corner in ``func`` mode is given
-in the following table, from the clock reports.
+corner in the ``func``, ``shift`` and ``capture`` modes. It finds the
+four-lane top's ``clk`` port net 4 ps over the limit at the slow corner, at
+both of its loads, the root inverter and the memories' shared first buffer
+at the end of the channel, and no other pin over it. The worst slew at the
+slow corner, the same in all three modes, is given in the following table.
 
 ======================================== =========== ===========
 Pins                                     lanes4      lanes8
 ======================================== =========== ===========
-top, net of the ``clk`` port, at the     0.234 ns    0.223 ns
-root and the memory branches' repeaters
-top, input of the root inverter of       0.198 ns    0.192 ns
-``hclk``, where its wire enters the band
-partition, worst pin                     0.158 ns    0.162 ns
-registers' clock pins, both levels       0.130 ns    0.129 ns
+top, ``clk``                             0.254 ns    0.195 ns
+top, ``fe_clk``                          0.163 ns    0.169 ns
+top, ``hclk``                            0.194 ns    0.172 ns
+partition, ``clk``                       0.159 ns    0.185 ns
 ======================================== =========== ===========
 
 Sign-off gives the registers' clock pins at most 84 ps at the typical
@@ -492,9 +495,9 @@ lead as the core's do.
 ===================================== ======= ================ ================
 Memories                              Clock   lanes4           lanes8
 ===================================== ======= ================ ================
-tap memories, 3 per partition         clk     0.47 to 0.58 ns  0.49 to 0.59 ns
-survivor and sample buffer read side  clk     0.45 to 0.57 ns  0.56 to 0.61 ns
-sample buffer write side              fe_clk  0.48 to 0.52 ns  0.49 to 0.53 ns
+tap memories, 3 per partition         clk     0.46 to 0.56 ns  0.46 to 0.55 ns
+survivor and sample buffer read side  clk     0.57 to 0.82 ns  0.58 to 0.90 ns
+sample buffer write side              fe_clk  0.53 to 0.57 ns  0.51 to 0.54 ns
 ===================================== ======= ================ ================
 
 The block builds its trees from its clock ports, where the chip's tree
@@ -613,10 +616,10 @@ Scan ports                12.0 ns in and out, 30% of the   same
 Other ports               their functional budgets         same
                           (section 9)
 Longest chain             460 flip-flops, 18.4 us a load   483 flip-flops, 19.32 us a load
-Shift setup slack, top    +22.82 ns (sign-off)             +23.20 ns (sign-off)
-Shift hold slack, top     +0.066 ns (sign-off)             +0.067 ns (sign-off)
-Capture setup slack, top  +22.82 ns (sign-off)             +23.20 ns (sign-off)
-Capture hold slack, top   +0.066 ns (sign-off)             +0.067 ns (sign-off)
+Shift setup slack, top    +23.11 ns (sign-off)             +23.02 ns (sign-off)
+Shift hold slack, top     +0.019 ns (sign-off)             +0.065 ns (sign-off)
+Capture setup slack, top  +23.11 ns (sign-off)             +23.02 ns (sign-off)
+Capture hold slack, top   +0.019 ns (sign-off)             +0.065 ns (sign-off)
 ========================= ================================ ================================
 
 A chip-level test tool should take the 48 chains as they are stitched, with
@@ -709,7 +712,80 @@ among the functional ports up to 0.34 pF (lanes4) and 0.36 pF (lanes8) on
 drives or loads the ports otherwise must time the interfaces again with the
 views and its own wires.
 
-10 Open points
+10 Spare cells and metal-only changes
+=====================================
+
+10.1 Spare cells
+----------------
+
+Every level carries clusters of spare cells for fixes after the base masks
+are ordered (specification, section 11). A cluster holds 15 spare cells
+(inverters, NAND2, NOR2, AOI21, OAI21, 2:1 multiplexers, XOR2, buffers and
+two scan flip-flops with reset) and its own tie cells. The following table
+gives where the clusters of each level stand.
+
+=========== ========= ======= =====================================================
+Level       Grade     Count   Clusters
+=========== ========= ======= =====================================================
+mlse_branch lanes4    24      3 in the tap store control, 3 in the LMS update,
+                              18 on a 180 um lattice over the standard cells
+mlse_top    lanes4    18      2 each in the AHB-Lite registers, the register-set
+                              crossing, the sequencer and the decision queue,
+                              10 on a 260 um lattice along the band
+mlse_branch lanes8    27      as at four lanes, 21 on the 180 um lattice
+mlse_top    lanes8    20      as at four lanes, 12 on a 200 um lattice
+=========== ========= ======= =====================================================
+
+Each set lists every spare cell of a level in ``LEVEL.spares.csv`` with its
+cluster, kind, cell, place in microns, orientation and, for a flip-flop,
+the clock net that its CLK pin is on. A query by name finds them by kind
+and cluster (``spare_c07_*``, ``spare_*_mux2_*``). Gate inputs are tied low
+through the cluster's own tie cells (nets ``spare_<cluster>_lo_<n>``), the
+flip-flops' RESET_B high (``spare_<cluster>_hi_<n>``), and every output is
+open. The flip-flops are clock-tree sinks of their domain (clk in the
+partition; clk, fe_clk and hclk in the top) and are not on the scan chains.
+All spare and tie cells are fixed.
+
+10.2 Metal-only changes
+-----------------------
+
+A change is written as a file of plain statements, one to a line, with
+comments after ``#``:
+
+==================================== ============================================
+Statement                            Effect
+==================================== ============================================
+``net NAME``                         creates an empty net
+``disconnect INSTANCE/PIN``          takes a pin off its net
+``connect INSTANCE/PIN NET``         puts a pin on a net, off any net it was on
+==================================== ============================================
+
+Any other statement is refused, among them any that adds, moves, resizes or
+removes a cell. The input check (``scripts/eco_check.py``) also refuses an
+instance, pin or net that does not exist, a supply pin, a pin of a cell
+that is no spare other than an input, an input left open, and a net left
+with no driver or with two. The repository holds a failing case of each
+refusal (``tests/cases/eco_*``, ``make eco-cases``).
+
+``make LEVEL-eco-change ECO=eco/NAME.eco`` (with ``GRADE=lanes8`` for the
+eight-lane grade) applies a change to the routed level in the build. It
+reconnects the pins, takes the used spare pins off their ties (the tie
+cells stay), takes the wires of every touched net away and routes them
+again by an incremental global and detailed route, with every cell and fill
+cell in its place. It writes the database, DEF, netlist, parasitics and GDS
+of the variant to ``build/eco/NAME/LEVEL/`` with a report (``eco.rpt``) of
+the cells and nets touched, the nets rerouted, router markers, antenna
+violations and slack before and after. It fails where a cell was added,
+moved, resized or removed. ``make LEVEL-eco-eq ECO=eco/NAME.eco`` proves the
+variant's netlist equal to the RTL, which a functional fix changes first.
+
+A chip team that holds only a hand-off set runs the same steps on its own
+database of the block: it reconnects spare pins, removes the wires of the
+touched nets and routes those nets again, keeping every cell and fill cell
+where it is, and compares the base layers of the old and new GDS. The
+repository's flow is the reference for the order of these steps.
+
+11 Open points
 ==============
 
 The open points listed with the sign-off configuration
@@ -734,7 +810,7 @@ The sign-off DRC runs of both levels leave out the kit's density rules,
 and the layouts carry no metal fill, so the chip must fill the block's area
 and check density on the chip.
 
-11 sky130 reference
+12 sky130 reference
 ===================
 
 sky130 is kept as a synthesized reference of the whole design in each grade

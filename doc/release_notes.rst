@@ -7,7 +7,75 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4's commit and clean build are recorded in Run record: release
+1.4. It adds spare
+cells to both levels of both grades, inside the outlines and under the pins
+of release 1.3, and a stage that wires a fix into them in the metal layers
+alone. The reset and scan enable trees are built and sized anew, and the
+capture mode is now part of the clock-slew and flat-timing checks. The RTL
+and the testbench are those of 1.3. The figures before and after are in
+Run record: spare cells and metal-only changes. The following table lists
+the changes since 1.3 with their reasons and effects.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason and effect
+========= ============================================== ==================================================
+e9c59f8   clusters of 15 spare cells with their own      a fix after the base masks were ordered needed new
+          ties, 2% of the synthesized cells, fixed amid  base layers; 24 clusters in the partition and 18
+          the likeliest units and on a lattice           in the top at four lanes, 27 and 20 at eight
+          (specification, section 11)                    (DR-24)
+b35e594   a frozen check of outline, pins and pin order  the chip's floorplan holds the outlines and pins
+          against release 1.3 in every configuration     of 1.3; it passes at all four levels
+2f72055   the floorplan places the pins of the start     the top is synthesized again with the partition's
+          view of the frozen check                       new views, and the pin placer had moved 189 of
+                                                         the top's pins
+2217c04   ``make spare-check`` lists and checks every    the hand-off sets carry the list (``LEVEL.spares
+          spare cell of the routed levels                .csv``); a spare that is not fixed, tied or open
+                                                         fails it
+45ed702,  the reset and scan enable trees are built      the repair had put up to 8 more stages on the
+44dc6d5,  again on the placed registers, sized to        trees (up to 20 at the top); now 4 to 7 in the
+cffda66,  0.25 ns at their loads and kept from every     partition; its worst slack, the reset's recovery
+2f72055   repair but each root's net                     in 1.3 (+0.357 ns), is now +0.710 ns on a data
+                                                         path (``make tree-depth``, 06162d1)
+b0a48b4   all memory branches of a top clock port hang   a first buffer for each branch left the core
+          behind one first buffer                        clock's port at 0.257 ns against 0.25 ns; now
+                                                         0.254 ns, still over (listed below)
+2f72055   the repair at global route keeps 5% of each    a net of the four-lane top passed its 300 fF
+          capacitance limit                              limit by 1.2% at sign-off
+33342a7,  a metal-only change stage with an input check  the routed repair stage repaired timing only; the
+d16f2a8   (``make LEVEL-eco-change ECO=FILE``,           trial changes routed with no marker and proved
+          ``make LEVEL-eco-eq``)                         equal to the RTL (DR-25)
+7951c52,  ``make clock-slew`` and ``make flat-timing``   the capture constraints limit the clock slew too;
+749db99   read the capture mode too                      capture adds no new worst case
+d3be65e   the before and after table counts the spare    the figures of this release's record
+          cells and gives every mode's slack, skew,
+          insertion delay and leakage
+c60bf60   flat timing and the routed scan shift are      they stood in a recipe that ``make -k`` skips
+          prerequisites of the own checks                once another check failed
+========= ============================================== ==================================================
+
+Two own checks of ``make signoff`` fail in this release. ``make
+clock-slew`` finds the four-lane top's core clock port net at 0.254 ns
+against 0.25 ns at the slow corner, at its two loads at the end of the
+channel. ``make views-top`` finds the partitions' reset input 15 to 18 ps
+worse through the Liberty views than flat, against 10 ps, at both grades;
+the views are pessimistic there. Both need new layouts (Run record: spare
+cells and metal-only changes, section 8). The sign-off command passes at
+all four levels.
+
+The clock trees keep no skew on purpose, as in 1.3. The eight-lane trees'
+spread came from the free registers' shallower branch and from one gated
+branch of the top and cost no hold buffers; with the new placement it
+narrowed from 0.241 and 0.271 ns to 0.175 and 0.181 ns (Run record: spare
+cells and metal-only changes, section 5). The spare cells raise the
+partition's power at the workload by 0.56 mW (four lanes) and 0.83 mW
+(eight lanes), mostly in the clock network and registers, and its routed
+utilization by 0.6 and 0.7 points.
+
+2 Release 1.3
 =============
 
 Release 1.3 is commit b8aff0b (runs/2026-12-25_release_1.3.rst). It holds
@@ -86,7 +154,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
@@ -166,7 +234,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -232,7 +300,7 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

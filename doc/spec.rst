@@ -882,3 +882,146 @@ section 5). A change that adds more flip-flops to the partition
 chain, and so new scan ports at both levels. The top keeps its 16 chains,
 with 5,702 flip-flops against 5,319 at four lanes.
 
+
+11 Spare cells and metal-only changes
+=====================================
+
+11.1 Reserve
+------------
+
+Every level carries spare cells, so that a fix found after the base masks
+are ordered can be wired in the metal layers alone. The spare cells stand in
+clusters of 15, chosen for the fixes that this logic is likeliest to need: an
+inverted or gated enable, a changed select, a corrected bit and one more
+register stage. The following table gives one cluster.
+
+========== ==================== ======= =====================================
+Kind       Cell                 Count   Use
+========== ==================== ======= =====================================
+inv        sg13g2_inv_2         2       inversion, a delay pair
+nand2      sg13g2_nand2_2       2       gating, any two-input function
+nor2       sg13g2_nor2_2        2       gating, any two-input function
+aoi21      sg13g2_a21oi_2       1       an enable or a clear on a term
+oai21      sg13g2_o21ai_1       1       an enable or a set on a term
+mux2       sg13g2_mux2_2        2       a changed select or a bypass
+xor2       sg13g2_xor2_1        1       a corrected bit or parity
+buf        sg13g2_buf_4         2       a repeater on a long net
+dff        sg13g2_sdfrbpq_1     2       one more register bit, with reset
+========== ==================== ======= =====================================
+
+A cluster also holds its own tie cells, four ``sg13g2_tielo`` and one
+``sg13g2_tiehi``, and takes 328.4 um2 in all. Each level gets 2% of its
+synthesized cells as spare cells, rounded up to whole clusters, which is
+1.3% to 1.7% of its placed cells. The following table gives the reserve of
+each level and grade.
+
+================================ ========== ========== ========== ==========
+Figure                           Partition  Top        Partition  Top
+                                 4 lanes    4 lanes    8 lanes    8 lanes
+================================ ========== ========== ========== ==========
+Synthesized cells, as placed     17,516     13,170     19,744     14,844
+Clusters                         24         18         27         20
+Spare cells                      360        270        405        300
+Tie cells of the spares          120        90         135        100
+Area of spares and ties, um2     7,882      5,911      8,867      6,568
+Spare flip-flops                 48         36         54         40
+================================ ========== ========== ========== ==========
+
+11.2 Placement
+--------------
+
+The clusters are placed after the first global placement and before the
+incremental one, fixed, so that the logic is spread around them. Units in
+which fixes are likeliest get clusters of their own, amid their cells: the
+tap store control (3) and the LMS update (3) in the partition, and the
+AHB-Lite registers (2), the register-set crossing (2), the sequencer (2)
+and the decision queue (2) in the top. The cells of such a unit are split
+along x into as many groups as it gets clusters, and each cluster goes to
+the mean place of a group.
+
+The other clusters stand on a square lattice over the standard-cell area,
+that is, over the 20 um bins that the first placement filled to 25% or
+more. Its pitch is the largest at which that area holds as many lattice
+points as clusters remain: 180 um in both partitions, 260 um in the
+four-lane top and 200 um in the eight-lane top. The middle of every
+cluster keeps 60 um from the die edge and from every memory and partition,
+which keeps the pin windows, the port buffers, the memories' pin sides and
+their clock stages clear. A cluster takes three rows and about 30 um, and
+moves to the nearest bin with room where its place is taken.
+
+Clusters are named from the lower left, row by row, ``c00`` upward, and
+every cell is named ``spare_<cluster>_<kind>_<n>`` (tie cells
+``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>`` on the nets
+``spare_<cluster>_lo_<n>`` and ``spare_<cluster>_hi_<n>``). The layout
+writes the clusters with their places and clocks to
+``reports/spare_cells.txt``, and ``make spare-check`` lists every spare cell
+of the routed levels, which the hand-off sets carry.
+
+11.3 Connections
+----------------
+
+Every input of a spare gate is tied low, at most 8 inputs to a tie cell of
+the same cluster. The outputs are left open. The spare flip-flops have D,
+SCD and SCE tied low and RESET_B tied high, so they hold 0. Their CLK pins
+are sinks of the clock tree, so that a fix never touches a clock net. Each
+cluster's flip-flops take the clock of most of the 64 nearest registers (of
+the unit's own registers for a unit's cluster), and every clock of a level
+has flip-flops in two clusters at least. The following table gives the
+spare flip-flops by clock.
+
+========== ============= ============= ============= =============
+Clock      Partition     Top           Partition     Top
+           4 lanes       4 lanes       8 lanes       8 lanes
+========== ============= ============= ============= =============
+clk        48            30            54            32
+fe_clk                   2                           2
+hclk                     4                           6
+========== ============= ============= ============= =============
+
+The spare flip-flops are not on the scan chains, so the chains and their
+lengths stay as in sections 8 and 10.5 and no unused spare shifts a
+constant. A register that a fix adds is therefore not scanned, unless the
+fix also takes its SCE from the scan enable tree and puts it between two
+flip-flops of a chain, which is a metal-only change too, within the fanout
+limit of 8 on the tree's leaf. Its RESET_B is moved from the tie to the
+reset tree of its domain where the register needs a reset.
+
+Spare and tie cells are fixed and kept from every later stage (the
+flip-flops from the clock tree on, whose builder must reconnect their
+clocks), so nothing moves, resizes or removes them. Each spare cluster leaks
+4.5 nW at the typical corner (Liberty), and each spare flip-flop's clock
+pin draws about 3.6 uW at 137 MHz (0.022 pJ a cycle and 2.9 fF, typical
+Liberty), which is 0.17 mW in a four-lane partition and 0.13 mW in the
+four-lane top. The measured difference in power is given in Run record:
+spare cells and metal-only changes.
+
+11.4 Metal-only changes
+-----------------------
+
+A change is a file of connections under ``eco/``: ``net NAME`` creates a
+net, ``connect INSTANCE/PIN NET`` moves a pin onto a net and ``disconnect
+INSTANCE/PIN`` leaves it open. It may move any pin of a spare cell and the
+inputs of other cells, and nothing else. The input check refuses every
+other statement, among them any that would add, move, resize or remove a
+cell, and a change that names a missing instance, pin or net, touches a
+supply pin or an output of a cell that is no spare, leaves an input open or
+leaves a net with no driver or two.
+
+The change stage takes the routed level of the build as its start. It
+frees the edited cells and nets from dont_touch, makes the connections,
+takes the used spare pins off their ties, removes the wires of every
+touched net and routes those nets again by an incremental global and
+detailed route. Antenna faults are cured with metal only, and the stage
+fails where the router found a marker or an antenna fault or where any
+cell was added, moved, resized or removed. The variant's database, DEF,
+netlist, parasitics and GDS go to a folder of their own, and the routed
+level stays as it was. The variant is then proved equal to the RTL, which
+a functional fix changes first, and judged by a sign-off configuration
+whose frozen check keeps the base layers, every placement, the clock tree,
+the outline and the pins of the start.
+
+A register clone shows the rules of a fix. The spare flip-flop must be on
+the same clock as the register, ungated, and takes the register's D net.
+Every leaf of the reset trees drives 8 loads where registers stand close,
+so the clone takes its reset from the nearest leaf of the same tree with
+room, which can be a few hundred microns away.

@@ -30,15 +30,17 @@ tools and the step each one runs are listed in tools/README.rst.
 
 ## Targets and results
 
-This is release 1.3, which holds both grades, laid out again by a flow that
-repairs on parasitics that track sign-off's and adds fewer cells, with scan
-capture timed as a third mode. The RTL is that of release 1.2. The
+This is release 1.4, which adds clusters of spare cells to both levels of
+both grades, inside the outlines and under the pins of release 1.3, and a
+stage that wires a fix into them in the metal layers alone. The reset and
+scan enable trees are built anew, and the capture mode is part of the
+clock-slew and flat-timing checks. The RTL is that of release 1.2. The
 following table gives each target of the requirements against the measured
 figure of each grade, with the run that made it. "Sign-off" is the sign-off
 command's whole run of that level and grade, and the own checks are those
 that `make signoff` runs on the same layouts. The figures are those of the
-working build (runs/2026-12-25_area_power_recovery.rst), whose layouts a
-clean build of the release commit must repeat. Timing is at the slow corner
+working build (runs/2026-12-25_spare_cells_eco.rst), whose layouts a clean
+build of the release commit must repeat. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and extracted parasitics unless the row
 says otherwise.
 
@@ -47,61 +49,74 @@ says otherwise.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Symbol period | 64 x 8 / lanes + 16 cycles | 144 cycles (0.95 Msym/s) | 80 cycles (1.71 Msym/s) | testbench `workload` |
-| Core clock | 7.30 ns, setup met | partition +0.357 ns, top +0.605 ns, flat +0.660 ns | partition +0.282 ns, top +0.450 ns, flat +0.549 ns | sign-off; `make flat-timing` |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +2.385 ns and +0.540 ns | flat +2.118 ns and +0.397 ns | `make flat-timing` |
-| Hold, fast corner | met with 50 ps uncertainty | partition +0.053 ns, top +0.066 ns, flat +0.054 ns | partition +0.051 ns, top +0.067 ns, flat +0.051 ns | sign-off; `make flat-timing` |
+| Core clock | 7.30 ns, setup met | partition +0.710 ns, top +0.456 ns, flat +0.455 ns | partition +0.647 ns, top +0.103 ns, flat +0.646 ns | sign-off; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +2.521 ns and +0.715 ns | flat +2.043 ns and +0.040 ns | `make flat-timing` |
+| Hold, fast corner | met with 50 ps uncertainty | partition +0.054 ns, top +0.019 ns, flat +0.019 ns | partition +0.059 ns, top +0.065 ns, flat +0.061 ns | sign-off; `make flat-timing` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in all three modes at every corner | met in all three modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.456 ns (partition), +22.823 ns (top) | all three met; capture setup +12.381 ns (partition), +23.199 ns (top) | sign-off `slack` |
-| Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk) | partition 8 chains of 482 or 483; top 14 of 365 or 366 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
-| Utilization per partition | 52% | 50.8% placed, 52.0% routed | 50.7% placed, 51.8% routed | `make mlse_branch-check mlse_branch-check-routed` |
-| Outline | at most the locked die area | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top) | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top) | sign-off `goals` |
+| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.914 ns (partition), +23.110 ns (top) | all three met; capture setup +12.761 ns (partition), +23.024 ns (top) | sign-off `slack`; `make flat-timing` |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk); spare flip-flops off the chains | partition 8 chains of 482 or 483; top 14 of 365 or 366 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
+| Utilization per partition | 52% | 51.4% placed, 52.6% routed (without spares 50.8% and 52.0%) | 51.4% placed, 52.5% routed (without spares 50.8% and 51.9%) | `make mlse_branch-check mlse_branch-check-routed`; `make recovery-table` |
+| Outline and pins | at most the locked die area; as released in 1.3 | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top); outline, pins and pin order as in 1.3 | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top); as in 1.3 | sign-off `goals`, `frozen` |
+| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters (360 spare cells) per partition, 18 (270) in the top; trial changes at partition and top routed with no marker, frozen base layers, DRC and LVS passed, proved equal to the RTL | 27 clusters (405) per partition, 20 (300) in the top; change stage not tried | `make spare-check`; `make LEVEL-eco-change ECO=eco/trial_LEVEL.eco`; trial sign-off |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.08%, top 0.12%; edge-fed: partition 0.09%, top 0.56% | every top strap fed: partition 0.07%, top 0.11%; edge-fed: partition 0.07%, top 0.72% | sign-off `ir`; `make edge-ir` |
-| Power, workload | none set | partition 19.28 mW, top 93.36 mW with four partitions | partition 35.66 mW, top 168.53 mW with four partitions | sign-off `power` |
-| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,286 (partition 17,524, top's own 13,190); placed without fill or diodes 106,330 | synthesized 93,889 (partition 19,752, top's own 14,881); placed without fill or diodes 119,176 | `make cell-count` |
+| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.07%, top 0.12% | every top strap fed: partition 0.10%, top 0.11% | sign-off `ir` |
+| Power, workload | none set | partition 19.85 mW, top 95.64 mW with four partitions | partition 36.49 mW, top 171.66 mW with four partitions | sign-off `power` |
+| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,282 (partition 17,524, top's own 13,186); placed without fill or diodes 107,072, of them 2,280 spare and tie cells | synthesized 93,868 (partition 19,752, top's own 14,860); placed without fill or diodes 120,768, of them 2,560 spare and tie cells | `make cell-count` |
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
 | Routed netlists against the RTL | proved equal | both levels proved | both levels proved | `make LEVEL-eq-final` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances | 212 IHP and 215 sky130 instances | `make remap-check` |
-| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.234 ns | worst 0.223 ns | `make clock-slew` |
+| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | MISSED: 0.254 ns at the core clock port's two loads at the top, slow corner; 0.194 ns elsewhere at most | worst 0.195 ns | `make clock-slew` |
+| Views against flat timing | within 10 ps | MISSED: the partition inputs read 17 to 18 ps worse through the views (the reset pin) | MISSED: the partition inputs read 15 to 16 ps worse through the views (the reset pin) | `make views-top` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations; density rules not run, no metal fill | the same | sign-off `drc`, `lvs`, `antenna` |
 
-The clock trees are measured by `make clock-report` on the signed-off
-layouts, at the slow corner. The core clock reaches the four-lane top's registers at 2.011 ns on
-average with 0.140 ns of skew and the four-lane partition's at 1.463 ns with
-0.146 ns, and the eight-lane grade's at 2.320 ns with 0.271 ns and 1.653 ns
-with 0.241 ns. The memories on the core clock lead their registers by 0.45
-to 0.58 ns at four lanes and by 0.49 to 0.61 ns at eight lanes
-(runs/2026-12-25_area_power_recovery.rst). Every SDC limits the slew at every
+The clock trees are measured by sign-off at the slow corner. The core
+clock reaches the four-lane top's registers at 2.130 ns with 0.198 ns of
+skew and the four-lane partition's at 1.452 ns with 0.163 ns, and the
+eight-lane top's at 2.289 ns with 0.181 ns and the eight-lane
+partition's at 1.491 ns with 0.175 ns. Every SDC limits the slew at every
 clock-path pin to 0.25 ns, and `make clock-slew`, part of `make signoff`,
-measures it at every pin of the trees at each corner and mode and fails
-where a pin is over.
+measures it at every pin of the trees at each corner and mode (func, shift
+and capture) and fails where a pin is over. The four-lane top's core clock
+port net, which runs down the empty channel to the tree's root and the
+memories' shared first buffer, is 4 ps over at the slow corner; sign-off's
+own clock and electrical checks pass there.
 
 ## Status
 
-Release 1.3 is commit b8aff0b, and both grades are signed off at both
-levels. A clean checkout of it gave SIGNOFF PASS at all four levels in
-`make signoff` and in `signoff run --release`, every own check of both
-grades passed, and `make handoff` built both hand-off sets
-(runs/2026-12-25_release_1.3.rst, which gives the checksums of both grades'
-GDS and netlists). Its layouts are those of the working build on which the
-figures above were recorded, byte for byte. Release 1.2 was commit b73043d
-(runs/2026-12-24_release_1.2.rst). doc/release_notes.rst lists every change
-since 1.2 with its reason and effect. The layout of release 1.3 adds 4.0%
-(four lanes) and 5.0% (eight lanes) fewer cells than that of 1.2, but the
-standard-cell area and the power at the workload stayed within 1% of 1.2's,
-and the outlines grew by 1.6% (partition) and 1.3% (top),
-because the growth that layout adds was taken as measured. Two points remain
-open for chip integration in both grades, as signoff/pending lists them.
-The chip must give the real supply feed points, against which the static
-drop is computed again, and the frame mark's definition must be agreed with
-the deinterleaver. The release notes list the other open points, among them
-the density rules, which were not run, and the surviving mutants, which are
-argued equivalent and not proved. doc/integration.rst gives the views,
-outline, power, clocks, resets, scan and port timing of both grades for
-placing the block on a chip, and how a chip selects a grade.
+This is release 1.4, and both grades are signed off at both levels by the
+sign-off command in the working build (runs/2026-12-25_spare_cells_eco.rst,
+30 and 31 checks at each grade). Its commit and the clean build of it are
+recorded in runs/2026-12-25_release_1.4.rst. Two own checks
+of `make signoff` fail, so `make signoff` exits 1: `make clock-slew` (the
+four-lane top's core clock port, 0.254 ns against 0.25 ns at two pins) and
+`make views-top` (the partitions' reset input reads up to 18 ps worse
+through the Liberty views than flat, against 10 ps; the views are
+pessimistic there). Both need new layouts: a first buffer for the clock at
+the top's north edge, and a port buffer at the partition's rst_n. Release
+1.3 was commit b8aff0b (runs/2026-12-25_release_1.3.rst).
+doc/release_notes.rst lists every change since 1.3 with its reason and
+effect.
+
+Every level carries spare cells in clusters of 15, fixed and tied off
+(specification, section 11), and each hand-off set lists them
+(`LEVEL.spares.csv`). `make LEVEL-eco-change ECO=FILE` wires a change file
+of connections into the spares of a routed level with an incremental route
+of the touched nets alone, and refuses any change of a cell
+(doc/integration.rst, section 10). The trial changes at the four-lane
+partition and top kept every cell and fill cell in place, routed with no
+marker, passed sign-off's frozen base layers, DRC and LVS and were proved
+equal to the RTL. Two points remain open for chip integration in both
+grades, as signoff/pending lists them. The chip must give the real supply
+feed points, against which the static drop is computed again, and the
+frame mark's definition must be agreed with the deinterleaver. The release
+notes list the other open points, among them the density rules, which were
+not run, and the surviving mutants, which are argued equivalent and not
+proved. doc/integration.rst gives the views, outline, power, clocks,
+resets, scan, port timing and spare cells of both grades for placing the
+block on a chip, and how a chip selects a grade.
 
 ## Building and testing
 
@@ -124,8 +139,11 @@ either target to one grade. `make edge-ir`, `make clock-report` and
 of every timing exception. `make correlate` compares the flow's timing of
 each routed level with its whole sign-off run by path group, and
 `make recovery-table RECOVERY_BEFORE=DIR` sets both grades' cells and
-sign-off figures against another build. `make help` lists the flow's
-targets.
+sign-off figures against another build. `make spare-check` lists and checks
+the spare cells, `make tree-depth` gives the stages of the reset and scan
+enable trees, and `make LEVEL-eco-change ECO=FILE` with
+`make LEVEL-eco-eq ECO=FILE` applies a metal-only change to a routed level
+and proves it. `make help` lists the flow's targets.
 
 Tools needed: the installed sign-off command `signoff` (its verdict
 SIGNOFF PASS alone means signed off), and the synthesis, layout, simulation
