@@ -374,7 +374,7 @@ and the top's figure includes its four partitions.
 ============================== ================ ================ ===============================
 Figure                         lanes4           lanes8           Run
 ============================== ================ ================ ===============================
-power, ``mlse_branch``         19.85 mW         36.49 mW         sign-off
+power, ``mlse_branch``         19.84 mW         36.49 mW         sign-off
 power, ``mlse_top``            95.64 mW         171.66 mW        sign-off
 drop over every top strap,     0.07% (0.84 mV)  0.10% (1.22 mV)  sign-off
 ``mlse_branch``

@@ -61,7 +61,7 @@ says otherwise.
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
 | Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.07%, top 0.12% | every top strap fed: partition 0.10%, top 0.11% | sign-off `ir` |
-| Power, workload | none set | partition 19.85 mW, top 95.64 mW with four partitions | partition 36.49 mW, top 171.66 mW with four partitions | sign-off `power` |
+| Power, workload | none set | partition 19.84 mW, top 95.64 mW with four partitions | partition 36.49 mW, top 171.66 mW with four partitions | sign-off `power` |
 | Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,282 (partition 17,524, top's own 13,186); placed without fill or diodes 107,072, of them 2,280 spare and tie cells | synthesized 93,868 (partition 19,752, top's own 14,860); placed without fill or diodes 120,768, of them 2,560 spare and tie cells | `make cell-count` |
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
