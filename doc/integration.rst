@@ -145,7 +145,7 @@ clock-cell map with the grade's counts (``remap_counts.rst``), a manifest
 (``MANIFEST.rst``) and ``SHA256SUMS``. The manifest gives every file with
 its grade, lane count and symbol period, its use, size and SHA-256, and the
 commit that built the set. The scripts of every stage are the repository
-itself, which the manifest points to. A set holds 30 files, 12 in each
+itself, which the manifest points to. A set holds 32 files, 13 in each
 level's folder. Chip integration needs the ``mlse_top`` files. The views of
 each level are given in the following table.
 
@@ -160,6 +160,8 @@ Liberty             ``LEVEL_slow.lib``,              timing model of the routed 
                     ``LEVEL_typ.lib``,               corner each, from that corner's own
                     ``LEVEL_fast.lib``               extraction, with clock insertion delays
 Netlist             ``LEVEL.v``                      routed level with its scan chains
+Spare cells         ``LEVEL.spares.csv``             every spare cell with its cluster, kind,
+                                                     cell, place and clock net (section 10)
 SPEF                ``LEVEL.slow_1p08V_125C.spef``,  sign-off's extraction of the routed
                     ``LEVEL.typ_1p20V_25C.spef``,    level at each RC corner: max RC, nominal,
                     ``LEVEL.fast_1p32V_m40C.spef``   min RC

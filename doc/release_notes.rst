@@ -10,8 +10,7 @@ MLSE Detector: Release Notes
 1 Release 1.4
 =============
 
-Release 1.4's commit and clean build are recorded in Run record: release
-1.4. It adds spare
+Release 1.4 is commit 85e313e (runs/2026-12-25_release_1.4.rst). It adds spare
 cells to both levels of both grades, inside the outlines and under the pins
 of release 1.3, and a stage that wires a fix into them in the metal layers
 alone. The reset and scan enable trees are built and sized anew, and the

@@ -40,3 +40,13 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-25,both_lanes8,clean signoff and hand-off,b8aff0b,0.282,0.0,0.051,0,0,,2026-12-25_release_1.3.rst
 2026-12-25,both,release,b8aff0b,0.357,0.0,0.053,0,0,,2026-12-25_release_1.3.rst
 2026-12-25,both_lanes8,release,b8aff0b,0.282,0.0,0.051,0,0,,2026-12-25_release_1.3.rst
+2026-12-25,mlse_branch,spare cells,b0a48b4,0.710,0.0,0.054,0,0,421650,2026-12-25_spare_cells_eco.rst
+2026-12-25,mlse_top,spare cells,b0a48b4,0.456,0.0,0.019,0,0,489638,2026-12-25_spare_cells_eco.rst
+2026-12-25,mlse_branch_lanes8,spare cells,b0a48b4,0.647,0.0,0.059,0,0,456215,2026-12-25_spare_cells_eco.rst
+2026-12-25,mlse_top_lanes8,spare cells,b0a48b4,0.103,0.0,0.065,0,0,541620,2026-12-25_spare_cells_eco.rst
+2026-12-25,mlse_branch,trial metal-only change,2d777ad,0.264,0.0,0.054,0,0,421650,2026-12-25_spare_cells_eco.rst
+2026-12-25,mlse_top,trial metal-only change,2d777ad,0.456,0.0,0.019,0,0,489638,2026-12-25_spare_cells_eco.rst
+2026-12-25,both,clean signoff and hand-off,85e313e,0.456,0.0,0.019,0,0,,2026-12-25_release_1.4.rst
+2026-12-25,both_lanes8,clean signoff and hand-off,85e313e,0.103,0.0,0.059,0,0,,2026-12-25_release_1.4.rst
+2026-12-25,both,release,85e313e,0.456,0.0,0.019,0,0,,2026-12-25_release_1.4.rst
+2026-12-25,both_lanes8,release,85e313e,0.103,0.0,0.059,0,0,,2026-12-25_release_1.4.rst

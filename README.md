@@ -86,10 +86,13 @@ own clock and electrical checks pass there.
 
 ## Status
 
-This is release 1.4, and both grades are signed off at both levels by the
-sign-off command in the working build (runs/2026-12-25_spare_cells_eco.rst,
-30 and 31 checks at each grade). Its commit and the clean build of it are
-recorded in runs/2026-12-25_release_1.4.rst. Two own checks
+Release 1.4 is commit 85e313e, and both grades are signed off at both
+levels by the sign-off command. A clean checkout of it gave SIGNOFF PASS at
+all four levels in `make signoff` and in `signoff run --release`, and
+`make handoff` built both hand-off sets (runs/2026-12-25_release_1.4.rst,
+which gives the checksums of both grades' GDS and netlists). Its layouts
+are those of the working build on which the figures above were recorded,
+byte for byte. Two own checks
 of `make signoff` fail, so `make signoff` exits 1: `make clock-slew` (the
 four-lane top's core clock port, 0.254 ns against 0.25 ns at two pins) and
 `make views-top` (the partitions' reset input reads up to 18 ps worse
