@@ -18,8 +18,21 @@ proc repair_design_ports {} { repair_design -case_ports }
 # of its own, so the moves are named instead. -few_cells keeps both passes
 # to the cells of the paths that miss: without it one missed output port
 # at the top resized 2,679 cells and rebuilt 600 buffers.
-proc size_setup {} { repair_timing -setup -setup_margin 0.0 -sequence size,swap -few_cells }
-proc buffer_setup {} { repair_timing -setup -setup_margin 0.0 -few_cells }
+#
+# The repair weighs each step's slack against its area; a level that sets
+# period_price pays that percent of area for 1 % of the period. At its
+# default, on the eight-lane top, it stopped 0.2 ns short of setup_margin.
+proc price_period {} {
+    if {[info exists ::period_price] && $::period_price ne ""} { set_opt_config -area_per_period $::period_price }
+}
+proc size_setup {} {
+    price_period
+    repair_timing -setup -setup_margin $::setup_margin -sequence size,swap -few_cells
+}
+proc buffer_setup {} {
+    price_period
+    repair_timing -setup -setup_margin $::setup_margin -few_cells
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree
