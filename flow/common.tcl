@@ -36,6 +36,7 @@ set cts_cluster_size 8
 # The memories' clocks lead the registers, which eases their address and
 # data hold and adds read time.
 set memory_lead   0.50
+set memory_leads  {}
 set memory_buffer sg13g2_buf_8
 set memory_step   0.10
 set memory_stages 8
@@ -44,6 +45,11 @@ set memory_stages 8
 # The flow reads the wires as sign-off does, so hold needs only the
 # residue of the two extractions' difference.
 set hold_margin 0.02
+
+# Setup slack that the repairs aim at, in ns. The repair else stops at
+# zero, and leaves the weak repeaters that the design repair chose for the
+# library's loose slew limit on paths that meet.
+set setup_margin 0.0
 
 # Percent of each capacitance limit kept in hand at global route, where
 # the routed wires still come out longer: a 300 fF limit was passed by
@@ -392,6 +398,7 @@ proc keep_trees {keep} {
 }
 
 set tree_slew  0.25
+set tree_free_span 200.0
 set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Worst slew at the loads of a tree net
@@ -454,31 +461,20 @@ proc size_trees {} {
         dict incr counts [[$inst getMaster] getName]
     }
 
-    # A port buffer ahead of a root is sized the same way, and its net kept.
-    foreach net $::tree_nets {
-        set root [dict get $drivers [$net getName]]
-        set feed [[$root findITerm A] getNet]
-        if {[lsearch -exact $::tree_nets $feed] >= 0} continue
-        set driver {}
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-        foreach size $tree_sizes {
-            if {[[$driver getMaster] getName] ne $size} { replace_cell [$driver getName] $size }
-            if {[tree_load_slew $feed] <= $tree_slew} break
-        }
-        $feed setDoNotTouch 1
-        dict incr counts [[$driver getMaster] getName]
-    }
     set_case_analysis 0 [get_ports scan_en]
     puts "trees: sized [join [lmap {size count} $counts { list $size $count }] {, }]"
 
-    # Each root's net spans the die, and only the repair's repeaters keep
-    # its crosstalk from flipping a reset, so it goes back to the repair.
+    # Each root's net spans the die, and so may a trunk's near the root;
+    # only the repair's repeaters keep their crosstalk from flipping a
+    # reset, so these go back to the repair: the root's net, and every net
+    # whose pins span more than tree_free_span.
     foreach net $::tree_nets {
         set root [dict get $drivers [$net getName]]
-        if {[lsearch -exact $::tree_nets [[$root findITerm A] getNet]] < 0} { $net setDoNotTouch 0 }
+        set box [$net getTermBBox]
+        set span [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+        if {[lsearch -exact $::tree_nets [[$root findITerm A] getNet]] < 0 || $span > $::tree_free_span} {
+            $net setDoNotTouch 0
+        }
     }
 }
 
@@ -590,6 +586,245 @@ proc build_fanout_trees {nets} {
     connect_supplies
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# An input whose net reaches reset or scan enable pins, through the trees or
+# other buffers, or reaches loads further than port_reach from its pin gets
+# its buffer at the pin. The net that the chip drives then ends at the pin,
+# where a block's timing view lumps it, and the long wire hangs on a driver
+# of the block's own, whose net the repair may buffer against crosstalk.
+# Clock ports get their first buffer with the clock tree.
+set port_reach  200.0
+set port_buffer sg13g2_buf_4
+set port_slew   0.25
+set port_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Ports that the constraints make clocks
+proc clock_ports {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+    }
+    return $names
+}
+
+# Whether a net reaches a reset or scan enable pin through buffers and
+# inverters alone
+proc reaches_tree_pins {net {depth 0}} {
+    global tree_pins
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] in $tree_pins} { return 1 }
+        set inst [$iterm getInst]
+        if {$depth >= 16 || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" &&
+                [reaches_tree_pins [$out getNet] [expr {$depth + 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Loads of a net, antenna diodes left out
+proc net_loads {net} {
+    global diode_cell
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+# The one buffer that a port's net holds, or nothing
+proc port_buffer_of {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::diode_cell} { lappend cells $inst }
+    }
+    if {[llength $cells] != 1} return
+    set inst [lindex $cells 0]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+    if {[string match fanout_tree_* [$inst getName]]} return
+    return $inst
+}
+
+# Place just inside the core at a port's pin, in microns
+proc pin_place {port} {
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [centre_of [list $port]] x y
+    set inset 2.0
+    list [expr {min(max($x, [microns [$core xMin]] + $inset), [microns [$core xMax]] - $inset)}] \
+         [expr {min(max($y, [microns [$core yMin]] + $inset), [microns [$core yMax]] - $inset)}]
+}
+
+proc pin_buffers {report_file} {
+    global port_reach port_buffer
+    set block  [ord::get_db_block]
+    set clocks [clock_ports]
+    set report [open $report_file w]
+    puts $report "# Generated by pin_buffers in flow/common.tcl"
+    puts $report "# Input ports with their buffer at the pin, and outputs with theirs by the driver:"
+    puts $report "# port, reason, reach from the pin to the farthest load or the driver, buffer"
+    set count 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getName] in $clocks} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set loads [net_loads $net]
+        if {![llength $loads]} continue
+
+        # Reach of the port's net, and of the buffer's net behind it
+        lassign [centre_of [list $port]] px py
+        set buffer [port_buffer_of $net]
+        set far $loads
+        if {$buffer ne ""} { set far [concat $loads [net_loads [[$buffer findITerm X] getNet]]] }
+        set reach 0.0
+        foreach iterm $far {
+            lassign [centre_of [list $iterm]] x y
+            set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+        }
+        set probe [expr {$buffer ne "" ? [[$buffer findITerm X] getNet] : $net}]
+        if {[reaches_tree_pins $probe]} {
+            set why "reset or scan enable"
+        } elseif {$reach > $port_reach} {
+            set why "far"
+        } else {
+            continue
+        }
+
+        lassign [pin_place $port] x y
+        if {$buffer eq ""} {
+            set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            insert_buffer -buffer_cell $port_buffer -load_pins $pins \
+                -buffer_name pin_buffer_${count}_ -net_name pin_buffer_${count}_ -location [list $x $y]
+            set buffer [port_buffer_of $net]
+            if {$buffer eq ""} { error "ports: no buffer on [$port getName] after insertion" }
+        } else {
+            $buffer setLocation [dbu $x] [dbu $y]
+            $buffer setPlacementStatus PLACED
+        }
+        puts $report [format "%-16s %-22s %8.1f um  %s" [$port getName] $why $reach [$buffer getName]]
+        incr count
+    }
+
+    # An output's buffer stands by the cell that drives it where the pin is
+    # further than port_reach away, and drives the wire to the pin with the
+    # size that size_port_buffers gives it. At the pin, the wire to it hung
+    # on chains of weak repeaters that the repair left once slack was met.
+    set moved 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT"} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set buffer [port_buffer_of $net]
+        if {$buffer eq ""} continue
+        # Buffers that the placer's repair strung ahead of it go, where
+        # each drives the next alone, so that it stands by the logic.
+        set chain {}
+        set feed [[$buffer findITerm A] getNet]
+        while {[llength [net_loads $feed]] == 1} {
+            set driver {}
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || [$driver isDoNotTouch] || [string match fanout_tree_* [$driver getName]] ||
+                ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            lappend chain [$driver getName]
+            set feed [[$driver findITerm A] getNet]
+        }
+        set driver {}
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [centre_of [list $port]] px py
+        lassign [centre_of [list $driver]] x y
+        set reach [expr {abs($x - $px) + abs($y - $py)}]
+        if {$reach <= $port_reach} continue
+        if {[llength $chain]} { remove_buffers [get_cells $chain] }
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        puts $report [format "%-16s %-22s %8.1f um  %s, %d buffers ahead removed" [$port getName] \
+            "output, by its driver" $reach [$buffer getName] [llength $chain]]
+        incr moved
+    }
+    close $report
+    connect_supplies
+    puts "ports: $count input buffers at their pins, $moved output buffers by their drivers"
+}
+
+# Every port buffer takes the least drive that keeps the slew at its far
+# end under port_slew: at the loads of an input's buffer, at an output's
+# pin. The repairs leave port buffers alone, and the output buffers stand
+# by the logic, so their drive is chosen here. Ports held by case analysis
+# are freed meanwhile, which else have no wires in the estimate.
+proc size_port_buffers {} {
+    global port_slew port_sizes
+    set cased {}
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} { lappend cased [list [get_full_name $port] $value] }
+    }
+    foreach entry $cased { unset_case_analysis [get_ports [lindex $entry 0]] }
+    estimate_parasitics -placement
+
+    set clocks [clock_ports]
+    set counts [dict create]
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ni {INPUT OUTPUT} || [$port getName] in $clocks} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set buffer [port_buffer_of $net]
+        if {$buffer eq ""} continue
+        foreach size $port_sizes {
+            if {[[$buffer getMaster] getName] ne $size} { replace_cell [$buffer getName] $size }
+            if {[$port getIoType] eq "INPUT"} {
+                set slew [tree_load_slew [[$buffer findITerm X] getNet]]
+            } else {
+                set slew [get_property [get_ports [$port getName]] slew_max]
+            }
+            if {$slew <= $port_slew} break
+        }
+        dict incr counts [[$buffer getMaster] getName]
+    }
+    foreach entry $cased { set_case_analysis [lindex $entry 1] [get_ports [lindex $entry 0]] }
+    puts "ports: sized [join [lmap {size count} $counts { list $size $count }] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+# The design repair picks each repeater for the library's slew limit, which
+# on data is loose, and the setup repair leaves them on paths that meet:
+# on the eight-lane top two max_length repeaters of the smallest drive
+# gave slews of 0.56 and 0.66 ns on the core clock's worst path. Every
+# buffer that the repairs may change takes at least the drive that keeps
+# the slew at its loads under repeater_slew.
+set repeater_slew 0.30
+
+proc size_repeaters {} {
+    global repeater_slew port_sizes
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || [$inst isFixed]} continue
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $port_sizes $master] < 0} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [$out getSigType] eq "CLOCK" || [$out isDoNotTouch]} continue
+        if {[tree_load_slew $out] <= $repeater_slew} continue
+        foreach size [lrange $port_sizes [expr {[lsearch -exact $port_sizes $master] + 1}] end] {
+            replace_cell [$inst getName] $size
+            if {[tree_load_slew $out] <= $repeater_slew} break
+        }
+        dict incr counts "$master to [[$inst getMaster] getName]"
+    }
+    puts "repeaters: [join [lmap {change count} $counts { list $change $count }] {, }]"
+}
+
 # Flip-flops by master, as the scan swap left them
 proc scan_flops {} {
     global scan_twins
@@ -659,6 +894,13 @@ proc register_latency {clock corner} {
         incr count
     }
     expr {$total / $count}
+}
+
+# Lead of a clock's memories over its registers: the level's own for that
+# clock, or memory_lead
+proc lead_of {clock} {
+    if {[dict exists $::memory_leads $clock]} { return [dict get $::memory_leads $clock] }
+    return $::memory_lead
 }
 
 proc clock_of_port {port} {
@@ -734,13 +976,14 @@ proc route_markers {report} {
 # reads them. It sizes first, and buffers only where sizing left a miss.
 # Repairs of met paths, which the repair also makes for a margin of its
 # own, had added about a thousand buffers to each level.
-proc size_setup {} { repair_timing -setup -setup_margin 0.0 -skip_buffering }
-proc buffer_setup {} { repair_timing -setup -setup_margin 0.0 }
+proc size_setup {} { repair_timing -setup -setup_margin $::setup_margin -skip_buffering }
+proc buffer_setup {} { repair_timing -setup -setup_margin $::setup_margin }
 
+# Where a level sets setup_margin, the repair runs on the paths under it.
 proc repair_setup {} {
-    if {[sta::worst_slack_cmd max] >= 0} return
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::setup_margin} return
     size_setup
-    if {[sta::worst_slack_cmd max] < 0} buffer_setup
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::setup_margin} buffer_setup
 }
 
 # Repair of a routed level, which reroute routes and extracts again

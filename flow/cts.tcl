@@ -87,8 +87,8 @@ proc way_points {from to} {
 # a clock port hang behind one such buffer, so that the port's net has two
 # loads. Repeaters follow at most memory_hop apart, because one buffer on
 # the whole way left up to 0.36 ns of slew at its far end. The other stages
-# stand beside the memory, one at a time until its clock arrives
-# memory_lead ahead of the registers' mean at the slow corner, and every
+# stand beside the memory, one at a time until its clock arrives its
+# clock's lead ahead of the registers' mean at the slow corner, and every
 # branch has at least one there.
 if {![info exists memory_port_buffer]} { set memory_port_buffer {} }
 
@@ -124,7 +124,7 @@ dict for {key pins} $branches {
     set inst   [$block findInst $name]
     set net    [$block findNet $net_name]
     set clock  [clock_of_port [[lindex [$net getBTerms] 0] getName]]
-    set target [expr {[register_latency $clock slow] - $memory_lead}]
+    set target [expr {[register_latency $clock slow] - [lead_of $clock]}]
     set iterms [lmap pin $pins { $inst findITerm $pin }]
     foreach iterm $iterms {
         if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
@@ -165,7 +165,7 @@ dict for {key pins} $branches {
 # ----------------------------------------------------------------------------
 # A clock whose register tree is shallower than two branch stages gets a
 # chain of buffers at the root of that tree, one at a time until its latest
-# memory leads the registers by memory_lead at the slow corner. Its other
+# memory leads the registers by its clock's lead at the slow corner. Its other
 # memories then get stages beside them as in the first pass.
 if {![info exists root_delay_clocks]} { set root_delay_clocks {} }
 foreach clock $root_delay_clocks {
@@ -185,7 +185,7 @@ foreach clock $root_delay_clocks {
         set latest [tcl::mathfunc::max {*}[lmap record [dict values $members] {
             pin_latency [lindex $record 2 0] slow }]]
         set registers [register_latency $clock slow]
-        if {$registers - $latest >= $memory_lead - $memory_step / 2} break
+        if {$registers - $latest >= [lead_of $clock] - $memory_step / 2} break
         if {$stages >= $memory_stages} break
         insert_buffer -buffer_cell $memory_buffer -load_pins $roots \
             -buffer_name clk_root_${clock}_${stages}_ -net_name clk_root_${clock}_${stages}_ \
@@ -196,7 +196,7 @@ foreach clock $root_delay_clocks {
     puts $report [format "%-48s %-6s %2d stages, registers at %.3f ns" \
         "register tree" $clock $stages $registers]
 
-    set target [expr {$registers - $memory_lead}]
+    set target [expr {$registers - [lead_of $clock]}]
     dict for {index record} $members {
         lassign $record name - loads iterms stages along
         set latency [pin_latency [lindex $loads 0] slow]
@@ -211,6 +211,37 @@ foreach clock $root_delay_clocks {
         puts $report [format "%-48s %-6s %2d stages, %d on the way, %.3f ns against %.3f" \
             $name $clock $stages $along $latency $target]
     }
+}
+
+# ----------------------------------------------------------------------------
+# First clock buffers
+# ----------------------------------------------------------------------------
+# Each clock port drives one buffer at its pin, ahead of the register tree,
+# the memory branches and the root delays alike, so that it adds the same
+# delay to every sink. The chip's driver then sees one load by the pin, and
+# the wire to the tree hangs on a driver of the level's own, which takes the
+# least drive that keeps the slew at its loads under cts_slew_limit.
+set first_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_index 0
+foreach name [clock_ports] {
+    set port  [$block findBTerm $name]
+    set loads [lmap iterm [net_loads [$port getNet]] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell [lindex $first_sizes 0] -load_pins $loads \
+        -buffer_name clk_port_${port_index}_ -net_name clk_port_${port_index}_ \
+        -location [pin_place $port]
+    set first [lindex [net_loads [$port getNet]] 0]
+    set inst  [$first getInst]
+    estimate_parasitics -placement
+    foreach size $first_sizes {
+        if {[[$inst getMaster] getName] ne $size} { replace_cell [$inst getName] $size }
+        estimate_parasitics -placement
+        if {[tree_load_slew [[$inst findITerm X] getNet]] <= $cts_slew_limit} break
+    }
+    puts $report [format "%-48s %-6s %s, %d loads, slew %.3f ns at them" "first buffer [$inst getName]" \
+        [clock_of_port $name] [[$inst getMaster] getName] [llength $loads] \
+        [tree_load_slew [[$inst findITerm X] getNet]]]
+    incr port_index
 }
 close $report
 

@@ -45,49 +45,65 @@ proc reroute {} {
 }
 
 
-extract $spef
-note_slacks routed
-
 # ----------------------------------------------------------------------------
 # Memory clock lead
 # ----------------------------------------------------------------------------
 # The branches were cut to length on estimated wires. A branch whose lead
-# on extracted wires is off by more than memory_step loses or gains the
-# stages that bring it nearest memory_lead. It keeps its first stage, at
-# the port, and one beside the memory, and new stages stand beside the
-# memory.
-set branches {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clk_memory_(\d+)_(\d+)_} [$inst getName] -> branch stage]} {
-        dict set branches $branch $stage $inst
+# on extracted wires is off its clock's by more than memory_step loses or
+# gains the stages that bring it nearest. It keeps its first stage, at the
+# root, and one beside the memory, and new stages stand beside the memory.
+# A stage beside the memory drives only its short wire, so its own delay,
+# not the branch's mean, prices each stage; the leads are read again once
+# the change is routed and extracted, and a second round takes what is left.
+proc memory_branches {} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_memory_(\d+)_(\d+)_} [$inst getName] -> branch stage]} {
+            dict set branches $branch $stage $inst
+        }
     }
+    return $branches
 }
 
-set edits {}
-dict for {branch stages} $branches {
-    set chain [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
-    set last  [lindex $chain end]
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$last getName]/X]] -filter "direction == input"]
-    set root  [[[lindex $chain 0] findITerm A] getNet]
+proc branch_clock {first} {
+    set root [[$first findITerm A] getNet]
     while {![llength [$root getBTerms]]} {
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} { set root [[[$iterm getInst] findITerm A] getNet] }
         }
     }
-    set clock [clock_of_port [[lindex [$root getBTerms] 0] getName]]
-    set start [pin_latency [get_pins [[lindex $chain 0] getName]/A] slow]
-    set end   [pin_latency [lindex $loads 0] slow]
-    set stage [expr {($end - $start) / [llength $chain]}]
-    set lead  [expr {[register_latency $clock slow] - $end}]
-    set count [expr {int(round(($lead - $memory_lead) / $stage))}]
-    if {abs($lead - $memory_lead) <= $memory_step} { set count 0 }
-    set count [expr {max($count, 2 - [llength $chain])}]
-    note [format "branch %s: %d stages of %.3f ns, lead %.3f ns, %+d stages" \
-        $branch [llength $chain] $stage $lead $count]
-    if {$count} { dict set edits $branch [list $count $chain $loads] }
+    clock_of_port [[lindex [$root getBTerms] 0] getName]
 }
 
-if {[dict size $edits]} {
+# Edits that bring each branch nearest its lead, and a note of each
+proc lead_edits {when} {
+    global memory_step
+    set edits {}
+    dict for {branch stages} [memory_branches] {
+        set chain [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
+        set last  [lindex $chain end]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$last getName]/X]] -filter "direction == input"]
+        set clock [branch_clock [lindex $chain 0]]
+        set end   [pin_latency [lindex $loads 0] slow]
+        set stage [expr {max(0.05, $end - [pin_latency [get_pins [$last getName]/A] slow])}]
+        set lead  [expr {[register_latency $clock slow] - $end}]
+        set aim   [lead_of $clock]
+        set count [expr {int(round(($lead - $aim) / $stage))}]
+        if {abs($lead - $aim) <= $memory_step} { set count 0 }
+        set count [expr {max($count, 2 - [llength $chain])}]
+        note [format "%-10s branch %s (%s): %d stages, the last %.3f ns, lead %.3f ns against %.2f, %+d stages" \
+            $when $branch $clock [llength $chain] $stage $lead $aim $count]
+        if {$count} { dict set edits $branch [list $count $chain $loads] }
+    }
+    return $edits
+}
+
+extract $spef
+note_slacks routed
+
+for {set round 1} {$round <= 2} {incr round} {
+    set edits [lead_edits "lead $round"]
+    if {![dict size $edits]} break
     remove_fillers
     global_route -start_incremental
     dict for {branch edit} $edits {
@@ -109,8 +125,9 @@ if {[dict size $edits]} {
         }
     }
     reroute
-    note_slacks "lead set"
+    note_slacks "lead set $round"
 }
+lead_edits "lead now"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -53,6 +53,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
 share_ties
+size_repeaters
 repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -77,6 +77,13 @@ set sync_first_stage {*.stage\[0\]*}
 # ----------------------------------------------------------------------------
 set place_density 0.60
 
+# The core clock's paths across the band met by 0.19 to 0.34 ns behind
+# repeaters of the smallest drive (slews up to 0.66 ns), which the repair
+# had left on met paths. The repair aims at 0.6 ns, and may pay 10 % of
+# area for 1 % of the period on the way.
+set setup_margin 0.6
+set period_price 10
+
 # Units that get spare clusters of their own, with their count
 set spare_units {u_ahb_regs 2 u_config_cdc 2 u_sequencer 2 u_decision_queue 2}
 
@@ -98,16 +105,15 @@ set cts_slew_limit 0.18
 # corner on the router's extraction.
 set memory_hop 900.0
 
-# The clock ports' wires come down a channel that holds no cells, and the
-# chip's driver sees every load at their far end. One first buffer for all
-# memory branches of a port keeps that end near the slew of a port with one
-# load; a buffer for each branch left the core clock's port at 0.257 ns.
-set memory_port_buffer sg13g2_buf_4
-
 # The sample buffer's memories are written on fe_clk, whose register tree
 # is shallower than their branches. Its root is delayed so that they lead
 # its registers as the core's memories lead theirs.
 set root_delay_clocks {fe_clk}
+
+# The sample buffer's write side has over 12 ns of setup in hand, and its
+# hold at the fast corner was 0.019 ns with a lead of 0.53 to 0.57 ns at the
+# slow one, so these memories lead further.
+set memory_leads {fe_clk 0.75}
 
 # ----------------------------------------------------------------------------
 # Routing

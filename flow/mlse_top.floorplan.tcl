@@ -74,16 +74,22 @@ foreach {name orient} $partition_orients {
     $inst setPlacementStatus FIRM
 }
 
-# The strip along the north edge and the channels between the partitions
-# carry the fabric's wires and hold no cells.
+# The strip along the north edge and the south channel carry the fabric's
+# wires and hold no cells. The north channel holds none of the placer's
+# own: the north edge's input buffers stand at its top, and the repair's
+# repeaters on its long wires where the repair puts them. With the whole
+# channel closed, those repeaters could stand only at its two ends, and the
+# chains on the reset and port nets ran up and down it up to three times.
 set channel_x0 [expr {$west_x + $part_w}]
 set channel_x1 $east_x
 foreach box [list \
-    [list $channel_x0 $band_y1 $channel_x1 $die_h] \
     [list $channel_x0 0 $channel_x1 $band_y0] \
-    [list 0 [expr {$north_y + $part_h}] $die_w $die_h]] {
+    [list 0 [expr {$north_y + $part_h}] $channel_x0 $die_h] \
+    [list $channel_x1 [expr {$north_y + $part_h}] $die_w $die_h]] {
     odb::dbBlockage_create $block {*}[lmap value $box { dbu $value }]
 }
+set channel [odb::dbBlockage_create $block {*}[lmap value [list $channel_x0 $band_y1 $channel_x1 $die_h] { dbu $value }]]
+$channel setSoft
 
 # ----------------------------------------------------------------------------
 # Band memories

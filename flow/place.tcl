@@ -4,14 +4,9 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/spare_cells.tcl
 load_stage 5_stitch
 set_layers
 set_dont_use $dont_use
-
-# Spare clusters go in first, fixed, so that the placer spreads the logic
-# around them.
-insert_spare_cells $build/reports/spare_cells.txt
 
 # The reset and scan enable nets get trees ahead of the placer, whose own
 # buffering made them long chains, and new ones on the placed registers.
@@ -35,9 +30,12 @@ keep_trees 1
 estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own, which sign-off asks
-# for and which keeps the outside load off the logic.
+# for and which keeps the outside load off the logic. Inputs whose nets run
+# far or into the trees have it at the pin.
 buffer_ports
+pin_buffers $build/reports/pin_buffers.txt
 size_trees
+size_port_buffers
 
 # Later repairs could hang logic on a port's own net beside its buffer, or
 # take the buffer out, which sign-off fails.
@@ -47,6 +45,7 @@ keep_port_buffers 1
 # their nets are only buffered when asked for.
 repair_design_ports
 share_ties
+size_repeaters
 repair_setup
 detailed_placement
 check_placement

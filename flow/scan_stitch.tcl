@@ -4,9 +4,14 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/spare_cells.tcl
 load_stage 4_gplace
 
 set block [ord::get_db_block]
+
+# Spare clusters go in first, fixed, so that the placer spreads the logic
+# around them, and their flip-flops join the chains of their clocks.
+insert_spare_cells $build/reports/spare_cells.txt
 
 proc port_net {name} {
     set block [ord::get_db_block]

@@ -34,7 +34,14 @@ set spare_bin_fill    0.25
 set spare_gap         10.0
 set spare_neighbours  64
 
-# Tied high; every other input but the clock is tied low
+# A spare flip-flop's reset and scan enable pins join the nets that its
+# clock domain's registers beside the cluster use, and so hang on a leaf of
+# those trees once they are built; its scan input joins a chain when the
+# chains are stitched. The reset is tied high only where no register near
+# by has one. Every other input but the clock is tied low.
+set spare_reset_pin   RESET_B
+set spare_enable_pin  SCE
+set spare_scan_pin    SCD
 set spare_high_pins   {RESET_B}
 set spare_clock_pin   CLK
 set spare_tie_fanout  8
@@ -59,6 +66,25 @@ proc spare_blocked {x y boxes} {
     return 0
 }
 
+# Whether a net is held by a tie cell
+proc spare_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Most common net among pins, ties and open pins left out
+proc spare_common_net {iterms} {
+    set counts [dict create]
+    foreach iterm $iterms {
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [spare_tied $net]} continue
+        dict incr counts [$net getName]
+    }
+    if {![dict size $counts]} return
+    lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0
+}
+
 # Registers' clock domains: the port that a clock pin reaches through
 # clock gates, before the tree is built
 proc spare_domain_of {net {depth 0}} {
@@ -80,7 +106,7 @@ proc spare_domain_of {net {depth 0}} {
 proc insert_spare_cells {report_file} {
     global spare_kinds spare_per_cluster spare_share spare_margin spare_rows spare_bin \
         spare_bin_fill spare_gap spare_neighbours spare_high_pins spare_clock_pin \
-        spare_tie_fanout spare_units
+        spare_tie_fanout spare_units spare_reset_pin spare_enable_pin spare_scan_pin
 
     set block  [ord::get_db_block]
     set db     [ord::get_db]
@@ -124,6 +150,11 @@ proc insert_spare_cells {report_file} {
         }
     }
     set clusters [expr {int(ceil($spare_share * [llength $cells] / double($spare_per_cluster)))}]
+
+    # The scan enable net that most registers use
+    set enable_name [spare_common_net [lmap reg $registers { [lindex $reg 0] findITerm $spare_enable_pin }]]
+    if {$enable_name eq ""} { error "spares: no register has a scan enable net" }
+    set enable_net [$block findNet $enable_name]
 
     # Standard-cell area, in bins
     set bins [dict create]
@@ -269,7 +300,7 @@ proc insert_spare_cells {report_file} {
     # the cluster sits amid a crossing
     set report [open $report_file w]
     puts $report "# Spare cells: $clusters clusters of $spare_per_cluster, [expr {$clusters * $spare_per_cluster}] cells, for [llength $cells] synthesized cells"
-    puts $report [format "%-8s %9s %9s  %-18s %s" cluster x y placed_for flip-flop_clocks]
+    puts $report [format "%-8s %9s %9s  %-18s %-14s %s" cluster x y placed_for flip-flop_clocks flip-flop_resets]
     set row_keys [lsort -integer [dict keys $rows]]
     set cluster_domains {}
     foreach spot $placed {
@@ -307,10 +338,27 @@ proc insert_spare_cells {report_file} {
         lset cluster_domains $best [list $domain $domain]
     }
 
+    # Reset of each cluster's flip-flops: the net that most registers of
+    # their domain nearest the cluster have on their reset pins
+    set cluster_resets {}
+    foreach spot $placed domains $cluster_domains {
+        lassign $spot x0 start box
+        set cx [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+        set cy [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+        set resets {}
+        foreach domain $domains {
+            set pool [lmap reg $registers { expr {[lindex $reg 3] eq $domain ? $reg : [continue]} }]
+            set near [lrange [lsort -real -index 4 [lmap reg $pool {
+                list {*}$reg [expr {hypot([lindex $reg 1] - $cx, [lindex $reg 2] - $cy)}] }]] 0 $spare_neighbours-1]
+            lappend resets [spare_common_net [lmap reg $near { [lindex $reg 0] findITerm $spare_reset_pin }]]
+        }
+        lappend cluster_resets $resets
+    }
+
     # Cells, ties and clocks
     set index 0
     set total 0
-    foreach spot $placed domains $cluster_domains {
+    foreach spot $placed domains $cluster_domains resets $cluster_resets {
         lassign $spot x0 start box role
         set name [format c%02d $index]
         set insts {}
@@ -321,13 +369,25 @@ proc insert_spare_cells {report_file} {
         }
         set lows {}
         set highs {}
+        set flop 0
         foreach inst $insts {
+            set is_flop [expr {[$inst findITerm $spare_clock_pin] ne "NULL"}]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq $spare_clock_pin} continue
-                if {$pin in $spare_high_pins} { lappend highs $iterm } else { lappend lows $iterm }
+                if {$is_flop && $pin eq $spare_scan_pin} continue
+                if {$is_flop && $pin eq $spare_enable_pin} {
+                    $iterm connect $enable_net
+                } elseif {$is_flop && $pin eq $spare_reset_pin && [lindex $resets $flop] ne ""} {
+                    $iterm connect [$block findNet [lindex $resets $flop]]
+                } elseif {$pin in $spare_high_pins} {
+                    lappend highs $iterm
+                } else {
+                    lappend lows $iterm
+                }
             }
+            if {$is_flop} { incr flop }
         }
         set ties {}
         foreach {kind master pins} [list lo $tie_lo $lows hi $tie_hi $highs] {
@@ -380,8 +440,9 @@ proc insert_spare_cells {report_file} {
         }
         foreach tie $ties { $tie setDoNotTouch 1 }
         incr total [llength $insts]
-        puts $report [format "%-8s %9.1f %9.1f  %-18s %s" $name [expr {[lindex $box 0] + ([lindex $box 2] - [lindex $box 0]) / 2}] \
-            [expr {([lindex $box 1] + [lindex $box 3]) / 2}] $role [join $domains " "]]
+        puts $report [format "%-8s %9.1f %9.1f  %-18s %-14s %s" $name [expr {[lindex $box 0] + ([lindex $box 2] - [lindex $box 0]) / 2}] \
+            [expr {([lindex $box 1] + [lindex $box 3]) / 2}] $role [join $domains " "] \
+            [join [lmap reset $resets { expr {$reset eq "" ? "tied" : $reset} }] " "]]
         incr index
     }
     close $report
