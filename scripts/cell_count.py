@@ -10,11 +10,11 @@ import sys
 
 # Cells that layout adds, by the name prefix that each step gives them
 ADDED = [
-    ("clock tree",        r"(clkbuf_|clkload|clk_memory_|clk_root_)"),
+    ("clock tree",        r"(clkbuf_|clkload|clk_memory_|clk_root_|clk_port_)"),
     ("hold buffers",      r"hold\d"),
     ("fanout trees",      r"fanout_tree_\d"),
     ("repair buffers",    r"(rebuffer|remap|fanout|load_slew|max_cap|max_length|split|wire)\d"),
-    ("port buffers",      r"(input|output|port)\d"),
+    ("port buffers",      r"((input|output|port)\d|pin_buffer_)"),
     ("spare cells",       r"spare_c\d+_"),
     ("antenna diodes",    r"(port_diode_|ANTENNA_)"),
     ("fill",              r"FILLER_"),
