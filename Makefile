@@ -476,9 +476,15 @@ report-cases:
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Every spare cell of a routed level is fixed, with its inputs on its own
-# cluster's ties or its clock on a clock net and its outputs open. The
-# list goes to the hand-off set.
+# Every spare cell of a routed level is fixed. A spare gate has its inputs
+# on its own cluster's ties and its outputs open. A spare flip-flop has D
+# tied low in its cluster and CLK on a clock net that comes from a port.
+# RESET_B is on a leaf of a fanout_tree buffer with at most 8 loads, among
+# them a register of the same clock port, and SCE on a leaf of the scan
+# enable tree. SCD comes from a register's Q or a scan_in port and Q reaches
+# a register's SCD or a scan_out port, through buffers and delay cells
+# only. Any DEF statement that cannot be read is a fault. The list goes to
+# the hand-off set.
 SPARES := $(BUILD)/checks/spares
 
 .PHONY: spare-check
