@@ -37,14 +37,16 @@ crosstalk_lines = for level in mlse_branch mlse_top; do for stage in $(STAGES); 
 # ----------------------------------------------------------------------------
 # CROSSTALK_BUILDS holds NAME=DIR pairs, each a build laid out like build/
 # with its eight-lane grade in DIR/lanes8. A missing log fails the table.
+# A table that fails is kept with its faults at the head.
 .PHONY: crosstalk-table
 crosstalk-table:
 	@mkdir -p $(dir $(CROSSTALK_TABLE))
+	@rm -f $(CROSSTALK_TABLE)
 	@{ $(foreach pair,$(CROSSTALK_BUILDS),\
 	  $(call crosstalk_lines,$(firstword $(subst =, ,$(pair))),lanes4,$(lastword $(subst =, ,$(pair)))); \
 	  $(call crosstalk_lines,$(firstword $(subst =, ,$(pair))),lanes8,$(lastword $(subst =, ,$(pair)))/lanes8);) } \
 	  | $(PYTHON) scripts/crosstalk_table.py $(addprefix --build ,$(CROSSTALK_BUILDS)) \
-	    --stages "$(STAGES)" -o $(CROSSTALK_TABLE) || { rm -f $(CROSSTALK_TABLE); exit 1; }
+	    --stages "$(STAGES)" -o $(CROSSTALK_TABLE)
 
 # ----------------------------------------------------------------------------
 # Checker cases
