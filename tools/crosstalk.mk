@@ -26,10 +26,13 @@ crosstalk_awk = function clear() { found = "-"; left = "-"; net = "-"; figure = 
     /^\[INFO LPN-0001\] / { clear() } \
     END { if (held) print FILENAME ": RSZ-9970 or RSZ-9971 after the last timing line" }
 
+# $(1) build name, $(2) level, $(3) grade, $(4) stage, $(5) log
+crosstalk_read = awk -v build=$(1) -v level=$(2) -v grade=$(3) -v stage=$(4) '$(crosstalk_awk)' $(5)
+
 # $(1) build name, $(2) grade, $(3) folder of the grade
 crosstalk_lines = for level in mlse_branch mlse_top; do for stage in $(STAGES); do \
       log=$(3)/$$level/logs/$$stage.log; [ -f $$log ] || continue; \
-      awk -v build=$(1) -v level=$$level -v grade=$(2) -v stage=$$stage '$(crosstalk_awk)' $$log; \
+      $(call crosstalk_read,$(1),$$level,$(2),$$stage,$$log); \
     done; done
 
 # ----------------------------------------------------------------------------
@@ -58,4 +61,24 @@ crosstalk-cases:
 	$(call run_cases,$(wildcard tests/cases/crosstalk_*),$(PYTHON) scripts/crosstalk_table.py \
 	  --build case=$$case --stages "6_place 8_groute" --lines $$case/lines.txt -o /dev/null)
 
-report-cases: crosstalk-cases
+# The excerpt holds three repair_design calls, with both messages, with
+# RSZ-9971 alone and with neither, and a repair_timing call. It must give
+# exactly the lines below, and a copy whose RSZ-9971 reads otherwise must
+# have all three of them passed on as they stand.
+CROSSTALK_EXCERPT       := tools/crosstalk_excerpt.log
+CROSSTALK_EXCERPT_LINES := "x mlse_branch lanes4 6_place 1 1 rst_n 0.74" \
+                           "x mlse_branch lanes4 6_place - 1 rst_n 0.66" \
+                           "x mlse_branch lanes4 6_place - - - -"
+
+.PHONY: crosstalk-excerpt
+crosstalk-excerpt:
+	@mkdir -p $(CHECKS)/cases
+	@$(call crosstalk_read,x,mlse_branch,lanes4,6_place,$(CROSSTALK_EXCERPT)) > $(CHECKS)/cases/crosstalk_excerpt.lines
+	printf '%s\n' $(CROSSTALK_EXCERPT_LINES) | diff - $(CHECKS)/cases/crosstalk_excerpt.lines
+	sed 's/ of the supply\./ of the supply,/' $(CROSSTALK_EXCERPT) > $(CHECKS)/cases/crosstalk_changed.log
+	@$(call crosstalk_read,x,mlse_branch,lanes4,6_place,$(CHECKS)/cases/crosstalk_changed.log) > $(CHECKS)/cases/crosstalk_changed.lines
+	@passed=$$(grep -c '^$(CHECKS)/cases/crosstalk_changed.log:[0-9]*: \[WARNING RSZ-9971\]' $(CHECKS)/cases/crosstalk_changed.lines); \
+	[ "$$passed" -eq 3 ] || { echo "crosstalk-excerpt: $$passed of 3 changed messages passed on"; exit 1; }; \
+	echo "crosstalk-excerpt: read as it must"
+
+report-cases: crosstalk-cases crosstalk-excerpt
