@@ -9,10 +9,14 @@ CROSSTALK_TABLE  ?= build/checks/crosstalk.rst
 # ----------------------------------------------------------------------------
 # Messages of repair_design
 # ----------------------------------------------------------------------------
-# Each repair_design call ends with its timing line (LPN-0001), and the
-# RSZ-9970 and RSZ-9971 messages before it belong to that call. Those that
-# repair_timing prints are dropped at its own timing line. Either message
-# can be missing from a call, so each one missing is written as a dash.
+# Each repair_design or repair_timing call ends with its timing line
+# (LPN-0001), and the RSZ-9970 and RSZ-9971 messages before it belong to
+# that call. Every repair_design call gives a line, and a repair_timing
+# call one where it printed either message. RSZ-9970 is printed only where
+# the estimate found nets and RSZ-9971 only where the repair left some, as
+# the four releases' logs show (1.3's 8_groute printed RSZ-9970 alone, and
+# calls that found none print neither), so a missing message is written as
+# a dash and stands for none.
 # A message that does not read as expected, or one left without its
 # timing line, is passed on as it stands, so that the table fails on it.
 CROSSTALK_FOUND := /^\[INFO RSZ-9970\] Found [0-9]+ net\(s\) ahead of set or reset pins or into blocks that switching neighbours could flip\.$$/
@@ -23,6 +27,7 @@ crosstalk_awk = function clear() { found = "-"; left = "-"; net = "-"; figure = 
     /RSZ-9970\]/ { if ($$0 ~ $(CROSSTALK_FOUND) && found == "-") { found = $$4; held = 1 } else print FILENAME ":" FNR ": " $$0; next } \
     /RSZ-9971\]/ { if ($$0 ~ $(CROSSTALK_LEFT) && left == "-") { left = $$7; net = $$15; figure = $$19; held = 1 } else print FILENAME ":" FNR ": " $$0; next } \
     /^\[INFO LPN-0001\] repair_design: wall / { print build, level, grade, stage, found, left, net, figure; clear(); next } \
+    /^\[INFO LPN-0001\] repair_timing: wall / { if (held) print build, level, grade, stage, found, left, net, figure; clear(); next } \
     /^\[INFO LPN-0001\] / { clear() } \
     END { if (held) print FILENAME ": RSZ-9970 or RSZ-9971 after the last timing line" }
 
@@ -62,12 +67,13 @@ crosstalk-cases:
 	  --build case=$$case --stages "6_place 8_groute" --lines $$case/lines.txt -o /dev/null)
 
 # The excerpt holds three repair_design calls, with both messages, with
-# RSZ-9971 alone and with neither, and a repair_timing call. It must give
-# exactly the lines below, and a copy whose RSZ-9971 reads otherwise must
-# have all three of them passed on as they stand.
+# RSZ-9971 alone and with neither, and a repair_timing call with RSZ-9971.
+# It must give exactly the lines below, and a copy whose RSZ-9971 reads
+# otherwise must have all three of them passed on as they stand.
 CROSSTALK_EXCERPT       := tools/crosstalk_excerpt.log
 CROSSTALK_EXCERPT_LINES := "x mlse_branch lanes4 6_place 1 1 rst_n 0.74" \
                            "x mlse_branch lanes4 6_place - 1 rst_n 0.66" \
+                           "x mlse_branch lanes4 6_place - 1 rst_n 0.74" \
                            "x mlse_branch lanes4 6_place - - - -"
 
 .PHONY: crosstalk-excerpt
