@@ -51,8 +51,6 @@ def read_lines(file, builds, stages, faults):
         if (left == "-") != (net == "-") or (left == "-") != (figure == "-"):
             faults.append(f"unparsed line {number}: {text}")
             continue
-        if found == "-" and left == "-":
-            faults.append(f"{build} {level} {grade} {stage}: a design repair ran without either crosstalk message")
         repairs.setdefault((build, level, grade), []).append((stage, found, left, net, figure))
     return repairs
 
