@@ -23,6 +23,8 @@ ENABLE_PIN = "SCE"
 SCAN_PIN = "SCD"
 DATA_OUT = "Q"
 BUFFER_OUT = "X"
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+INVERTER_OUT = "Y"
 RESET_LEAF_LOADS = 8
 
 PORT = "PIN"
@@ -198,6 +200,19 @@ class Netlist:
         inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
         return pins.get(BUFFER_OUT) == "OUTPUT" and len(inputs) == 1 and len(pins) == 2
 
+    def is_inverter(self, inst):
+        cell = self.level.components.get(inst, {}).get("cell", "")
+        pins = self.pins(inst)
+        return bool(INVERTER.match(cell)) and pins.get(INVERTER_OUT) == "OUTPUT" and len(pins) == 2
+
+    def stage_out(self, inst):
+        """Output pin of a buffer or inverter, or None for any other cell."""
+        if self.is_buffer(inst):
+            return BUFFER_OUT
+        if self.is_inverter(inst):
+            return INVERTER_OUT
+        return None
+
     def is_diode(self, inst):
         pins = self.pins(inst)
         return bool(pins) and all(direction == "INPUT" for direction in pins.values())
@@ -240,8 +255,10 @@ class Netlist:
         return None
 
     def source(self, net, flop):
-        """Register or port that a scan input comes from, through buffers."""
+        """Register or port that a scan input comes from, through buffers
+        and pairs of inverters, which the repairs put on the chains."""
         seen = set()
+        inverted = False
         while net is not None and net not in seen:
             seen.add(net)
             drivers = self.drivers(net)
@@ -249,52 +266,73 @@ class Netlist:
                 return None, f"{net} has {len(drivers)} drivers"
             inst, pin = drivers[0]
             if inst == PORT:
-                if SCAN_IN.match(pin):
+                if SCAN_IN.match(pin) and not inverted:
                     return pin, None
-                return None, f"{net} comes from port {pin}"
-            if self.is_buffer(inst):
+                return None, f"{net} comes from port {pin}" + (" inverted" if inverted else "")
+            if self.stage_out(inst) == pin:
+                inverted ^= self.is_inverter(inst)
                 net = self.input_of(inst)
                 continue
             if self.is_register(inst) and pin == DATA_OUT and inst != flop:
+                if inverted:
+                    return None, f"{net} comes from {inst}/{pin} through an odd count of inverters"
                 return inst, None
             return None, f"{net} comes from {inst}/{pin}"
         return None, f"{net or 'an open buffer input'} leads to no register or scan_in port"
 
     def sinks(self, net, flop):
-        """Registers and ports that a scan output reaches, through buffers."""
+        """Registers and ports that a scan output reaches, through buffers
+        and pairs of inverters."""
         found = set()
-        queue = [net]
+        queue = [(net, False)]
         seen = set()
         while queue:
-            net = queue.pop()
-            if net is None or net in seen:
+            net, inverted = queue.pop()
+            if net is None or (net, inverted) in seen:
                 continue
-            seen.add(net)
+            seen.add((net, inverted))
             for inst, pin in self.loads(net):
-                if inst == PORT and SCAN_OUT.match(pin):
+                if inst == PORT and SCAN_OUT.match(pin) and not inverted:
                     found.add(pin)
-                elif self.is_register(inst) and pin == SCAN_PIN and inst != flop:
+                elif self.is_register(inst) and pin == SCAN_PIN and inst != flop and not inverted:
                     found.add(inst)
-                elif self.is_buffer(inst):
-                    queue.append(self.level.net_of.get((inst, BUFFER_OUT)))
+                elif self.stage_out(inst):
+                    queue.append((self.level.net_of.get((inst, self.stage_out(inst))),
+                                  inverted ^ self.is_inverter(inst)))
         return sorted(found)
 
     def leaf_fault(self, net, pin, flop, domain=None, most=None):
-        """Why a net is no leaf of a reset or scan enable tree, or None."""
-        drivers = self.drivers(net)
-        if len(drivers) != 1 or not TREE_BUFFER.match(drivers[0][0]):
-            names = ", ".join("/".join(driver) for driver in drivers) or "nothing"
-            return f"driven by {names}, not a fanout_tree buffer"
-        loads = self.loads(net)
-        ordinary = [inst for inst, load_pin in loads if load_pin == pin and inst != flop
-                    and self.is_register(inst) and not inst.startswith("spare_")]
+        """Why a net is no leaf of a reset or scan enable tree, or None. The
+        repairs may put buffers below a tree's leaf, so the way up to the
+        leaf may pass buffers, each net on it within the load limit."""
+        ordinary = []
+        seen = set()
+        while True:
+            if net in seen:
+                return f"a loop of buffers at {net}"
+            seen.add(net)
+            loads = self.loads(net)
+            if most is not None and len(loads) > most:
+                return f"{net} has {len(loads)} loads, over {most}"
+            ordinary += [inst for inst, load_pin in loads if load_pin == pin and inst != flop
+                         and self.is_register(inst) and not inst.startswith("spare_")]
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                names = ", ".join("/".join(driver) for driver in drivers) or "nothing"
+                return f"driven by {names}, not a fanout_tree buffer"
+            inst, out = drivers[0]
+            if TREE_BUFFER.match(inst):
+                break
+            if inst == PORT or not self.is_buffer(inst) or out != BUFFER_OUT:
+                return f"driven by {inst}/{out}, not a fanout_tree buffer"
+            net = self.input_of(inst)
+            if net is None:
+                return f"{inst} has an open input"
         if not ordinary:
-            return f"no ordinary register's {pin} among its loads"
+            return f"no ordinary register's {pin} on the leaf {net}"
         if domain is not None and all(self.domain(self.level.net_of.get((inst, CLOCK_PIN))) != domain
                                       for inst in ordinary):
-            return f"no ordinary register of clock domain {domain} among its loads"
-        if most is not None and len(loads) > most:
-            return f"{len(loads)} loads, over {most}"
+            return f"no ordinary register of clock domain {domain} on the leaf {net}"
         return None
 
 
