@@ -51,13 +51,15 @@ proc lib_cell {inst} {
 # Clock pins reached from a port through buffers, inverters and clock gates,
 # sorted by kind: register, gate, memory, partition, buffer. Antenna diodes
 # are passed over. Any other cell on a clock net stops the report, since its
-# pins would go unmeasured.
+# pins would go unmeasured. The cells passed on the way to each pin, in
+# order from the port, are kept in ways.
 proc clock_network {port} {
-    global partitions
+    global partitions ways gates
     set network [dict create register {} gate {} memory {} partition {} buffer {}]
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set nets [list [list [[[ord::get_db_block] findBTerm $port] getNet] {}]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets entry]
+        lassign $entry net way
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst   [$iterm getInst]
@@ -75,11 +77,14 @@ proc clock_network {port} {
             } else {
                 error "clock report: $master [$inst getName] on clock net [$net getName]"
             }
-            dict lappend network $kind [sta_pin $iterm]
+            set pin [sta_pin $iterm]
+            dict lappend network $kind $pin
+            dict set ways [get_full_name $pin] $way
+            if {$kind eq "gate"} { dict set gates [$inst getName] 1 }
             if {$kind in {gate buffer}} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
+                        lappend nets [list [$output getNet] [concat $way [list [$inst getName]]]]
                     }
                 }
             }
@@ -136,6 +141,8 @@ proc port_slacks {inst letter} {
 # ----------------------------------------------------------------------------
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 if {![llength $clocks]} { error "clock report: $level has no clock" }
+set ways  [dict create]
+set gates [dict create]
 
 foreach clock $clocks {
     set sources [get_property [get_clocks $clock] sources]
@@ -187,7 +194,12 @@ puts $report ""
 puts $report "Registers"
 puts $report [format "%-8s %-8s %6s %7s %7s %7s %7s" clock port sinks min mean max skew]
 foreach clock $clocks {
-    set arrivals [lmap pin [dict get $networks $clock register] { arrival $pin $clock }]
+    set arrivals {}
+    foreach pin [dict get $networks $clock register] {
+        set at [arrival $pin $clock]
+        dict set insertion [get_full_name $pin] $at
+        lappend arrivals $at
+    }
     set min  [tcl::mathfunc::min {*}$arrivals]
     set max  [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -232,13 +244,17 @@ puts $report ""
 # Partitions
 # ----------------------------------------------------------------------------
 # A partition's registers sit its own insertion delay behind its clock pin,
-# as the partition's report at the same corner gives it.
+# as the partition's report at the same corner gives it. Only its Registers
+# section is read, because the later tables also hold a line per clock.
 proc partition_registers {file port} {
     if {![file exists $file]} { error "clock report: partition report $file is missing" }
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {![regexp -line "^\\S+\\s+$port\\s+\\d+\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+\\S+$" $text -> min mean max]} {
+    if {![regexp {(?:^|\n)Registers\n(.*?)(?:\n\n|$)} $text -> section]} {
+        error "clock report: no Registers section in $file"
+    }
+    if {![regexp -line "^\\S+\\s+$port\\s+\\d+\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+\\S+$" $section -> min mean max]} {
         error "clock report: no register line for port $port in $file"
     }
     list $min $mean $max
@@ -303,6 +319,125 @@ foreach clock $clocks {
         }
     }
     puts $report [format "%-8s %8s %8s %8s %9s %8s  %s" $clock {*}$row $worst_pin]
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# First clock buffers
+# ----------------------------------------------------------------------------
+# Each clock port must drive exactly one cell, its first clock buffer.
+puts $report "First clock buffers"
+puts $report [format "%-8s %-8s %-16s %-14s %8s %8s %8s" port clock buffer cell arrival slew_in slew_out]
+foreach clock $clocks {
+    set port  [dict get $ports $clock]
+    set loads [net_loads [[$block findBTerm $port] getNet]]
+    set inst  [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match clk_port_* [$inst getName]]} {
+        error "clock report: port $port drives [llength $loads] cells, not one first clock buffer"
+    }
+    set input  [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/X]
+    set slews  [list [get_property $input slew_max] [get_property $output slew_max]]
+    foreach slew $slews {
+        if {![string is double -strict $slew]} { error "clock report: no slew at [$inst getName]" }
+    }
+    puts $report [format "%-8s %-8s %-16s %-14s %8s %8s %8s" $port $clock [$inst getName] \
+        [[$inst getMaster] getName] [ns [arrival $output $clock]] [ns [lindex $slews 0]] [ns [lindex $slews 1]]]
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Memory branches
+# ----------------------------------------------------------------------------
+# Cells between the port and a pin by kind: first clock buffer, root delay,
+# memory branch, clock gate, other tree cells
+proc stages_of {way} {
+    set counts [dict create first 0 root 0 branch 0 gate 0 tree 0]
+    foreach name $way {
+        if {[string match clk_port_* $name]} {
+            dict incr counts first
+        } elseif {[string match clk_root_* $name]} {
+            dict incr counts root
+        } elseif {[string match clk_memory_* $name]} {
+            dict incr counts branch
+        } elseif {[dict exists $::gates $name]} {
+            dict incr counts gate
+        } else {
+            dict incr counts tree
+        }
+    }
+    return $counts
+}
+
+puts $report "Memory branches"
+puts $report "# Stages from the port: all cells, first clock buffer, root delay, clk_memory branch, other tree cells"
+puts $report "# Lead against the clock's mean register arrival, aim from the flow settings (lead_of)"
+puts $report [format "%-44s %-6s %-7s %6s %6s %5s %4s %6s %5s %9s %7s %7s" \
+    memory pin clock branch stages first root chain other insertion lead aim]
+set rows 0
+foreach clock $clocks {
+    foreach pin [lsort -command {apply {{a b} {
+        string compare [get_full_name $a] [get_full_name $b]
+    }}} [dict get $networks $clock memory]] {
+        set way    [dict get $ways [get_full_name $pin]]
+        set counts [stages_of $way]
+        set ids    [lsort -unique [lmap name $way {
+            if {![regexp {^clk_memory_(\d+)_\d+_} $name -> id]} continue
+            set id
+        }]]
+        set branch [expr {[llength $ids] ? [join $ids ,] : "-"}]
+        set at     [arrival $pin $clock]
+        puts $report [format "%-44s %-6s %-7s %6s %6d %5d %4d %6d %5d %9s %7s %7s" \
+            [[$block findInst [get_full_name [$pin instance]]] getName] [get_name $pin] $clock \
+            $branch [llength $way] \
+            [dict get $counts first] [dict get $counts root] [dict get $counts branch] \
+            [expr {[dict get $counts gate] + [dict get $counts tree]}] \
+            [ns $at] [ns [expr {[dict get $means $clock] - $at}]] [ns [lead_of $clock]]]
+        incr rows
+    }
+}
+if {!$rows} { puts $report "none" }
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+# Registers are grouped by the nearest clock gate ahead of them, and at the
+# top the partitions' clock pins form a group of their own. Stages count
+# every cell from the port, gates included.
+puts $report "Register groups"
+puts $report [format "%-8s %-44s %6s %7s %7s %7s %7s" clock group sinks min mean max stages]
+foreach clock $clocks {
+    set groups [dict create]
+    foreach pin [dict get $networks $clock register] {
+        set name  [get_full_name $pin]
+        set way   [dict get $ways $name]
+        set group ungated
+        foreach cell $way {
+            if {[dict exists $gates $cell]} { set group $cell }
+        }
+        dict lappend groups $group [list [dict get $insertion $name] [llength $way]]
+    }
+    set order [lsort -dictionary [dict keys $groups]]
+    if {"ungated" in $order} {
+        set order [concat ungated [lsearch -all -inline -exact -not $order ungated]]
+    }
+    foreach pin [dict get $networks $clock partition] {
+        dict lappend groups partitions [list [arrival $pin $clock] [llength [dict get $ways [get_full_name $pin]]]]
+    }
+    if {[dict exists $groups partitions]} { lappend order partitions }
+
+    foreach group $order {
+        set members  [dict get $groups $group]
+        set arrivals [lmap member $members { lindex $member 0 }]
+        set depths   [lmap member $members { lindex $member 1 }]
+        set low  [tcl::mathfunc::min {*}$depths]
+        set high [tcl::mathfunc::max {*}$depths]
+        puts $report [format "%-8s %-44s %6d %7s %7s %7s %7s" $clock $group [llength $members] \
+            [ns [tcl::mathfunc::min {*}$arrivals]] \
+            [ns [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] \
+            [ns [tcl::mathfunc::max {*}$arrivals]] [expr {$low == $high ? $low : "$low-$high"}]]
+    }
 }
 close $report
 file rename -force $out.tmp $out
