@@ -405,8 +405,12 @@ puts $report ""
 # Registers are grouped by the nearest clock gate ahead of them, and at the
 # top the partitions' clock pins form a group of their own. Stages count
 # every cell from the port, gates included.
+set width 44
+foreach gate [dict keys $gates] { set width [expr {max($width, [string length $gate])}] }
+set line "%-8s %-${width}s %6s %7s %7s %7s %7s"
 puts $report "Register groups"
-puts $report [format "%-8s %-44s %6s %7s %7s %7s %7s" clock group sinks min mean max stages]
+puts $report [format $line clock group sinks min mean max stages]
+set delayed {}
 foreach clock $clocks {
     set groups [dict create]
     foreach pin [dict get $networks $clock register] {
@@ -417,6 +421,8 @@ foreach clock $clocks {
             if {[dict exists $gates $cell]} { set group $cell }
         }
         dict lappend groups $group [list [dict get $insertion $name] [llength $way]]
+        set root [dict get [stages_of $way] root]
+        if {$root} { dict set delayed $clock $root 1 }
     }
     set order [lsort -dictionary [dict keys $groups]]
     if {"ungated" in $order} {
@@ -433,11 +439,14 @@ foreach clock $clocks {
         set depths   [lmap member $members { lindex $member 1 }]
         set low  [tcl::mathfunc::min {*}$depths]
         set high [tcl::mathfunc::max {*}$depths]
-        puts $report [format "%-8s %-44s %6d %7s %7s %7s %7s" $clock $group [llength $members] \
+        puts $report [format $line $clock $group [llength $members] \
             [ns [tcl::mathfunc::min {*}$arrivals]] \
             [ns [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] \
             [ns [tcl::mathfunc::max {*}$arrivals]] [expr {$low == $high ? $low : "$low-$high"}]]
     }
+}
+dict for {clock counts} $delayed {
+    puts $report "$clock: [join [lsort -integer [dict keys $counts]] ,] root delay stages ahead of its registers"
 }
 close $report
 file rename -force $out.tmp $out
