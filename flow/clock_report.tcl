@@ -331,10 +331,10 @@ puts $report [format "%-8s %-8s %-16s %-14s %8s %8s %8s" port clock buffer cell 
 foreach clock $clocks {
     set port  [dict get $ports $clock]
     set loads [net_loads [[$block findBTerm $port] getNet]]
-    set inst  [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match clk_port_* [$inst getName]]} {
+    if {[llength $loads] != 1 || ![string match clk_port_* [[[lindex $loads 0] getInst] getName]]} {
         error "clock report: port $port drives [llength $loads] cells, not one first clock buffer"
     }
+    set inst [[lindex $loads 0] getInst]
     set input  [get_pins [$inst getName]/A]
     set output [get_pins [$inst getName]/X]
     set slews  [list [get_property $input slew_max] [get_property $output slew_max]]
