@@ -1,34 +1,32 @@
 # ============================================================================
 # trial_branch.eco
-# Register clone and inverter pair on the partition's spares
+# Register clone and spare buffer on the partition's spares
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clone of u_tap_hold.s1_group[10]
+# Clone of u_tap_store.write_entry[0]
 # ----------------------------------------------------------------------------
-# The spare flip-flop stands 69 um from the register on another leaf of
-# the ungated clock and takes two of its three data loads. The register's
-# reset leaf already holds 8 loads, so the clone takes its reset from the
-# nearest leaf of the same tree with room (tree_net_1520, 6 loads). Its
-# scan inputs stay tied low, so it is not on a chain.
-net eco_s1_group_10_clone
-connect spare_c03_dff_0/D        cmd_sample_q[5]
-connect spare_c03_dff_0/RESET_B  tree_net_1520
-connect spare_c03_dff_0/Q        eco_s1_group_10_clone
-connect u_tap_hold.g_group[1].stored[10]$_DFF_PN0_/D  eco_s1_group_10_clone
-connect u_tap_hold.g_group[2].stored[10]$_DFF_PN0_/D  eco_s1_group_10_clone
+# The register's clock is ungated, and spare_c12_dff_0 stands 24 um from it
+# on the same clock leaf (clknet_leaf_21_clk). The spare's reset leaf
+# (tree_net_1455) and the register's (tree_net_1466) are both driven from
+# net4026 of the rst_n tree, so the clone keeps its reset, its scan enable
+# and its place on the chain. Its Q already drives scan_17769_q to
+# spare_c12_dff_1/SCD, and the two data loads that stand nearest the spare
+# (11 and 13 um) join that net. _22554_, which feeds the register's D back
+# from its Q, and rebuffer388, 241 um away, stay on the register.
+connect spare_c12_dff_0/D  _08751_
+connect _22555_/A1         scan_17769_q
+connect _22545_/A          scan_17769_q
 
 # ----------------------------------------------------------------------------
-# Inverter pair on net958
+# Spare buffer on net2613
 # ----------------------------------------------------------------------------
-# The buffer rebuffer958 drives five loads about 1,050 um away. The pair
-# stands beside it and takes three of them.
-net eco_net958_inverted
-net eco_net958_far
-connect spare_c18_inv_0/A  net958
-connect spare_c18_inv_0/Y  eco_net958_inverted
-connect spare_c18_inv_1/A  eco_net958_inverted
-connect spare_c18_inv_1/Y  eco_net958_far
-connect _21984_/B          eco_net958_far
-connect _22061_/A          eco_net958_far
-connect _21997_/A2         eco_net958_far
+# The inverter rebuffer2613 (sg13g2_inv_2) drives one load 26 um away and
+# three about 750 um away. spare_c09_buf_0 stands 14 um from it and takes
+# the three far loads.
+net eco_net2613_far
+connect spare_c09_buf_0/A  net2613
+connect spare_c09_buf_0/X  eco_net2613_far
+connect _20660_/A2         eco_net2613_far
+connect _20718_/B1         eco_net2613_far
+connect _20690_/A1         eco_net2613_far

@@ -1,34 +1,34 @@
 # ============================================================================
 # trial_top.eco
-# Register clone and inverter pair on the top's spares
+# Register clone and spare buffer on the top's spares
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Clone of u_decision_queue.read_ptr[1]
+# Clone of u_survivor.read_row[6]
 # ----------------------------------------------------------------------------
-# The spare flip-flop shares the register's clock leaf (clknet_leaf_58_clk)
-# and takes three of its six logic loads. The register's reset leaf holds
-# 8 loads, so the clone takes its reset from the nearest leaf of the same
-# tree with room (tree_net_2131, 4 loads). Its scan inputs stay tied low,
-# so it is not on a chain.
-net eco_read_ptr_1_clone
-connect spare_c11_dff_1/D        _01484_
-connect spare_c11_dff_1/RESET_B  tree_net_2131
-connect spare_c11_dff_1/Q        eco_read_ptr_1_clone
-connect _09200_/C                eco_read_ptr_1_clone
-connect _09199_/A                eco_read_ptr_1_clone
-connect _09195_/A                eco_read_ptr_1_clone
+# The register's clock is ungated, and spare_c15_dff_0 stands 12 um from it
+# on the same clock leaf (clknet_leaf_55_clk). The spare's reset leaf
+# (tree_net_2100) and the register's (tree_net_2098) both come from the
+# core clock's reset _01072_ through tree_net_2226, so the clone keeps its
+# reset, its scan enable and its place on the chain. Its Q already drives
+# scan_13484_q to spare_c15_dff_1/SCD, and the two data loads nearer the
+# spare than the register (14 and 17 um) join that net. The other two data
+# loads stay on the register.
+connect spare_c15_dff_0/D  _08159_
+connect _15940_/B          scan_13484_q
+connect _15941_/A1         scan_13484_q
 
 # ----------------------------------------------------------------------------
-# Inverter pair on _01638_
+# Spare buffer on _02807_
 # ----------------------------------------------------------------------------
-# The gate _09433_ drives three loads about 280 um away. The pair stands
-# beside it and takes two of them.
-net eco_01638_inverted
-net eco_01638_far
-connect spare_c09_inv_0/A  _01638_
-connect spare_c09_inv_0/Y  eco_01638_inverted
-connect spare_c09_inv_1/A  eco_01638_inverted
-connect spare_c09_inv_1/Y  eco_01638_far
-connect _09509_/A1         eco_01638_far
-connect _09537_/A1         eco_01638_far
+# The buffer _10591_ (sg13g2_buf_4) drives one load 89 um away and five
+# 405 to 434 um away. spare_c00_buf_0 stands 19 um from it and takes the
+# five far loads.
+net eco_02807_far
+connect spare_c00_buf_0/A  _02807_
+connect spare_c00_buf_0/X  eco_02807_far
+connect _10599_/B          eco_02807_far
+connect _10597_/B          eco_02807_far
+connect _10592_/B          eco_02807_far
+connect _10603_/B          eco_02807_far
+connect _10602_/B          eco_02807_far
