@@ -619,15 +619,19 @@ insertion delay          A lightly loaded buffer's delay grows by 0.33 ns per ns
                          fast corner, so a slow edge shifts the memory lead
                          between corners and between the router's and
                          sign-off's extraction.
-clock port at the top    The ports of ``clk`` and ``hclk`` reach the band down a
-                         channel of about 750 um that holds no cells, so their
-                         slew there is set by the chip's driver, which the
-                         constraints take as ``sg13g2_buf_4``.
+clock port               Each clock port drives one first buffer at its pin
+                         (section 5.7), so the chip's driver, which the
+                         constraints take as ``sg13g2_buf_4``, sees a short net
+                         and one load. At the top the first buffers of ``clk``
+                         and ``hclk`` drive the 750 um down the north channel.
 ======================== ========================================================
 
 The limit keeps the memories' hold growth under half their lead and the
-registers near sign-off's typical figure, and it leaves the port wires at the
-top room for the assumed driver.
+registers near sign-off's typical figure. The layout builds every tree, and
+sizes every first clock buffer, to 0.18 ns on its own estimate of the wires,
+which is the limit over 1.37, the most by which sign-off's extraction raised
+the slew of a long clock wire over the router's. That leaves 0.07 ns of the
+limit in hand at the slow corner.
 
 The constraints hold the same 0.25 ns at the typical and fast corners, so the
 slow corner binds. A cell's output transition at the typical and fast corners
@@ -636,6 +640,44 @@ a wire's part of the slew changes by about 11% between the RC corners, so a
 network that meets the limit at the slow corner lies below about 0.22 ns at
 the typical corner and 0.20 ns at the fast corner. Registers must in addition
 meet sign-off's 0.150 ns at the typical corner.
+
+5.7 Port buffers
+----------------
+
+Every port that switches has a buffer of its own, which the repairs leave
+alone, and where that buffer stands depends on how far the port's net runs.
+An input whose net reaches reset or scan enable pins, through the trees or
+other buffers, or reaches any load more than 200 um from its pin, has its
+buffer at the pin. The net that the chip drives then ends at the pin, where a
+partition's timing view lumps it, and the long wire hangs on a driver of the
+level's own, which the repair may buffer against crosstalk. An output whose
+driver stands more than 200 um from its pin has its buffer beside that
+driver, and the buffer drives the wire to the pin. Every port buffer takes
+the least drive, up to ``sg13g2_buf_16``, that keeps 0.25 ns at the far end
+of its net (the loads of an input's buffer, the pin of an output).
+
+Each clock port drives one first clock buffer at its pin, ahead of the
+register tree, the memory branches and any root delay alike, so it adds the
+same delay to every sink and is counted in the tree's insertion delay. It
+takes the least drive that keeps 0.18 ns at its loads (section 5.6).
+
+The layout finds these ports from the constraints' clocks and from the pins
+that each net reaches, not from a list of names. The following table gives
+the port buffers of each level and grade in release 1.5.
+
+=================================== ========== ========== ========== ==========
+Port buffers                        Partition  Top        Partition  Top
+                                    4 lanes    4 lanes    8 lanes    8 lanes
+=================================== ========== ========== ========== ==========
+Inputs into reset or scan enable    2          4          2          4
+Other inputs at the pin             54         60         67         60
+Outputs beside their driver         8          50         9          50
+First clock buffers                 1          3          1          3
+=================================== ========== ========== ========== ==========
+
+The reset and scan enable inputs are ``rst_n`` and ``scan_en`` in the
+partition, and ``rst_n``, ``fe_rst_n``, ``hresetn`` and ``scan_en`` at the
+top. The first clock buffers are ``sg13g2_buf_4`` at every port.
 
 6 Memories
 ==========
@@ -663,9 +705,24 @@ A tap memory holds tap k of one branch for every state, at word
 {page, state}, with the word's top address bit at 0. The sample buffer holds
 an 84-bit sample word over three macros. The IHP two-port macro has no
 collision handling, so a read and a write of one address never fall in the
-same cycle. The macros' clock pins are clocked about 0.5 ns ahead of the
-surrounding registers, which adds read time and eases their address hold
-(0.85 ns) and data hold (1.0 ns) at the slow corner.
+same cycle. The macros' clock pins are clocked ahead of the surrounding registers,
+which adds read time and eases their address hold (0.85 ns) and data hold
+(1.0 ns) at the slow corner. The following table gives the lead that the
+layout aims at, the mean arrival of the registers of the clock less the
+memory's, at the slow corner.
+
+============ ======================= ========= ================================
+Clock        Memories                Lead, ns  Reason
+============ ======================= ========= ================================
+``clk``      all 18, both levels     0.50      read time and address hold
+``fe_clk``   sample buffer, write    0.75      data hold at the fast corner
+============ ======================= ========= ================================
+
+The sample buffer's write side has over 12 ns of setup in hand, and in
+release 1.4 its hold at the fast corner was 0.019 ns at a lead of 0.53 to
+0.57 ns, so it takes the larger lead. The routed stage reads each branch's
+lead on extracted wires and adds or removes stages beside the memory until
+it lies within 0.10 ns of its aim.
 
 7 Floorplan
 ===========
@@ -683,7 +740,9 @@ memory's at the east end, all with their pins facing the band's centre. The
 combiner and compare-select sit at the centre, between the partitions' pin
 windows. The north partitions stand 15 um in from the die's north edge, so the
 top owns a strip there for the AHB-Lite, clock and reset pins. Channels
-between partitions are 30 um wide. Macros keep 40 um halos on their pin
+between partitions are 30 um wide. The north channel holds no logic, but the
+buffers of the north edge's input and clock pins stand at its top, and
+repeaters on the wires down it stand along it. Macros keep 40 um halos on their pin
 edges. The sizes of the four-lane grade follow from the first synthesis and
 are derived in the run record of the first placement (Run record: first
 placement of both levels), and those of the eight-lane grade in section 10.4.
@@ -699,8 +758,9 @@ partition's supply pins. The top adds TopMetal2 straps over the whole die,
 joined to the partitions' TopMetal1. The static drop limit of 3% is shared as
 1.5% in the partition and 1.5% in the top, since their drops add.
 
-Every flip-flop is scanned, in chains of at most 500 flip-flops. A partition
-has 8 chains and the top 16 of its own, kept apart by clock domain. No chain
+Every flip-flop is scanned, in chains of at most 500 flip-flops, the spare
+flip-flops included (section 11.3). A partition has 8 chains and the top 16
+of its own, kept apart by clock domain. No chain
 ends on a synchronizer's first stage. Clock gates use the kit's gate with a
 test enable through ``mlse_clock_gate``, and every register group with an
 enable stands behind one.
@@ -909,8 +969,8 @@ buf        sg13g2_buf_4         2       a repeater on a long net
 dff        sg13g2_sdfrbpq_1     2       one more register bit, with reset
 ========== ==================== ======= =====================================
 
-A cluster also holds its own tie cells, four ``sg13g2_tielo`` and one
-``sg13g2_tiehi``, and takes 328.4 um2 in all. Each level gets 2% of its
+A cluster also holds its own tie cells, four ``sg13g2_tielo``, and takes
+321.1 um2 in all. Each level gets 2% of its
 synthesized cells as spare cells, rounded up to whole clusters, which is
 1.3% to 1.7% of its placed cells. The following table gives the reserve of
 each level and grade.
@@ -919,19 +979,20 @@ each level and grade.
 Figure                           Partition  Top        Partition  Top
                                  4 lanes    4 lanes    8 lanes    8 lanes
 ================================ ========== ========== ========== ==========
-Synthesized cells, as placed     17,516     13,170     19,744     14,844
+Synthesized cells, as placed     17,524     13,175     19,752     14,872
 Clusters                         24         18         27         20
 Spare cells                      360        270        405        300
-Tie cells of the spares          120        90         135        100
-Area of spares and ties, um2     7,882      5,911      8,867      6,568
+Tie cells of the spares          96         72         108        80
+Area of spares and ties, um2     7,708      5,781      8,671      6,423
 Spare flip-flops                 48         36         54         40
 ================================ ========== ========== ========== ==========
 
 11.2 Placement
 --------------
 
-The clusters are placed after the first global placement and before the
-incremental one, fixed, so that the logic is spread around them. Units in
+The clusters are placed after the first global placement, before the scan
+chains are stitched and before the incremental placement, fixed, so that the
+logic is spread around them. Units in
 which fixes are likeliest get clusters of their own, amid their cells: the
 tap store control (3) and the LMS update (3) in the partition, and the
 AHB-Lite registers (2), the register-set crossing (2), the sequencer (2)
@@ -961,34 +1022,44 @@ of the routed levels, which the hand-off sets carry.
 ----------------
 
 Every input of a spare gate is tied low, at most 8 inputs to a tie cell of
-the same cluster. The outputs are left open. The spare flip-flops have D,
-SCD and SCE tied low and RESET_B tied high, so they hold 0. Their CLK pins
-are sinks of the clock tree, so that a fix never touches a clock net. Each
-cluster's flip-flops take the clock of most of the 64 nearest registers (of
-the unit's own registers for a unit's cluster), and every clock of a level
-has flip-flops in two clusters at least. The following table gives the
-spare flip-flops by clock.
+the same cluster. The outputs are left open. A spare flip-flop is a register
+ready for a fix, with its D tied low. Its CLK pin is a sink of the clock tree,
+so that a fix never touches a clock net. Each cluster's flip-flops take the
+clock of most of the 64 nearest registers (of the unit's own registers for a
+unit's cluster), and every clock of a level has flip-flops in two clusters at
+least. The following table gives the spare flip-flops by clock.
 
 ========== ============= ============= ============= =============
 Clock      Partition     Top           Partition     Top
            4 lanes       4 lanes       8 lanes       8 lanes
 ========== ============= ============= ============= =============
-clk        48            30            54            32
+clk        48            28            54            34
 fe_clk                   2                           2
-hclk                     4                           6
+hclk                     6                           4
 ========== ============= ============= ============= =============
 
-The spare flip-flops are not on the scan chains, so the chains and their
-lengths stay as in sections 8 and 10.5 and no unused spare shifts a
-constant. A register that a fix adds is therefore not scanned, unless the
-fix also takes its SCE from the scan enable tree and puts it between two
-flip-flops of a chain, which is a metal-only change too, within the fanout
-limit of 8 on the tree's leaf. Its RESET_B is moved from the tie to the
-reset tree of its domain where the register needs a reset.
+The flip-flop's RESET_B takes the reset that most of the 64 nearest registers
+of its clock use, and its SCE the scan enable, before the trees are built.
+The reset and scan enable trees are then built on the placed registers with
+the spare flip-flops among their loads, so each one hangs on a leaf of its
+domain's tree within the fanout limit of 8, beside its own cluster. A fix's
+register therefore takes its domain's reset with no new wire beyond the
+cluster. A repair may put one buffer below such a leaf where a leaf's wire
+runs long, which the spare check allows.
+
+The spare flip-flops are stitched into the scan chains of their clock, in
+place order like every other flip-flop, so the chains stay within 500
+flip-flops and balanced: 465 and 466 in the four-lane partition, 489 in the
+eight-lane partition, 340 and 341 (four lanes) and 368 and 369 (eight
+lanes) on the top's ``clk``, 153 on ``fe_clk`` and 436 and 434 on ``hclk``.
+An unused spare shifts its neighbour's bit like any register, and a fix's
+register is scanned with no change to the chains. The scan shift check and
+sign-off's scan figures count them.
 
 Spare and tie cells are fixed and kept from every later stage (the
-flip-flops from the clock tree on, whose builder must reconnect their
-clocks), so nothing moves, resizes or removes them. Each spare cluster leaks
+flip-flops from the clock tree on, since the chains and the reset, scan
+enable and clock trees connect them first), so nothing moves, resizes or
+removes them. Each spare cluster leaks
 4.5 nW at the typical corner (Liberty), and each spare flip-flop's clock
 pin draws about 3.6 uW at 137 MHz (0.022 pJ a cycle and 2.9 fF, typical
 Liberty), which is 0.17 mW in a four-lane partition and 0.13 mW in the
@@ -1022,6 +1093,7 @@ the outline and the pins of the start.
 
 A register clone shows the rules of a fix. The spare flip-flop must be on
 the same clock as the register, ungated, and takes the register's D net.
-Every leaf of the reset trees drives 8 loads where registers stand close,
-so the clone takes its reset from the nearest leaf of the same tree with
-room, which can be a few hundred microns away.
+Its reset and scan connections are its cluster's own, so the change
+connects only D and moves loads onto the net that Q already drives to the
+next scan input. Where the spare's reset leaf is not on the register's own
+reset tree, the clone cannot stand in for it, and another cluster serves.
