@@ -108,6 +108,19 @@ DR-25  The routed repair stage repairs timing only, so  minor    A metal-only ch
        metal layers.                                             refuses any cell change, and an incremental      partition and top with sign-off's frozen
                                                                  route of the touched nets (integration notes,    base layers, DRC, LVS and the proof of the
                                                                  section 10).                                     changed netlist
+DR-26  Reset, scan enable and clock inputs drove long   minor    A buffer at the pin of every input whose net     ``make views-top`` within 10 ps at both
+       wires straight from the pin, so a partition's             reaches reset or scan enable pins or a load over grades; ``make clock-slew`` at every corner
+       timing view lumped the wire at the pin and the            200 um away, a first clock buffer at the pin of  and mode; port buffer counts in
+       chip's driver set the clock slew down the top's           each clock port, and outputs' buffers beside far ``reports/pin_buffers.txt`` and the cell count
+       north channel.                                            drivers (specification, section 5.7).
+DR-27  The layout tool's crosstalk estimate named reset minor    Port buffers at the pins, reset tree nets over   ``make crosstalk-table`` against releases 1.3
+       nets that a switching neighbour could flip (1 in          200 um released to the repair's cures, and a     and 1.4; the sign-off command has no crosstalk
+       the partition, up to 7 at the top in release              soft north channel where the cures' repeaters    analysis, so this is the layout tool's
+       1.4).                                                     can stand.                                       estimate only
+DR-28  A register added by a fix had neither reset nor  minor    Spare flip-flops on a leaf of their domain's     ``make spare-check`` (cases spare_list_reset_*
+       scan at hand: the spare flip-flops' resets were           reset tree and the scan enable tree, and in the  and spare_list_scan_*); ``make
+       tied high and they were off the chains.                   chains of their clock (specification, section    scan-shift-final`` with the spares in the
+                                                                 11.3).                                           chains; change trials at both grades
 ====== ================================================ ======== ================================================ ==============================================
 
 2 Open points

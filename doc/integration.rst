@@ -19,10 +19,11 @@ settings. The block contains four copies of the hardened partition
 handed over as one hard block with its own supply grid, clock trees and 48
 scan chains.
 
-Release 1.3 hands the block over in two speed grades, built from a clean
-checkout by ``make signoff`` and ``make handoff`` (Run record: release 1.3,
-which names the commit). Both grades were laid out again for this release,
-with new outlines, and their RTL is that of release 1.2. Both grades come
+Release 1.5 hands the block over in two speed grades, built from a clean
+checkout by ``make signoff`` and ``make handoff`` (Run record: release 1.5,
+which names the commit). Both grades were laid out again for this release
+within the outlines and pins of release 1.3, and their RTL is that of
+release 1.2. Both grades come
 from the same sources, with the lane count set by the define ``MLSE_LANES``
 (specification, section 10). The grades are given in the following table.
 
@@ -32,7 +33,7 @@ Figure                      lanes4                     lanes8
 Transition lanes (LANES)    4                          8
 Cycles per symbol           144 (1,051.2 ns)           80 (584.0 ns)
 Symbol rate at 137 MHz      0.95 Msym/s                1.71 Msym/s
-Layouts                     built for release 1.3      built for release 1.3
+Layouts                     built for release 1.5      built for release 1.5
 Sign-off configurations     ``mlse_branch``,           ``mlse_branch_lanes8``,
                             ``mlse_top``               ``mlse_top_lanes8``
 Hand-off set                ``lanes4/``                ``lanes8/``
@@ -45,9 +46,10 @@ power and drop (section 5), their clock trees (section 6) and the lengths
 of their scan chains (section 8). A table with one column of figures holds
 for both grades.
 
-The figures of both grades are those of the layouts of release 1.3, from
+The figures of both grades are those of the layouts of release 1.5, from
 each grade's sign-off runs, own checks and clock reports on them (Run
-record: area and power recovery), unless a table names another run. In the
+record: port buffers, first clock buffers and spare flip-flops), unless a
+table names another run. In the
 tables, "sign-off" names the sign-off run of the level in its grade, that of
 ``mlse_branch`` or ``mlse_top`` for the four-lane grade and that of
 ``mlse_branch_lanes8`` or ``mlse_top_lanes8`` for the eight-lane grade.
@@ -64,15 +66,16 @@ Figure                          lanes4                 lanes8
                                 30 checks              30 checks
 ``mlse_top``, verdict           SIGNOFF PASS,          SIGNOFF PASS,
                                 31 checks              31 checks
-``mlse_branch``, setup slack    +0.710 ns              +0.647 ns
-``mlse_branch``, hold slack     +0.054 ns              +0.059 ns
-``mlse_top``, setup slack       +0.456 ns              +0.103 ns
-``mlse_top``, hold slack        +0.019 ns              +0.065 ns
+``mlse_branch``, setup slack    +0.316 ns              +0.445 ns
+``mlse_branch``, hold slack     +0.055 ns              +0.048 ns
+``mlse_top``, setup slack       +0.561 ns              +0.480 ns
+``mlse_top``, hold slack        +0.030 ns              +0.023 ns
 =============================== ====================== ======================
 
-The figures are those of the whole runs of release 1.4's layouts in the
-working build (Run record: spare cells and metal-only changes), which the
-clean build of the release commit repeats (Run record: release 1.4).
+The figures are those of the whole runs of release 1.5's layouts in the
+working build, which the clean build of the release commit repeats (Run
+record: release 1.5). The check counts leave out the record check, which a
+recording run skips; ``make signoff`` and ``--release`` count 31 and 32.
 
 The corners of the views are given in the following table. Sign-off
 extracts the wires once with the platform's rules and scales every
@@ -189,7 +192,7 @@ and the technology LEF's via resistances, and scales every capacitance by
 as sign-off does. The router then writes the view from that SPEF, one corner
 a session. The checks of the views in each grade are given in the following
 table. The comparisons of the views with the routed levels are those of
-each grade's own checks on the layouts of release 1.3, and so is the
+each grade's own checks on the layouts of release 1.5, and so is the
 comparison of the parasitics with sign-off's.
 
 ================================================ =================== ===================
@@ -198,10 +201,10 @@ Check                                            lanes4              lanes8
 each net's capacitance and resistance against    6 files, within     6 files, within
 sign-off's, ``make views-spef``                  1e-4 of each net    1e-4 of each net
 partition's slow view against the routed         17 port groups,     16 port groups,
-partition on sign-off's slow extraction,         worst 0.0017 ns     worst 0.0013 ns
-``make views-compare``                           (``scan_out[7]``)   (``contrib_data``)
+partition on sign-off's slow extraction,         worst 0.0023 ns     worst 0.0023 ns
+``make views-compare``                           (``scan_out[7]``)   (``scan_out[4]``)
 top through the partition views against flat     32 path groups,     32 path groups,
-timing, paths between registers across the       within 0.003 ns     within 0.002 ns
+timing, paths between registers across the       within 0.001 ns     within 0.001 ns
 partitions, slow and fast, ``make views-top``
 ================================================ =================== ===================
 
@@ -215,7 +218,7 @@ extraction, sections 3 to 5).
 equal to the RTL (``make mlse_branch-eq-final`` and ``make
 mlse_top-eq-final``, the latter with the partitions and memories as boxes),
 with ``scan_en`` at 0. All four were proved equal on the layouts of release
-1.3. Sign-off's own check, with ``scan_en`` and ``test_mode`` at 0, proved
+1.5. Sign-off's own check, with ``scan_en`` and ``test_mode`` at 0, proved
 every output but ``scan_out`` and the next states, clocks and resets of
 every register equal to the synthesized netlist at both levels of both
 grades. The registers are 3,678 (lanes4) and 3,858 (lanes8) in the
@@ -230,10 +233,10 @@ clock arrival at the top's own registers, as sign-off of the top does.
 ============================ ============== ===================
 Flat timing                  lanes4         lanes8            
 ============================ ============== ===================
-setup, ``clk``               +0.660 ns      +0.549 ns
-setup, ``fe_clk``            +2.385 ns      +2.118 ns
-setup, ``hclk``              +0.540 ns      +0.397 ns
-hold, fast corner            +0.054 ns      +0.051 ns
+setup, ``clk``               +0.561 ns      +0.481 ns
+setup, ``fe_clk``            +2.165 ns      +0.937 ns
+setup, ``hclk``              +1.472 ns      +1.160 ns
+hold, fast corner            +0.030 ns      +0.023 ns
 ============================ ============== ===================
 
 Some figures rest on an abstract or on a model of one corner, and they are
@@ -243,8 +246,8 @@ in their place.
 ========================================= ============================ ========================================
 Estimate                                  Rests on                     Measured in its place
 ========================================= ============================ ========================================
-static drop (section 5.2)                 a source on every top strap  edge-fed, 0.09% and 0.56% (lanes4),
-                                                                       0.07% and 0.72% (lanes8)
+static drop (section 5.2)                 a source on every top strap  edge-fed, 0.07% and 0.54% (lanes4),
+                                                                       0.10% and 0.68% (lanes8)
 sky130 figures (section 12)               typical corner, synthesis    not measured
 ========================================= ============================ ========================================
 
@@ -376,22 +379,20 @@ and the top's figure includes its four partitions.
 ============================== ================ ================ ===============================
 Figure                         lanes4           lanes8           Run
 ============================== ================ ================ ===============================
-power, ``mlse_branch``         19.84 mW         36.49 mW         sign-off
-power, ``mlse_top``            95.64 mW         171.66 mW        sign-off
-drop over every top strap,     0.07% (0.84 mV)  0.10% (1.22 mV)  sign-off
+power, ``mlse_branch``         19.73 mW         36.58 mW         sign-off
+power, ``mlse_top``            95.89 mW         172.44 mW        sign-off
+drop over every top strap,     0.07% (0.85 mV)  0.10% (1.18 mV)  sign-off
 ``mlse_branch``
-drop over every top strap,     0.12% (1.43 mV)  0.11% (1.29 mV)  sign-off
+drop over every top strap,     0.13% (1.55 mV)  0.14% (1.69 mV)  sign-off
 ``mlse_top``
-edge-fed drop, ``mlse_branch`` 0.09% (1.03 mV)  0.07% (0.80 mV)  ``make edge-ir``, release 1.3
-edge-fed drop, ``mlse_top``    0.56% (6.71 mV)  0.72% (8.59 mV)  ``make edge-ir``, release 1.3
-edge-fed drop, both levels     0.65%            0.78%
+edge-fed drop, ``mlse_branch`` 0.07% (0.87 mV)  0.10% (1.18 mV)  ``make edge-ir``
+edge-fed drop, ``mlse_top``    0.54% (6.48 mV)  0.68% (8.22 mV)  ``make edge-ir``
+edge-fed drop, both levels     0.61%            0.78%
 limit                          1.5% a level,    1.5% a level,    specification
                                3% in all        3% in all
 ============================== ================ ================ ===============================
 
-The edge-fed figures are those of release 1.3's layouts, whose grids and
-feed points release 1.4 keeps; ``make edge-ir`` was not run again on the
-layouts with spare cells. The first feed puts a source on every top strap, because the chip's bumps
+The edge-fed figures were measured on release 1.5's layouts. The first feed puts a source on every top strap, because the chip's bumps
 are not placed at this level, and its figures are a lower bound. The
 edge-fed run feeds the top only at both ends of each TopMetal2 strap, and
 each partition where the top's TopMetal2 straps cross its TopMetal1. The
@@ -426,20 +427,26 @@ The insertion delay from each clock port to the registers' clock pins, and
 the skew between those pins, are given in the following table. The
 partitions' registers are sinks of ``clk``. The figures come from
 ``make clock-report`` and ``make lanes8-clock-report`` with sign-off's
-extraction of each corner, on the layouts of release 1.3.
+extraction of each corner, on the layouts of release 1.5. Every delay
+counts the clock port's first buffer (specification, section 5.7), which
+takes 0.16 to 0.24 ns of it at the slow corner.
 
 ================= ======= ================== ========= ================== =========
 Sinks             Corner  Delay, lanes4      Skew      Delay, lanes8      Skew
 ================= ======= ================== ========= ================== =========
-clk, top          slow    1.934 to 2.073 ns  0.140 ns  2.242 to 2.514 ns  0.271 ns
-clk, partitions   slow    1.984 to 2.132 ns  0.148 ns  2.119 to 2.362 ns  0.243 ns
-fe_clk            slow    1.119 to 1.141 ns  0.023 ns  1.134 to 1.174 ns  0.041 ns
-hclk              slow    1.205 to 1.255 ns  0.050 ns  1.281 to 1.324 ns  0.042 ns
-clk, top          fast    0.788 to 0.870 ns  0.082 ns  0.936 to 1.030 ns  0.094 ns
-clk, partitions   fast    0.836 to 0.920 ns  0.084 ns  0.871 to 0.980 ns  0.109 ns
-fe_clk            fast    0.473 to 0.491 ns  0.017 ns  0.485 to 0.502 ns  0.017 ns
-hclk              fast    0.481 to 0.518 ns  0.037 ns  0.531 to 0.562 ns  0.031 ns
+clk, top          slow    2.167 to 2.355 ns  0.188 ns  2.482 to 2.630 ns  0.148 ns
+clk, partitions   slow    2.171 to 2.375 ns  0.204 ns  2.201 to 2.413 ns  0.212 ns
+fe_clk            slow    1.377 to 1.392 ns  0.016 ns  1.363 to 1.394 ns  0.031 ns
+hclk              slow    1.256 to 1.300 ns  0.044 ns  1.229 to 1.291 ns  0.063 ns
+clk, top          fast    0.945 to 1.015 ns  0.070 ns  1.013 to 1.097 ns  0.084 ns
+clk, partitions   fast    0.942 to 1.026 ns  0.084 ns  0.924 to 1.025 ns  0.101 ns
+fe_clk            fast    0.581 to 0.614 ns  0.033 ns  0.581 to 0.601 ns  0.020 ns
+hclk              fast    0.521 to 0.554 ns  0.033 ns  0.554 to 0.581 ns  0.026 ns
 ================= ======= ================== ========= ================== =========
+
+At eight lanes the partitions' registers sit 0.21 ns ahead of the top's
+own at the slow corner (means 2.342 and 2.553 ns), which sign-off and flat
+timing both pass; at four lanes they lie within 0.03 ns.
 
 The registers that each clock reaches are counted in the following table,
 from the same reports.
@@ -447,41 +454,41 @@ from the same reports.
 ================= ============== ==============
 Sinks             lanes4         lanes8
 ================= ============== ==============
-clk, top          4,738          5,121
-clk, partitions   4 x 3,678      4 x 3,858
-fe_clk            151            151
-hclk              430            430
+clk, top          4,766          5,155
+clk, partitions   4 x 3,726      4 x 3,912
+fe_clk            153            153
+hclk              436            434
 ================= ============== ==============
 
-The partitions' clock pins are reached within 5 ps of each other in both
-grades, and their registers then sit behind the pin as given in the
-following table, from the same reports.
+The counts hold the spare flip-flops. The partitions' clock pins are
+reached within 19 ps of each other in both grades, and their registers
+then sit behind the pin as given in the following table, from the same
+reports.
 
 ============================== ======================= =======================
 Figure                         lanes4                  lanes8
 ============================== ======================= =======================
-partitions' clock pins, slow   0.661 to 0.667 ns       0.720 to 0.728 ns
-partitions' clock pins, fast   0.273 to 0.275 ns       0.297 to 0.309 ns
-registers behind the pin, slow 1.360 to 1.523 ns       1.388 to 1.562 ns
-skew inside a partition, slow  0.163 ns                0.175 ns
+partitions' clock pins, slow   0.701 ns                0.794 to 0.813 ns
+partitions' clock pins, fast   0.310 ns                0.323 to 0.332 ns
+registers behind the pin, slow 1.470 to 1.674 ns       1.407 to 1.600 ns
+skew inside a partition, slow  0.204 ns                0.192 ns
 ============================== ======================= =======================
 
 The constraints limit the slew at every pin of the clock networks to
 0.25 ns at every corner (specification, section 5.6). ``make clock-slew``
 measures it at every pin of the trees with sign-off's extraction, at each
-corner in the ``func``, ``shift`` and ``capture`` modes. It finds the
-four-lane top's ``clk`` port net 4 ps over the limit at the slow corner, at
-both of its loads, the root inverter and the memories' shared first buffer
-at the end of the channel, and no other pin over it. The worst slew at the
-slow corner, the same in all three modes, is given in the following table.
+corner in the ``func``, ``shift`` and ``capture`` modes, and finds every pin
+under it. The worst slew at the slow corner, the same in all three modes,
+is given in the following table. The worst pins of the top's ``clk`` are
+the memory branches' second stages, at the end of their first 900 um hop.
 
 ======================================== =========== ===========
 Pins                                     lanes4      lanes8
 ======================================== =========== ===========
-top, ``clk``                             0.254 ns    0.195 ns
-top, ``fe_clk``                          0.163 ns    0.169 ns
-top, ``hclk``                            0.194 ns    0.172 ns
-partition, ``clk``                       0.159 ns    0.185 ns
+top, ``clk``                             0.208 ns    0.235 ns
+top, ``fe_clk``                          0.161 ns    0.147 ns
+top, ``hclk``                            0.159 ns    0.156 ns
+partition, ``clk``                       0.182 ns    0.165 ns
 ======================================== =========== ===========
 
 Sign-off gives the registers' clock pins at most 84 ps at the typical
@@ -490,26 +497,29 @@ corner in both grades, against its limit of 150 ps.
 The memories' clock pins have branches of their own that arrive ahead of
 the registers' mean, which adds read time and eases the macros' address
 and data hold (specification, section 6). The lead at the slow corner on
-extracted wires is given in the following table, from the same reports.
-The register tree of ``fe_clk`` is delayed at its root so that its memories
-lead as the core's do.
+extracted wires is given in the following table, from the same reports,
+with the lead that the layout aims at. The register tree of ``fe_clk`` is
+delayed at its root so that its memories can lead it.
 
-===================================== ======= ================ ================
-Memories                              Clock   lanes4           lanes8
-===================================== ======= ================ ================
-tap memories, 3 per partition         clk     0.46 to 0.56 ns  0.46 to 0.55 ns
-survivor and sample buffer read side  clk     0.57 to 0.82 ns  0.58 to 0.90 ns
-sample buffer write side              fe_clk  0.53 to 0.57 ns  0.51 to 0.54 ns
-===================================== ======= ================ ================
+===================================== ======= ================ ================ ========
+Memories                              Clock   lanes4           lanes8           Aim
+===================================== ======= ================ ================ ========
+tap memories, 3 per partition         clk     0.47 to 0.59 ns  0.45 to 0.57 ns  0.50 ns
+survivor and sample buffer read side  clk     0.46 to 0.60 ns  0.48 to 0.56 ns  0.50 ns
+sample buffer write side              fe_clk  0.73 to 0.74 ns  0.69 to 0.74 ns  0.75 ns
+===================================== ======= ================ ================ ========
+
+The clock reports also give the insertion delay and stage count of every
+memory branch and of the registers behind every clock gate.
 
 The block builds its trees from its clock ports, where the chip's tree
 ends. At each clock pin the chip must give the following.
 
 * A drive at least as strong as ``sg13g2_buf_4``, which the constraints put
-  on every input. The slow Liberty view, written from the slow extraction,
-  gives the pins 133 fF (``clk``), 25 fF (``fe_clk``) and 114 fF (``hclk``)
-  at four lanes, and 127 fF, 28 fF and 109 fF at eight lanes. With that
-  drive the trees see the slews given above.
+  on every input. Each clock pin drives one first buffer beside it, and the
+  slow Liberty view, written from the slow extraction, gives the pins 11 fF
+  (``clk``), 5 fF (``fe_clk``) and 6 fF (``hclk``) at four lanes, and 9 fF,
+  7 fF and 7 fF at eight lanes.
 * An edge balanced against the block's registers, whose insertion delay the
   Liberty views state. Any difference from the block's mean arrival adds to
   or takes from the budgets of section 9.
@@ -565,12 +575,21 @@ scan_en     0      1       0         selects every flip-flop's scan input and op
                                      clock gate
 =========== ====== ======= ========= ======================================================
 
-In the routed DEF of each grade, ``scan_en`` meets the two root buffers of
-its tree at the port. ``test_mode`` meets the partitions' ``test_mode``
-inputs and two multiplexers without a buffer at four lanes, and a
-multiplexer and a buffer at eight lanes. The slow Liberty view gives
-``test_mode`` 0.57 pF at four lanes and 0.16 pF at eight, and ``scan_en``
-0.25 pF at four lanes and 0.30 pF at eight.
+In the routed DEF of each grade, every reset input, ``scan_en`` and
+``test_mode`` meets one buffer of the block near its pin (specification,
+section 5.7). At the top the north edge's buffers stand in the top of the
+north channel, so the last of them stand up to 200 um below their pins.
+The slow Liberty view gives the pins the loads in the following table.
+
+=========== =========== ===========
+Input       lanes4      lanes8
+=========== =========== ===========
+rst_n       37 fF       8 fF
+fe_rst_n    3 fF        3 fF
+hresetn     41 fF       70 fF
+scan_en     20 fF       18 fF
+test_mode   19 fF       19 fF
+=========== =========== ===========
 
 8 Scan
 ======
@@ -581,19 +600,19 @@ edge to ``scan_out[n]`` on the east edge, and partition r holds chains 8r
 to 8r+7 in both grades. The chains are given in the following table, from
 the stitching reports of both levels. The scan shift of the routed netlists
 (``make scan-shift-branch scan-shift-top SCAN_STAGE=final``, in the own
-checks of both grades) measured every length as listed. The lengths are
-those of release 1.2.
+checks of both grades) measured every length as listed. The chains hold
+the spare flip-flops since release 1.5 (section 10.1).
 
 ============ ========= ====================================== ======================================
 Chains       Clock     lanes4                                 lanes8
 ============ ========= ====================================== ======================================
-0 to 31      clk       459 or 460, chains 8r and 8r+4 hold    482 or 483, chains 8r+3 and 8r+7 hold
-                       459 (3,678 a partition)                483 (3,858 a partition)
-32 to 45     clk       338 or 339, chains 34, 36, 38, 41,     365 or 366, chains 32, 36 and 41 hold
-                       43 and 45 hold 339                     365
-46           fe_clk    151                                    151
-47           hclk      430                                    430
-all          all       20,031 flip-flops                      21,134 flip-flops
+0 to 31      clk       465 or 466, chains 8r and 8r+4 hold    489 (3,912 a partition)
+                       465 (3,726 a partition)
+32 to 45     clk       340 or 341, chains 34, 36, 38, 41,     368 or 369, chains 36, 41 and 45 hold
+                       43 and 45 hold 341                     369
+46           fe_clk    153                                    153
+47           hclk      436                                    434
+all          all       20,259 flip-flops                      21,390 flip-flops
 ============ ========= ====================================== ======================================
 
 No chain ends on a synchronizer's first stage. The memories are not on the
@@ -617,11 +636,11 @@ Scan ports                12.0 ns in and out, 30% of the   same
                           period
 Other ports               their functional budgets         same
                           (section 9)
-Longest chain             460 flip-flops, 18.4 us a load   483 flip-flops, 19.32 us a load
-Shift setup slack, top    +23.11 ns (sign-off)             +23.02 ns (sign-off)
-Shift hold slack, top     +0.019 ns (sign-off)             +0.065 ns (sign-off)
-Capture setup slack, top  +23.11 ns (sign-off)             +23.02 ns (sign-off)
-Capture hold slack, top   +0.019 ns (sign-off)             +0.065 ns (sign-off)
+Longest chain             466 flip-flops, 18.64 us a load  489 flip-flops, 19.56 us a load
+Shift setup slack, top    +23.09 ns (sign-off)             +23.08 ns (sign-off)
+Shift hold slack, top     +0.030 ns (sign-off)             +0.023 ns (sign-off)
+Capture setup slack, top  +23.09 ns (sign-off)             +23.08 ns (sign-off)
+Capture hold slack, top   +0.030 ns (sign-off)             +0.023 ns (sign-off)
 ========================= ================================ ================================
 
 A chip-level test tool should take the 48 chains as they are stitched, with
@@ -740,13 +759,16 @@ mlse_top    lanes8    20      as at four lanes, 12 on a 200 um lattice
 
 Each set lists every spare cell of a level in ``LEVEL.spares.csv`` with its
 cluster, kind, cell, place in microns, orientation and, for a flip-flop,
-the clock net that its CLK pin is on. A query by name finds them by kind
-and cluster (``spare_c07_*``, ``spare_*_mux2_*``). Gate inputs are tied low
-through the cluster's own tie cells (nets ``spare_<cluster>_lo_<n>``), the
-flip-flops' RESET_B high (``spare_<cluster>_hi_<n>``), and every output is
-open. The flip-flops are clock-tree sinks of their domain (clk in the
-partition; clk, fe_clk and hclk in the top) and are not on the scan chains.
-All spare and tie cells are fixed.
+the clock net that its CLK pin is on, its clock port, reset net, scan
+enable net and its neighbours on the chain. A query by name finds them by
+kind and cluster (``spare_c07_*``, ``spare_*_mux2_*``). Gate inputs are
+tied low through the cluster's own tie cells (nets
+``spare_<cluster>_lo_<n>``), and every gate output is open. A flip-flop's D
+is tied low. It is a clock-tree sink of its domain (clk in the partition;
+clk, fe_clk and hclk in the top), its RESET_B sits on a leaf of its
+domain's reset tree and its SCE on the scan enable tree, and it is on a
+scan chain of its clock. A fix that uses it as a register connects only D
+and Q. All spare and tie cells are fixed.
 
 10.2 Metal-only changes
 -----------------------
@@ -777,7 +799,10 @@ again by an incremental global and detailed route, with every cell and fill
 cell in its place. It writes the database, DEF, netlist, parasitics and GDS
 of the variant to ``build/eco/NAME/LEVEL/`` with a report (``eco.rpt``) of
 the cells and nets touched, the nets rerouted, router markers, antenna
-violations and slack before and after. It fails where a cell was added,
+violations and slack before and after. The check does not refuse a
+change to a flip-flop's scan input or scan enable, so a change that moves
+either must keep the chains whole itself, since the proof holds
+``scan_en`` at 0. It fails where a cell was added,
 moved, resized or removed. ``make LEVEL-eco-eq ECO=eco/NAME.eco`` proves the
 variant's netlist equal to the RTL, which a functional fix changes first.
 
