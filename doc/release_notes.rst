@@ -7,7 +7,75 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is named with its commit in Run record: release 1.5. It buffers
+the port nets that ran far, gives every clock port a first buffer, holds
+the memories' clock lead, ends the reset nets that the layout tool's
+crosstalk estimate named, and puts the spare flip-flops on their domain's
+reset tree and on the scan chains. The outlines, pins and pin order are
+those of release 1.3, and the RTL and the testbench are those of 1.4. The
+figures before and after are in Run record: port buffers, first clock
+buffers and spare flip-flops. The following table lists the changes since
+1.4 with their reasons and effects.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason and effect
+========= ============================================== ==================================================
+b6e1728   inputs that reach reset or scan enable pins,   the partition's rst_n drove its tree's root over
+          or loads over 200 um away, have their buffer   1,130 um, which the view lumped at the pin
+          at the pin (specification, section 5.7)        (``make views-top`` 15 to 18 ps off); now within
+                                                         1 ps at both grades (DR-26)
+b6e1728   a first clock buffer at the pin of each clock  the top's clk port net reached 0.254 ns at the
+          port, ahead of the whole tree                  end of the north channel; worst clock-path slew
+                                                         now 0.208 ns (four lanes) and 0.235 ns (eight)
+b6e1728   the top's north channel is a soft blockage     the repair's repeaters on its wires could stand
+                                                         only at its two ends, and their chains ran up and
+                                                         down it up to three times
+b6e1728   outputs whose driver stands over 200 um from   the output buffers were ``sg13g2_buf_1``, kept
+          the pin have their buffer beside the driver,   from repair at the north channel's foot, and
+          sized for the wire                             lost the eight-lane top's fabric clock 0.35 ns;
+                                                         it now meets by +1.22 ns
+b6e1728,  repeaters take the drive for 0.30 ns at their  the eight-lane top's core clock met by +0.19 ns
+144a04f   loads, and the top's setup repair aims at      behind repeaters of the smallest drive; now
+          0.6 ns at 10% of area for 1% of the period     +0.48 ns (1.3: +0.584 ns)
+b6e1728   tree nets over 200 um go back to the repair    the crosstalk estimate named up to 7 reset nets
+          with the roots' nets                           at a level; now none at any level (DR-27)
+b6e1728   the routed stage prices a memory branch's      the top's core-clock memories led by up to 0.90 ns
+          stage by its last stage, reads the leads       against 0.50 ns; now 0.45 to 0.60 ns at every
+          again and takes a second round                 level
+b6e1728   the top's fe_clk memories lead by 0.75 ns      their hold was 0.019 ns at the fast corner; now
+                                                         0.075 ns at least, with 6 hold buffers for 33
+b6e1728   spare flip-flops take their domain's reset and a fix's register had neither reset nor scan at
+          the scan enable before the trees are built,    hand; now each sits on a reset leaf and a chain
+          and join the chains (specification, section    of its clock (DR-28)
+          11.3)
+b6212eb,  ``make spare-check`` checks each spare         the new connections are checked on the routed
+ffed186   flip-flop's reset leaf, scan enable leaf and   DEF, with cases that fail
+          chain
+1adc4a3   ``make clock-report`` gives the first clock    the insertion delay of every memory branch and
+          buffers, memory branches and register groups   register group, per clock and level
+fd624be,  ``make crosstalk-table``                       the reset nets that the layout tool's estimate
+a86ae6e                                                  names, per stage, level and release
+8556599,  change trials at both levels of both grades    the eight-lane change stage had not been tried
+c444389
+========= ============================================== ==================================================
+
+The costs are given with their causes in the run record. The partition's
+worst setup slack is now the reset's recovery, +0.316 ns at four lanes
+(1.4: +0.710 ns on a data path), which the repeaters that cure the reset
+nets' crosstalk and the first clock buffer take. The reset trees carry up
+to 26 stages at the top. The four-lane top's clock network draws 0.65 mW
+more for the memory branches' longer chains. The eight-lane top's core
+clock is 0.10 ns short of its 1.3 slack, and the north edge's last input
+buffers stand up to 200 um below their pins.
+
+Release 1.4's record gives the exit of its ``make signoff`` as 1 in its
+text and as 2 in its table. The command exited 2, make's status where a
+recipe fails, and the recipe ended with 1.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit 85e313e (runs/2026-12-25_release_1.4.rst). It adds spare
@@ -74,7 +142,7 @@ partition's power at the workload by 0.56 mW (four lanes) and 0.83 mW
 (eight lanes), mostly in the clock network and registers, and its routed
 utilization by 0.6 and 0.7 points.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit b8aff0b (runs/2026-12-25_release_1.3.rst). It holds
@@ -153,7 +221,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
@@ -233,7 +301,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -299,7 +367,7 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

@@ -30,96 +30,99 @@ tools and the step each one runs are listed in tools/README.rst.
 
 ## Targets and results
 
-This is release 1.4, which adds clusters of spare cells to both levels of
-both grades, inside the outlines and under the pins of release 1.3, and a
-stage that wires a fix into them in the metal layers alone. The reset and
-scan enable trees are built anew, and the capture mode is part of the
-clock-slew and flat-timing checks. The RTL is that of release 1.2. The
-following table gives each target of the requirements against the measured
-figure of each grade, with the run that made it. "Sign-off" is the sign-off
-command's whole run of that level and grade, and the own checks are those
-that `make signoff` runs on the same layouts. The figures are those of the
-working build (runs/2026-12-25_spare_cells_eco.rst), whose layouts a clean
-build of the release commit must repeat. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and extracted parasitics unless the row
-says otherwise.
+This is release 1.5. Every input whose net reaches reset or scan enable
+pins, or loads far from its pin, now has its buffer at the pin, every clock
+port a first buffer at its pin, and far outputs a buffer beside their
+driver. The memories' clock branches hold their aimed lead, the top's
+front-end memories lead further for hold, the reset nets are no longer
+named by the layout tool's crosstalk estimate, and the spare flip-flops sit
+on their domain's reset tree and on the scan chains, ready for a fix. The
+outlines, pins and pin order are those of release 1.3 and the RTL is that
+of release 1.2. The following table gives each target of the requirements
+against the measured figure of each grade, with the run that made it.
+"Sign-off" is the sign-off command's whole run of that level and grade, and
+the own checks are those that `make signoff` runs on the same layouts. The
+figures are those of the working build
+(runs/2026-12-25_port_buffers.rst), whose layouts a clean build of the
+release commit must repeat. Timing is at the slow corner (1.08 V, 125 C)
+with 5% derates and extracted parasitics unless the row says otherwise.
 
 | Target | Requirement | Four lanes | Eight lanes | Run |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Own checks of `make signoff` | every one passes | all passed | all passed | `make -k own-checks` |
 | Symbol period | 64 x 8 / lanes + 16 cycles | 144 cycles (0.95 Msym/s) | 80 cycles (1.71 Msym/s) | testbench `workload` |
-| Core clock | 7.30 ns, setup met | partition +0.710 ns, top +0.456 ns, flat +0.455 ns | partition +0.647 ns, top +0.103 ns, flat +0.646 ns | sign-off; `make flat-timing` |
-| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +2.521 ns and +0.715 ns | flat +2.043 ns and +0.040 ns | `make flat-timing` |
-| Hold, fast corner | met with 50 ps uncertainty | partition +0.054 ns, top +0.019 ns, flat +0.019 ns | partition +0.059 ns, top +0.065 ns, flat +0.061 ns | sign-off; `make flat-timing` |
+| Core clock | 7.30 ns, setup met | partition +0.316 ns, top +0.561 ns, flat +0.561 ns | partition +0.445 ns, top +0.480 ns, flat +0.481 ns | sign-off; `make flat-timing` |
+| Front-end and fabric clocks | 16.276 ns and 10.0 ns | flat +2.165 ns and +1.472 ns | flat +0.937 ns and +1.160 ns | `make flat-timing` |
+| Hold, fast corner | met with 50 ps uncertainty | partition +0.055 ns, top +0.030 ns, flat +0.030 ns | partition +0.048 ns, top +0.023 ns, flat +0.023 ns | sign-off; `make flat-timing` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in all three modes at every corner | met in all three modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.914 ns (partition), +23.110 ns (top) | all three met; capture setup +12.761 ns (partition), +23.024 ns (top) | sign-off `slack`; `make flat-timing` |
-| Scan | full scan, chains of at most 500 | partition 8 chains of 459 or 460; top 14 of 338 or 339 (clk), 151 (fe_clk), 430 (hclk); spare flip-flops off the chains | partition 8 chains of 482 or 483; top 14 of 365 or 366 (clk), 151 (fe_clk), 430 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
-| Utilization per partition | 52% | 51.4% placed, 52.6% routed (without spares 50.8% and 52.0%) | 51.4% placed, 52.5% routed (without spares 50.8% and 51.9%) | `make mlse_branch-check mlse_branch-check-routed`; `make recovery-table` |
+| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.415 ns (partition), +23.091 ns (top) | all three met; capture setup +12.544 ns (partition), +23.084 ns (top) | sign-off `slack`; `make flat-timing` |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 465 or 466; top 14 of 340 or 341 (clk), 153 (fe_clk), 436 (hclk); spare flip-flops on the chains | partition 8 chains of 489; top 14 of 368 or 369 (clk), 153 (fe_clk), 434 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
+| Utilization per partition | 52% | 51.7% placed, 52.9% routed (without spares 51.1% and 52.3%) | 51.6% placed, 52.8% routed (without spares 51.0% and 52.2%) | `make mlse_branch-check mlse_branch-check-routed`; `make recovery-table` |
 | Outline and pins | at most the locked die area; as released in 1.3 | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top); outline, pins and pin order as in 1.3 | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top); as in 1.3 | sign-off `goals`, `frozen` |
-| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters (360 spare cells) per partition, 18 (270) in the top; trial changes at partition and top routed with no marker, frozen base layers, DRC and LVS passed, proved equal to the RTL | 27 clusters (405) per partition, 20 (300) in the top; change stage not tried | `make spare-check`; `make LEVEL-eco-change ECO=eco/trial_LEVEL.eco`; trial sign-off |
+| Port and first clock buffers | a buffer at every input that reaches resets, scan enable or far loads, and at every clock port | partition 56 inputs at the pin, 1 first clock buffer; top 64 and 3 | partition 69 and 1; top 64 and 3 | `reports/pin_buffers.txt`; `make cell-count` |
+| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters (360 spare cells) per partition, 18 (270) in the top, flip-flops on a reset leaf and a chain; trial changes at partition and top routed with no marker, proved equal to the RTL | 27 clusters (405) per partition, 20 (300) in the top; the same trials, routed and proved | `make spare-check`; `make LEVEL-eco-change ECO=eco/trial_LEVEL.eco`; trial sign-off |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.07%, top 0.12% | every top strap fed: partition 0.10%, top 0.11% | sign-off `ir` |
-| Power, workload | none set | partition 19.84 mW, top 95.64 mW with four partitions | partition 36.49 mW, top 171.66 mW with four partitions | sign-off `power` |
-| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,282 (partition 17,524, top's own 13,186); placed without fill or diodes 107,072, of them 2,280 spare and tie cells | synthesized 93,868 (partition 19,752, top's own 14,860); placed without fill or diodes 120,768, of them 2,560 spare and tie cells | `make cell-count` |
+| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.07%, top 0.13%; edge-fed 0.07% and 0.54% | every top strap fed: partition 0.10%, top 0.14%; edge-fed 0.10% and 0.68% | sign-off `ir`; `make edge-ir` |
+| Power, workload | none set | partition 19.73 mW, top 95.89 mW with four partitions | partition 36.58 mW, top 172.44 mW with four partitions | sign-off `power` |
+| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,271 (partition 17,524, top's own 13,175); placed without fill or diodes 108,387, of them 2,166 spare and tie cells | synthesized 93,880 (partition 19,752, top's own 14,872); placed without fill or diodes 120,733, of them 2,432 spare and tie cells | `make cell-count` |
 | Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
 | Routed netlists against the RTL | proved equal | both levels proved | both levels proved | `make LEVEL-eq-final` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances | 212 IHP and 215 sky130 instances | `make remap-check` |
-| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | MISSED: 0.254 ns at the core clock port's two loads at the top, slow corner; 0.194 ns elsewhere at most | worst 0.195 ns | `make clock-slew` |
-| Views against flat timing | within 10 ps | MISSED: the partition inputs read 17 to 18 ps worse through the views (the reset pin) | MISSED: the partition inputs read 15 to 16 ps worse through the views (the reset pin) | `make views-top` |
+| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.208 ns (top, slow corner), 0.182 ns (partition); trees built to 0.18 ns, 0.07 ns under the limit | worst 0.235 ns (top), 0.165 ns (partition) | `make clock-slew` |
+| Views against flat timing | within 10 ps | within 1 ps on every path across the partitions | within 1 ps | `make views-top` |
+| Reset nets named by the layout tool's crosstalk estimate | none set; named nets are cured or explained | none at any stage (release 1.4: 1 in the partition, 7 at the top) | none at any stage (release 1.4: 1 and 3) | `make crosstalk-table` (the layout tool's estimate; sign-off has no crosstalk analysis) |
 | DRC, LVS, antennas | clean, no waiver | 0 markers with the kit's main and extra rules, LVS clean, 0 antenna violations; density rules not run, no metal fill | the same | sign-off `drc`, `lvs`, `antenna` |
 
-The clock trees are measured by sign-off at the slow corner. The core
-clock reaches the four-lane top's registers at 2.130 ns with 0.198 ns of
-skew and the four-lane partition's at 1.452 ns with 0.163 ns, and the
-eight-lane top's at 2.289 ns with 0.181 ns and the eight-lane
-partition's at 1.491 ns with 0.175 ns. Every SDC limits the slew at every
-clock-path pin to 0.25 ns, and `make clock-slew`, part of `make signoff`,
-measures it at every pin of the trees at each corner and mode (func, shift
-and capture) and fails where a pin is over. The four-lane top's core clock
-port net, which runs down the empty channel to the tree's root and the
-memories' shared first buffer, is 4 ps over at the slow corner; sign-off's
-own clock and electrical checks pass there.
+The clock trees are measured by sign-off's extraction at the slow corner,
+each counting the clock port's first buffer. The core clock reaches the
+four-lane top's registers at 2.276 ns with 0.188 ns of skew and the
+four-lane partition's at 1.599 ns with 0.204 ns, and the eight-lane top's at
+2.553 ns with 0.148 ns and the eight-lane partition's at 1.539 ns with
+0.192 ns. The memories lead their registers by 0.45 to 0.60 ns on the core
+clock (aim 0.50 ns) and by 0.69 to 0.74 ns on the top's front-end clock
+(aim 0.75 ns), and `make clock-report` gives the insertion delay of every
+memory branch and register group.
 
 ## Status
 
-Release 1.4 is commit 85e313e, and both grades are signed off at both
-levels by the sign-off command. A clean checkout of it gave SIGNOFF PASS at
-all four levels in `make signoff` and in `signoff run --release`, and
-`make handoff` built both hand-off sets (runs/2026-12-25_release_1.4.rst,
-which gives the checksums of both grades' GDS and netlists). Its layouts
-are those of the working build on which the figures above were recorded,
-byte for byte. Two own checks
-of `make signoff` fail, so `make signoff` exits 1: `make clock-slew` (the
-four-lane top's core clock port, 0.254 ns against 0.25 ns at two pins) and
-`make views-top` (the partitions' reset input reads up to 18 ps worse
-through the Liberty views than flat, against 10 ps; the views are
-pessimistic there). Both need new layouts: a first buffer for the clock at
-the top's north edge, and a port buffer at the partition's rst_n. Release
-1.3 was commit b8aff0b (runs/2026-12-25_release_1.3.rst).
-doc/release_notes.rst lists every change since 1.3 with its reason and
-effect.
+Release 1.5 is named with its commit in runs/2026-12-25_release_1.5.rst,
+the record of its clean build, and both grades are signed off at both
+levels by the sign-off command. The working build's whole runs gave
+SIGNOFF PASS at all four levels and every own check of `make signoff`
+passed at both grades, so `make signoff` no longer fails on
+`make clock-slew` and `make views-top` as in release 1.4 (85e313e,
+runs/2026-12-25_release_1.4.rst). Release 1.4's record gives the exit of
+its `make signoff` as 1 in its text and as 2 in its table: the command
+exited 2, as its run log shows, make's own status when a recipe fails,
+and the recipe itself ended with 1. Release
+1.3 was commit b8aff0b. doc/release_notes.rst lists every change since 1.4
+with its reason and effect.
 
-Every level carries spare cells in clusters of 15, fixed and tied off
-(specification, section 11), and each hand-off set lists them
+Every level carries spare cells in clusters of 15, fixed (specification,
+section 11). Gate inputs are tied in their cluster, and each spare
+flip-flop hangs on a leaf of its domain's reset tree and sits on a scan
+chain of its clock, so a fix's register has its reset and is scanned
+without new wires beyond its cluster. Each hand-off set lists them
 (`LEVEL.spares.csv`). `make LEVEL-eco-change ECO=FILE` wires a change file
 of connections into the spares of a routed level with an incremental route
 of the touched nets alone, and refuses any change of a cell
-(doc/integration.rst, section 10). The trial changes at the four-lane
-partition and top kept every cell and fill cell in place, routed with no
-marker, passed sign-off's frozen base layers, DRC and LVS and were proved
-equal to the RTL. Two points remain open for chip integration in both
-grades, as signoff/pending lists them. The chip must give the real supply
-feed points, against which the static drop is computed again, and the
-frame mark's definition must be agreed with the deinterleaver. The release
-notes list the other open points, among them the density rules, which were
-not run, and the surviving mutants, which are argued equivalent and not
-proved. doc/integration.rst gives the views, outline, power, clocks,
-resets, scan, port timing and spare cells of both grades for placing the
-block on a chip, and how a chip selects a grade.
+(doc/integration.rst, section 10). The trial changes at both levels of both
+grades kept every cell and fill cell in place, routed with no marker and
+were proved equal to the RTL. Two points remain open for chip integration
+in both grades, as signoff/pending lists them. The chip must give the real
+supply feed points, against which the static drop is computed again, and
+the frame mark's definition must be agreed with the deinterleaver. The
+release notes list the other open points, among them the density rules,
+which were not run, the surviving mutants, which are argued equivalent and
+not proved, and the eight-lane top's core clock, whose worst path is
+0.10 ns short of its 1.3 slack. doc/integration.rst gives the views,
+outline, power, clocks, resets, scan, port timing and spare cells of both
+grades for placing the block on a chip, and how a chip selects a grade.
 
 ## Building and testing
 
@@ -144,7 +147,8 @@ each routed level with its whole sign-off run by path group, and
 `make recovery-table RECOVERY_BEFORE=DIR` sets both grades' cells and
 sign-off figures against another build. `make spare-check` lists and checks
 the spare cells, `make tree-depth` gives the stages of the reset and scan
-enable trees, and `make LEVEL-eco-change ECO=FILE` with
+enable trees, `make crosstalk-table` the reset nets that the layout tool's
+crosstalk estimate names in each stage, and `make LEVEL-eco-change ECO=FILE` with
 `make LEVEL-eco-eq ECO=FILE` applies a metal-only change to a routed level
 and proves it. `make help` lists the flow's targets.
 
