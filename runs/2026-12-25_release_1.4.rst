@@ -153,3 +153,11 @@ mlse_branch/mlse_branch.v   lanes8  1585258d52d29a6b4c121f1a34f3a4841685941a3dfb
 mlse_top/mlse_top.gds       lanes8  ffb19ea4c6aa7ff6acb435afc3c531b1bbdb8a5f0d7bee62afcb9ce8b287bf62
 mlse_top/mlse_top.v         lanes8  c5894070b90663b3f2310220ac6eed6a3966edeb55ac2e91e8d3f64bc185ce79
 =========================== ======= ==================================================================
+
+5 Note added with release 1.5
+=============================
+
+The text above gives the exit of ``make signoff`` as 1 and the table of
+section 2 as 2. The command exited 2, as the run's own log of its exit
+status shows: make returns 2 where a recipe fails, and the recipe of
+``signoff`` ended with 1 after both grades had failed their own checks.
