@@ -10,7 +10,7 @@ MLSE Detector: Release Notes
 1 Release 1.5
 =============
 
-Release 1.5 is named with its commit in Run record: release 1.5. It buffers
+Release 1.5 is commit 4b731c8 (Run record: release 1.5). It buffers
 the port nets that ran far, gives every clock port a first buffer, holds
 the memories' clock lead, ends the reset nets that the layout tool's
 crosstalk estimate named, and puts the spare flip-flops on their domain's

@@ -50,3 +50,15 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-25,both_lanes8,clean signoff and hand-off,85e313e,0.103,0.0,0.059,0,0,,2026-12-25_release_1.4.rst
 2026-12-25,both,release,85e313e,0.456,0.0,0.019,0,0,,2026-12-25_release_1.4.rst
 2026-12-25,both_lanes8,release,85e313e,0.103,0.0,0.059,0,0,,2026-12-25_release_1.4.rst
+2026-12-25,mlse_branch,port buffers,7a5d944,0.316,0.0,0.055,0,0,425894,2026-12-25_port_buffers.rst
+2026-12-25,mlse_top,port buffers,7a5d944,0.561,0.0,0.030,0,0,504392,2026-12-25_port_buffers.rst
+2026-12-25,mlse_branch_lanes8,port buffers,7a5d944,0.445,0.0,0.048,0,0,459430,2026-12-25_port_buffers.rst
+2026-12-25,mlse_top_lanes8,port buffers,7a5d944,0.480,0.0,0.023,0,0,554065,2026-12-25_port_buffers.rst
+2026-12-25,both,clean signoff and hand-off,4b731c8,0.316,0.0,0.030,0,0,,2026-12-25_release_1.5.rst
+2026-12-25,both_lanes8,clean signoff and hand-off,4b731c8,0.445,0.0,0.023,0,0,,2026-12-25_release_1.5.rst
+2026-12-25,both,release,4b731c8,0.316,0.0,0.030,0,0,,2026-12-25_release_1.5.rst
+2026-12-25,both_lanes8,release,4b731c8,0.445,0.0,0.023,0,0,,2026-12-25_release_1.5.rst
+2026-12-25,mlse_branch,trial metal-only change,4b731c8,0.315,0.0,0.055,0,0,425894,2026-12-25_release_1.5.rst
+2026-12-25,mlse_top,trial metal-only change,4b731c8,0.561,0.0,0.030,0,0,504392,2026-12-25_release_1.5.rst
+2026-12-25,mlse_branch_lanes8,trial metal-only change,4b731c8,0.445,0.0,0.048,0,0,459430,2026-12-25_release_1.5.rst
+2026-12-25,mlse_top_lanes8,trial metal-only change,4b731c8,0.480,0.0,0.023,0,0,554065,2026-12-25_release_1.5.rst

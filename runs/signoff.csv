@@ -13,6 +13,20 @@ mlse_branch,setup_slack_ns,0.316104
 mlse_branch,synth_cells,17524
 mlse_branch,timed_endpoints,34152
 mlse_branch,wire_length_um,1.32428e+06
+mlse_branch_eco_trial,bench_lanes,4
+mlse_branch_eco_trial,bench_symbol_cycles,144
+mlse_branch_eco_trial,cell_area_um2,425894
+mlse_branch_eco_trial,core_area_um2,1.35085e+06
+mlse_branch_eco_trial,die_area_um2,1.3713e+06
+mlse_branch_eco_trial,excepted_endpoints,0
+mlse_branch_eco_trial,exceptions,6
+mlse_branch_eco_trial,hold_slack_ns,0.055303
+mlse_branch_eco_trial,period_ns,7.3
+mlse_branch_eco_trial,power_mw,19.726
+mlse_branch_eco_trial,setup_slack_ns,0.315323
+mlse_branch_eco_trial,synth_cells,17524
+mlse_branch_eco_trial,timed_endpoints,34155
+mlse_branch_eco_trial,wire_length_um,1.32431e+06
 mlse_branch_lanes8,bench_lanes,8
 mlse_branch_lanes8,bench_symbol_cycles,80
 mlse_branch_lanes8,cell_area_um2,459430
@@ -27,6 +41,20 @@ mlse_branch_lanes8,setup_slack_ns,0.444738
 mlse_branch_lanes8,synth_cells,19752
 mlse_branch_lanes8,timed_endpoints,35988
 mlse_branch_lanes8,wire_length_um,1.42098e+06
+mlse_branch_lanes8_eco_trial,bench_lanes,8
+mlse_branch_lanes8_eco_trial,bench_symbol_cycles,80
+mlse_branch_lanes8_eco_trial,cell_area_um2,459430
+mlse_branch_lanes8_eco_trial,core_area_um2,1.41806e+06
+mlse_branch_lanes8_eco_trial,die_area_um2,1.43904e+06
+mlse_branch_lanes8_eco_trial,excepted_endpoints,0
+mlse_branch_lanes8_eco_trial,exceptions,6
+mlse_branch_lanes8_eco_trial,hold_slack_ns,0.04804
+mlse_branch_lanes8_eco_trial,period_ns,7.3
+mlse_branch_lanes8_eco_trial,power_mw,36.5924
+mlse_branch_lanes8_eco_trial,setup_slack_ns,0.444659
+mlse_branch_lanes8_eco_trial,synth_cells,19752
+mlse_branch_lanes8_eco_trial,timed_endpoints,35991
+mlse_branch_lanes8_eco_trial,wire_length_um,1.421e+06
 mlse_top,bench_lanes,4
 mlse_top,bench_symbol_cycles,144
 mlse_top,cell_area_um2,504392
@@ -43,6 +71,22 @@ mlse_top,symbol_cycles_over_lane_count,0
 mlse_top,synth_cells,13175
 mlse_top,timed_endpoints,51473
 mlse_top,wire_length_um,2.32229e+06
+mlse_top_eco_trial,bench_lanes,4
+mlse_top_eco_trial,bench_symbol_cycles,144
+mlse_top_eco_trial,cell_area_um2,504392
+mlse_top_eco_trial,core_area_um2,7.14802e+06
+mlse_top_eco_trial,die_area_um2,7.19485e+06
+mlse_top_eco_trial,excepted_endpoints,22298
+mlse_top_eco_trial,exceptions,33
+mlse_top_eco_trial,hold_slack_ns,0.029828
+mlse_top_eco_trial,max_delays_ns,57.3
+mlse_top_eco_trial,period_ns,7.3
+mlse_top_eco_trial,power_mw,95.8921
+mlse_top_eco_trial,setup_slack_ns,0.560695
+mlse_top_eco_trial,symbol_cycles_over_lane_count,0
+mlse_top_eco_trial,synth_cells,13175
+mlse_top_eco_trial,timed_endpoints,51476
+mlse_top_eco_trial,wire_length_um,2.32241e+06
 mlse_top_lanes8,bench_lanes,8
 mlse_top_lanes8,bench_symbol_cycles,80
 mlse_top_lanes8,cell_area_um2,554065
@@ -59,3 +103,19 @@ mlse_top_lanes8,symbol_cycles_over_lane_count,0
 mlse_top_lanes8,synth_cells,14872
 mlse_top_lanes8,timed_endpoints,54929
 mlse_top_lanes8,wire_length_um,2.4852e+06
+mlse_top_lanes8_eco_trial,bench_lanes,8
+mlse_top_lanes8_eco_trial,bench_symbol_cycles,80
+mlse_top_lanes8_eco_trial,cell_area_um2,554065
+mlse_top_lanes8_eco_trial,core_area_um2,7.49444e+06
+mlse_top_lanes8_eco_trial,die_area_um2,7.54243e+06
+mlse_top_lanes8_eco_trial,excepted_endpoints,23854
+mlse_top_lanes8_eco_trial,exceptions,33
+mlse_top_lanes8_eco_trial,hold_slack_ns,0.023392
+mlse_top_lanes8_eco_trial,max_delays_ns,57.3
+mlse_top_lanes8_eco_trial,period_ns,7.3
+mlse_top_lanes8_eco_trial,power_mw,172.442
+mlse_top_lanes8_eco_trial,setup_slack_ns,0.480407
+mlse_top_lanes8_eco_trial,symbol_cycles_over_lane_count,0
+mlse_top_lanes8_eco_trial,synth_cells,14872
+mlse_top_lanes8_eco_trial,timed_endpoints,54932
+mlse_top_lanes8_eco_trial,wire_length_um,2.4855e+06

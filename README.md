@@ -62,7 +62,7 @@ with 5% derates and extracted parasitics unless the row says otherwise.
 | Utilization per partition | 52% | 51.7% placed, 52.9% routed (without spares 51.1% and 52.3%) | 51.6% placed, 52.8% routed (without spares 51.0% and 52.2%) | `make mlse_branch-check mlse_branch-check-routed`; `make recovery-table` |
 | Outline and pins | at most the locked die area; as released in 1.3 | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top); outline, pins and pin order as in 1.3 | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top); as in 1.3 | sign-off `goals`, `frozen` |
 | Port and first clock buffers | a buffer at every input that reaches resets, scan enable or far loads, and at every clock port | partition 56 inputs at the pin, 1 first clock buffer; top 64 and 3 | partition 69 and 1; top 64 and 3 | `reports/pin_buffers.txt`; `make cell-count` |
-| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters (360 spare cells) per partition, 18 (270) in the top, flip-flops on a reset leaf and a chain; trial changes at partition and top routed with no marker, proved equal to the RTL | 27 clusters (405) per partition, 20 (300) in the top; the same trials, routed and proved | `make spare-check`; `make LEVEL-eco-change ECO=eco/trial_LEVEL.eco`; trial sign-off |
+| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters (360 spare cells) per partition, 18 (270) in the top, flip-flops on a reset leaf and a chain; trial changes at partition and top routed with no marker, proved equal to the RTL, trial sign-off PASS | 27 clusters (405) per partition, 20 (300) in the top; the same trials, routed, proved and signed off | `make spare-check`; `make LEVEL-eco-change ECO=eco/trial_LEVEL.eco`; trial sign-off |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
 | Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.07%, top 0.13%; edge-fed 0.07% and 0.54% | every top strap fed: partition 0.10%, top 0.14%; edge-fed 0.10% and 0.68% | sign-off `ir`; `make edge-ir` |
@@ -90,13 +90,15 @@ memory branch and register group.
 
 ## Status
 
-Release 1.5 is named with its commit in runs/2026-12-25_release_1.5.rst,
-the record of its clean build, and both grades are signed off at both
-levels by the sign-off command. The working build's whole runs gave
-SIGNOFF PASS at all four levels and every own check of `make signoff`
-passed at both grades, so `make signoff` no longer fails on
-`make clock-slew` and `make views-top` as in release 1.4 (85e313e,
-runs/2026-12-25_release_1.4.rst). Release 1.4's record gives the exit of
+Release 1.5 is commit 4b731c8, and both grades are signed off at both
+levels by the sign-off command. A clean checkout of it gave SIGNOFF PASS at
+all four levels in `make signoff`, which exited 0 with every own check
+passing at both grades, and in `signoff run --release`, and `make handoff`
+built both hand-off sets (runs/2026-12-25_release_1.5.rst, which gives the
+checksums of both grades' GDS and netlists). Its layouts are those of the
+working build on which the figures above were recorded, byte for byte.
+`make signoff` no longer fails on `make clock-slew` and `make views-top` as
+in release 1.4 (85e313e, runs/2026-12-25_release_1.4.rst). Release 1.4's record gives the exit of
 its `make signoff` as 1 in its text and as 2 in its table: the command
 exited 2, as its run log shows, make's own status when a recipe fails,
 and the recipe itself ended with 1. Release
@@ -112,8 +114,9 @@ without new wires beyond its cluster. Each hand-off set lists them
 of connections into the spares of a routed level with an incremental route
 of the touched nets alone, and refuses any change of a cell
 (doc/integration.rst, section 10). The trial changes at both levels of both
-grades kept every cell and fill cell in place, routed with no marker and
-were proved equal to the RTL. Two points remain open for chip integration
+grades kept every cell and fill cell in place, routed with no marker, were
+proved equal to the RTL and gave SIGNOFF PASS in their trial configurations
+(frozen base layers, placement and clock tree, DRC and LVS clean). Two points remain open for chip integration
 in both grades, as signoff/pending lists them. The chip must give the real
 supply feed points, against which the static drop is computed again, and
 the frame mark's definition must be agreed with the deinterleaver. The
