@@ -131,12 +131,16 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# hresetn reaches the core domain only through the core's two-stage
-# synchronizers (u_fabric_sync, u_config_cdc.u_fabric_reset_sync). The
-# toggles that it clears change at the next hclk edge at the earliest and
-# pass three stages, so a bound of one fabric cycle from the port keeps the
-# clear ahead of them. The core bound above would leave the port's wire
-# across the die less than 0.7 ns once hclk's tree is built.
+# hresetn reaches the core domain through the core's two-stage
+# synchronizers (u_fabric_sync, u_config_cdc.u_fabric_reset_sync). It also
+# clears the fabric end's request toggle at once, and the cleared toggle
+# reaches the core's three-stage synchronizer from the same port under the
+# same bound of one fabric cycle, longer than a core cycle. It can
+# therefore arrive one clk edge ahead of the two-stage reset. The core then
+# copies the registers' reset values, with no start, one cycle before the
+# reset clears the copy, which is harmless. The core bound above would
+# leave the port's wire across the die less than 0.7 ns once hclk's tree
+# is built.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # The overflow event crosses from fe_clk to hclk by toggle through a

@@ -49,7 +49,6 @@ module mlse_ahb_regs
   logic [5:0]                       unused_inputs;
 
   logic                             set_register;
-  logic                             send_pending;
   logic                             hold;
   logic                             commit;
   logic                             write_ctrl;
@@ -109,9 +108,7 @@ module mlse_ahb_regs
   assign set_register = (index_q <= INDEX_RELSHIFT) ||
                         (index_q >= INDEX_SEED0 && index_q < INDEX_SEED0 + 6'(SEEDS));
 
-  // cfg_send counts as busy in its own cycle, before the handshake shows it
-  assign send_pending = cfg_busy || cfg_send;
-  assign hold         = active_q && write_q && set_register && send_pending;
+  assign hold         = active_q && write_q && set_register && cfg_busy;
   assign commit       = active_q && write_q && !hold;
 
   assign ahb_readyout = !hold;
@@ -275,7 +272,7 @@ module mlse_ahb_regs
       INDEX_STEP:     ahb_rdata[STEP_W-1:0]  = step;
       INDEX_DEPTH:    ahb_rdata[DEPTH_W-1:0] = depth;
       INDEX_RELSHIFT: ahb_rdata[3:0]        = rel_shift;
-      INDEX_STATUS:   ahb_rdata[1:0]        = {send_pending, overflow};
+      INDEX_STATUS:   ahb_rdata[1:0]        = {cfg_busy, overflow};
       default: begin
         for (int k = 0; k < SEEDS; k++) begin
           if (index_q == INDEX_SEED0 + 6'(k)) begin

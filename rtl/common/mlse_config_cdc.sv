@@ -15,6 +15,7 @@ module mlse_config_cdc
   input  logic    clk,
   input  logic    rst_n,
   input  logic    hresetn_raw,
+  input  logic    cfg_hold,
   output config_t cfg_core,
   output logic    cfg_update,
   input  logic    scan_en
@@ -66,8 +67,9 @@ module mlse_config_cdc
   assign start     = core_running && !in_flight && (cfg_send || pending || startup);
 
   // Busy is dropped while the core is in reset, so that register writes are
-  // not held for the length of a core reset. The set is sent after it.
-  assign cfg_busy  = core_running && (in_flight || pending);
+  // not held for the length of a core reset. The set is sent after it. A
+  // send counts as busy in its own cycle, before the handshake shows it.
+  assign cfg_busy  = core_running && (in_flight || pending || cfg_send);
 
   // A send that cannot start at once waits in pending. The first cycle of a
   // core reset drops it, because that reset cancels a start asked for before
@@ -118,7 +120,8 @@ module mlse_config_cdc
     .q     (request_clk)
   );
 
-  assign take = fabric_running && (request_clk != acknowledge);
+  // A set waits while the sequencer holds the copy for a seed load
+  assign take = fabric_running && (request_clk != acknowledge) && !cfg_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,8 +131,10 @@ module mlse_config_cdc
       acknowledge <= 1'b0;
       cfg_update  <= 1'b0;
     end else begin
-      acknowledge <= request_clk;
-      cfg_update  <= take;
+      if (!cfg_hold) begin
+        acknowledge <= request_clk;
+      end
+      cfg_update <= take;
     end
   end
 

@@ -48,7 +48,10 @@ module mlse_sequencer
   output logic [7:0]                          sym_row,
   output logic [3:0]                          sym_rel_shift,
   output logic [DEPTH_W-1:0]                  depth,
-  output logic                                restart
+  output logic                                restart,
+
+  // Register set held in the core's copy
+  output logic                                cfg_hold
 );
 
   localparam int ISSUE_W   = $clog2(ISSUE_CYCLES);
@@ -58,6 +61,8 @@ module mlse_sequencer
   localparam int SEED_LAST = 3 * SEED_GAP - 1;
 
   logic                 start_pending;
+  logic                 start_request;
+  logic                 start_wanted;
   logic                 start_valid;
   logic                 started;
   logic                 seeding;
@@ -84,12 +89,19 @@ module mlse_sequencer
   assign decide_next  = warm >= depth;
   assign room         = ({1'b0, inflight} + {3'b000, decide_next}) <= queue_free;
   assign drained      = gap == GAP_W'(DRAIN) && inflight == 3'd0;
-  assign seed_begin   = start_pending && !seeding && drained;
-  assign seed_done    = seeding && seed_time == 8'(SEED_LAST);
+  // A start counts from the cycle in which its set lands
+  assign start_request = cfg_update && cfg.load;
+  assign start_wanted  = start_pending || start_request;
+  assign seed_begin    = start_wanted && !seeding && drained;
+  assign seed_done     = seeding && seed_time == 8'(SEED_LAST);
 
-  assign symbol_start = started && cfg.run && rd_valid && !start_pending
+  assign symbol_start = started && cfg.run && rd_valid && !start_wanted
                         && !seeding && gap >= GAP_W'(SYMBOL_CYCLES - 1) && room;
   assign rd_pop       = symbol_start;
+
+  // A seed load takes DEPTH and every seed word from one set, so no set
+  // lands from its first cycle to its last
+  assign cfg_hold = seed_begin || seeding;
 
   // --------------------------------------------------------------------------
   // Start requests and seed load
@@ -108,7 +120,7 @@ module mlse_sequencer
 
       if (seed_begin) begin
         start_pending <= 1'b0;
-      end else if (cfg_update && cfg.load) begin
+      end else if (start_request) begin
         start_pending <= 1'b1;
       end
 

@@ -110,6 +110,7 @@ module mlse_top
   logic    cfg_send;
   logic    cfg_busy;
   logic    cfg_update;
+  logic    cfg_hold;
 
   mlse_ahb_regs u_ahb_regs (
     .hclk            (hclk),
@@ -142,6 +143,7 @@ module mlse_top
     .clk            (clk),
     .rst_n          (core_rst_n),
     .hresetn_raw    (hresetn),
+    .cfg_hold       (cfg_hold),
     .cfg_core       (cfg_core),
     .cfg_update     (cfg_update),
     .scan_en        (scan_en)
@@ -205,7 +207,8 @@ module mlse_top
     .sym_row          (sym_row),
     .sym_rel_shift    (sym_rel_shift),
     .depth            (depth),
-    .restart          (restart)
+    .restart          (restart),
+    .cfg_hold         (cfg_hold)
   );
 
   // --------------------------------------------------------------------------
