@@ -40,6 +40,10 @@ module mlse_regset_tb;
   localparam int STREAM_A_BOTH = 2;
   localparam int STREAM_B_ONE  = 3;
   localparam int STREAM_B_BOTH = 4;
+  localparam int STREAM_C_ONE  = 5;
+  localparam int PAIR_A        = 0;    // SEED0, then SEED2
+  localparam int PAIR_B        = 1;    // DEPTH, then SEED5
+  localparam int PAIR_C        = 2;    // SEED2, then SEED0
 
   // Restart case
   localparam int VALUE_SEGMENTS = 0;
@@ -53,9 +57,16 @@ module mlse_regset_tb;
   localparam int BURSTS          = 12;
 
   // Offsets of the seed set case's writes after the start's write, in clk
-  // cycles: 0 to 120 in steps of 8, with both pairs of writes at each
+  // cycles: 0 to 120 in steps of 8 for pairs A and B, and in steps of 16
+  // for pair C
   localparam int OFFSET_STEP  = 8;
   localparam int OFFSET_COUNT = 16;
+
+  // A seed load lasts this many clk cycles from the cycle in which its set
+  // lands, which follows the start's write (Ports, Registers and Rules,
+  // section 4). A write whose data phase ends sooner after the start's
+  // write lands after the load.
+  localparam int SEED_LOAD_CLK = 199;
 
   // Longest time from a set write's data phase to BUSY reading 0 (Ports,
   // Registers and Rules, section 4), with one hclk cycle for the STATUS read
@@ -263,22 +274,51 @@ module mlse_regset_tb;
     end
   endtask
 
-  task automatic seed_round(input int offset, input bit pair_b);
+  task automatic seed_round(input int offset, input int pair_index);
     logic [7:0]  first_addr;
     logic [7:0]  second_addr;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
     logic [31:0] status;
+    real         started;
+    real         first_end;
     real         written;
     real         bound;
     int          first;
     int          one;
     int          both;
+    bit          loading;
     string       pair;
 
-    first_addr  = pair_b ? A_DEPTH : A_SEED0;
-    second_addr = pair_b ? A_SEED0 + 8'(4 * 5) : A_SEED0 + 8'(4 * 2);
-    one  = pair_b ? STREAM_B_ONE : STREAM_A_ONE;
-    both = pair_b ? STREAM_B_BOTH : STREAM_A_BOTH;
-    pair = pair_b ? "DEPTH, SEED5" : "SEED0, SEED2";
+    case (pair_index)
+      PAIR_A: begin
+        first_addr  = A_SEED0;
+        first_data  = value(VALUE_SEED0);
+        second_addr = A_SEED0 + 8'(4 * 2);
+        second_data = value(VALUE_SEED2);
+        one         = STREAM_A_ONE;
+        both        = STREAM_A_BOTH;
+        pair        = "SEED0, SEED2";
+      end
+      PAIR_B: begin
+        first_addr  = A_DEPTH;
+        first_data  = value(VALUE_DEPTH);
+        second_addr = A_SEED0 + 8'(4 * 5);
+        second_data = value(VALUE_SEED5);
+        one         = STREAM_B_ONE;
+        both        = STREAM_B_BOTH;
+        pair        = "DEPTH, SEED5";
+      end
+      default: begin
+        first_addr  = A_SEED0 + 8'(4 * 2);
+        first_data  = value(VALUE_SEED2);
+        second_addr = A_SEED0;
+        second_data = value(VALUE_SEED0);
+        one         = STREAM_C_ONE;
+        both        = STREAM_A_BOTH;
+        pair        = "SEED2, SEED0";
+      end
+    endcase
 
     // The old set, and the start
     host.reg_write(A_DEPTH, cfg(CFG_DEPTH));
@@ -287,13 +327,16 @@ module mlse_regset_tb;
     host.reg_write(A_SEED0 + 8'(4 * 5), cfg(CFG_SEED0 + 5));
     host.wait_not_busy("old set");
     host.reg_write(A_CTRL, CTRL_LOAD);
+    started = $realtime;
     #(offset * clk_period);
 
     // The two writes, the second held until the first's transfer ends
-    host.set_xfer(0, 1'b1, 1'b1, first_addr, pair_b ? value(VALUE_DEPTH) : value(VALUE_SEED0), 0);
-    host.set_xfer(1, 1'b1, 1'b1, second_addr, pair_b ? value(VALUE_SEED5) : value(VALUE_SEED2), 0);
+    host.set_xfer(0, 1'b1, 1'b1, first_addr, first_data, 0);
+    host.set_xfer(1, 1'b1, 1'b1, second_addr, second_data, 0);
     host.ahb_do(2, 1'b0);
     written = $realtime;
+    first_end = written - (host.x_waits[1] + 1) * HCLK_PERIOD;
+    loading = first_end - started < SEED_LOAD_CLK * clk_period;
     status = 32'h2;
     while (status[1] !== 1'b0 && $realtime - written < 20_000.0) host.reg_read(A_STATUS, status);
 
@@ -315,6 +358,9 @@ module mlse_regset_tb;
     #(3.0 * symbol_ns());
     if (recorded_is(first, STREAM_OLD)) begin
       note($sformatf("offset %0d, %s: the start used the old set", offset, pair));
+    end else if (loading) begin
+      fail($sformatf("offset %0d, %s: the first write ended %0.1f ns after the start's, within its seed load, and the run follows no old set (%s)",
+                     offset, pair, first_end - started, difference(first, STREAM_OLD)));
     end else if (recorded_is(first, one)) begin
       note($sformatf("offset %0d, %s: the start used the set with the first write", offset, pair));
     end else if (recorded_is(first, both)) begin
@@ -332,8 +378,9 @@ module mlse_regset_tb;
     load_case("regset_seed_set");
     write_set();
     for (int k = 0; k < OFFSET_COUNT; k++) begin
-      seed_round(k * OFFSET_STEP, 1'b0);
-      seed_round(k * OFFSET_STEP, 1'b1);
+      seed_round(k * OFFSET_STEP, PAIR_A);
+      seed_round(k * OFFSET_STEP, PAIR_B);
+      if (k % 2 == 0) seed_round(k * OFFSET_STEP, PAIR_C);
     end
     note($sformatf("BUSY read 1 for at most %0.1f ns after a write", busy_longest));
   endtask

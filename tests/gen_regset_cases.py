@@ -42,6 +42,7 @@ STREAM_A_ONE  = 1
 STREAM_A_BOTH = 2
 STREAM_B_ONE  = 3
 STREAM_B_BOTH = 4
+STREAM_C_ONE  = 5    # pair C: SEED2, then SEED0
 
 # Restart case: one segment a start, each (words, decisions) at its end
 VALUE_SEGMENTS = 0
@@ -86,9 +87,11 @@ def write_case(name, samples, step, depth, relshift, seeds, streams, values):
 # ----------------------------------------------------------------------------
 def seed_set():
     """A start with RUN 0, then two set writes back to back. The start may
-    use the old set, the set with the first write or the set with both. A
-    set split between the seed words, or between DEPTH and a seed word,
-    must give decisions that none of those gives."""
+    use the old set, the set with the first write or the set with both, and
+    only the old set while a seed load runs. A set split between the seed
+    words, or between DEPTH and a seed word, must give decisions that none
+    of those gives. Pair C writes SEED2 first, which a seed load in
+    progress reads last."""
     rng = random.Random(361)
     step, depth, relshift = 5, 8, 7
     new_depth = 10
@@ -106,12 +109,13 @@ def seed_set():
             words[index] = value
         return Detector(step, clamp_depth(depth_value), relshift, words).run(samples)
 
-    streams = [None] * 5
+    streams = [None] * 6
     streams[STREAM_OLD] = stream(depth, {})
     streams[STREAM_A_ONE] = stream(depth, {0: seed0})
     streams[STREAM_A_BOTH] = stream(depth, {0: seed0, 2: seed2})
     streams[STREAM_B_ONE] = stream(new_depth, {})
     streams[STREAM_B_BOTH] = stream(new_depth, {5: seed5})
+    streams[STREAM_C_ONE] = stream(depth, {2: seed2})
 
     # Every split set must differ from every set that a start may use
     splits = {
