@@ -681,9 +681,11 @@ hresetn    hclk     released synchronously to      resets the AHB-Lite registers
 
 The resets follow these rules.
 
-* Every reset must be held low for at least 70 ns in ``func`` mode, four
-  cycles of ``fe_clk``. The clocks must run meanwhile, because that time
-  covers the two-stage synchronizers of every domain the reset reaches.
+* In ``func`` mode each reset is held low for at least four cycles of the
+  slowest clock that takes it through a synchronizer: 70 ns for ``rst_n``,
+  40 ns for ``fe_rst_n`` and three ``hclk`` cycles for ``hresetn``. The
+  clocks must run meanwhile, because that time covers the two-stage
+  synchronizers of every domain the reset reaches.
 * ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
   requires, and the slave accepts a transfer in the first cycle after.
 * The resets may be applied alone or together, in any order. The register
@@ -692,10 +694,16 @@ The resets follow these rules.
 * After ``rst_n`` or ``hresetn`` the detector starts no symbol before a
   write of 1 to CTRL.LOAD (Ports, Registers and Rules, section 4). A start
   whose transfer a core reset cuts is lost and must be requested again.
-* No port accepts a transfer while the logic behind it is in reset, and
-  samples offered then are dropped without an overflow. After ``fe_rst_n``
-  rises, the first word taken is the one offered at the third ``fe_clk``
-  edge.
+* No port accepts a transfer while the logic behind it is in reset, as
+  that logic sees the reset. The sample port's write side sees ``rst_n``
+  through a synchronizer that starts at "running" when ``fe_rst_n``
+  releases: a word offered at the first two ``fe_clk`` edges after
+  ``rst_n`` falls is handled as if the core were running, and a full
+  buffer then drops it and sets the overflow flag. Other samples offered
+  in a reset are dropped without an overflow. After ``fe_rst_n`` rises,
+  the first word taken is the one offered at the third ``fe_clk`` edge, or
+  the first in test mode; when ``rst_n`` rises before that edge, words are
+  taken from it (Ports, Registers and Rules, section 2).
 
 The block has three timing modes, ``func``, ``shift`` and ``capture``
 (specification, section 5.2), which the two test inputs select as given in

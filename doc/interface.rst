@@ -52,9 +52,16 @@ chains 32 to 47 are the top's own.
 =============
 
 A sample word is taken at each rising edge of ``fe_clk`` at which
-``smp_valid`` is 1, both sides of the sample buffer are out of reset and the
-buffer is not full. The port has no ready signal. A word offered while the
-buffer is full is dropped and sets the overflow flag. The word's fields are
+``smp_valid`` is 1, the write side is out of reset and sees the core out of
+reset through its synchronizer, and the buffer is not full. That
+synchronizer starts at "running" when the front-end reset releases. So a
+word offered at the first two ``fe_clk`` edges after ``rst_n`` falls is
+handled as if the core were running, and a full buffer then drops it and
+sets the overflow flag. When ``rst_n`` rises before the first edge at which
+the write side takes words after its own reset (the third ``fe_clk`` edge
+after ``fe_rst_n`` rises, or the first in test mode), words are taken from
+that edge. The port has no ready signal. A word offered while the buffer is
+full is dropped and sets the overflow flag. The word's fields are
 given in the following table. Branch r is 0 to 3.
 
 ================= ==================== ======================================
@@ -100,8 +107,9 @@ each after symbol m + D has been processed.
 
 The slave decodes ``ahb_addr[7:2]``. Every transfer is taken as a word
 transfer, whatever ``ahb_size`` says, and always ends with an OKAY response.
-Reads of unmapped addresses return 0, and writes to them are ignored. The
-registers are listed in the following table.
+Reads of unmapped addresses return 0, and writes to them are ignored. Bits
+outside the listed fields are not stored and read 0. The registers are
+listed in the following table.
 
 ======== ========== ====== ============ ============================================
 Address  Name       Access Reset        Fields
@@ -120,8 +128,12 @@ Address  Name       Access Reset        Fields
 A write to DEPTH whose 32-bit value is below 8 stores 8, and one above 64
 stores 64. CTRL.RUN lets the
 detector start symbols. A write of 1 to CTRL.LOAD requests a start, which
-loads the seed words, clears the path metrics and takes DEPTH. The detector
-starts no symbol before its first start after a reset.
+loads the seed words, clears the path metrics and takes DEPTH. The start
+takes DEPTH and all twelve seed words from one register set: the core holds
+its copy of the set from the first cycle of the seed load to the last
+(199 ``clk`` cycles), and a set that arrives meanwhile waits in its
+transfer until the load has ended. The detector starts no symbol before its
+first start after a reset.
 
 Registers CTRL, STEP, DEPTH, RELSHIFT and SEED0 to SEED11 form the register
 set that is sent to the core. A write to any of them starts a transfer of the
@@ -129,11 +141,18 @@ whole set, during which STATUS.BUSY reads 1. A write to one of them while a
 transfer is pending is held in its data phase with ``ahb_readyout`` low until
 the transfer completes, and then written. Reads, and writes to STATUS, are
 never held. STATUS.BUSY reads 1 from the cycle after such a write's data
-phase until the set has reached the core. While the core is in reset no
-transfer is pending, so writes are not held, and a start requested then is
-carried by the set sent after the release. A start whose transfer is cut
-by a core reset is lost and must be requested again. The register set reaches the core in order, so two writes to one
-register are applied in the order of their data phases.
+phase until the set has reached the core, and reads 0 again at most 5
+``hclk`` and 4 ``clk`` cycles after that data phase, or at most 5 ``hclk``
+and 203 ``clk`` cycles when the set arrives during a seed load. BUSY also
+reads 1 while the set sent after the release of ``rst_n`` or ``hresetn`` is
+in transfer. While the core is in reset no transfer is pending, so writes
+are not held and BUSY reads 0, and a start requested then is carried by the
+set sent after the release. A start whose transfer is cut by a core reset
+is lost and must be requested again. A start whose write's data phase ends
+at the first or second ``hclk`` edge after ``rst_n`` falls may be carried
+or lost. An earlier one is lost, and a later one is carried. The register
+set reaches the core in order, so two writes to one register are applied
+in the order of their data phases.
 
 5 Partition interface
 =====================
@@ -203,6 +222,11 @@ AHB write during a pending transfer  held with wait states until the transfer
                                      completes, then written
 CTRL.LOAD while symbols run          the start waits for the symbol in
                                      progress to complete
+register set during a seed load      waits in its transfer, with BUSY at 1,
+                                     until the load has ended, so a start
+                                     uses one whole set
+CTRL.RUN and CTRL.LOAD in one write  the seed load comes first, and the new
+                                     run begins with the first waiting word
 register write and symbol start      the whole set is applied at one symbol's
                                      first issue, never within a symbol
 overflow and W1C of STATUS in one    the flag stays set

@@ -447,8 +447,15 @@ A reset reaches the logic of another domain only through a two-stage
 synchronizer of that domain, which synchronizes its assertion as well as its
 release, and there it clears the receiving logic synchronously. The Gray
 pointers and handshake toggles that cross the same boundary pass through
-three stages, so the clear arrives no later than the pointer or toggle that
-the reset changed.
+three stages, so the clear of ``rst_n`` or ``fe_rst_n`` arrives no later
+than the pointer or toggle that the reset changed. ``hresetn`` clears the
+fabric end's request toggle asynchronously, at once, and the cleared toggle
+reaches the core's three-stage synchronizer by a path from the same port
+under the same bound of one fabric cycle, 10 ns against a 7.3 ns core
+cycle. It can therefore arrive one ``clk`` edge ahead of the two-stage
+reset. The core then copies the registers' reset values, with no start, one
+cycle before the reset clears the copy, and the sequencer stops for the
+reset in the next cycle, which is harmless.
 
 The following table says what each reset alone does.
 
@@ -464,22 +471,29 @@ rst_n       Clears the core domain: partitions, sequencer, path metrics,
             release. The detector then starts no symbol before a seed load.
 fe_rst_n    Clears the write side of the sample buffer, and through its
             synchronizer the read side, so the buffer is empty. A symbol in
-            progress completes. The overflow flag is not set by it.
+            progress completes. It neither sets nor clears the overflow
+            flag.
 hresetn     Resets the AHB-Lite slave and registers to their reset values,
             and through its synchronizer the core's copy of the registers
             and the core end of the handshake. The detector stops after the
             symbol in progress and needs a seed load before it runs again.
 =========== ================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Samples
-presented while either side of the sample buffer is in reset are discarded
-and are not counted as an overflow. The decision port holds ``dec_valid`` low
-while the core is in reset.
+No port accepts a transfer while the logic behind it is in reset, as that
+logic sees the reset. The write side of the sample buffer sees the core's
+reset through its synchronizer, which starts at "running" when the
+front-end reset releases (Ports, Registers and Rules, section 2). Samples
+presented while the write side is in reset, or while it sees the core in
+reset, are discarded and are not counted as an overflow; a sample at the
+first two ``fe_clk`` edges after ``rst_n`` falls is handled as if the core
+were running. The decision port holds ``dec_valid`` low while the core is
+in reset.
 
-Every reset must be held low for at least 70 ns in ``func`` mode, which is
-four cycles of the slowest clock (fe_clk). That covers the two-stage
-synchronizers of every domain that the reset reaches and the handshake that
-it must clear.
+In ``func`` mode each reset is held low for at least four cycles of the
+slowest clock that takes it through a synchronizer: 70 ns for ``rst_n``,
+40 ns for ``fe_rst_n`` and three ``hclk`` cycles for ``hresetn``. That
+covers the two-stage synchronizers of every domain that the reset reaches
+and the handshake that it must clear.
 
 In ``test_mode`` the synchronizers of ``rst_n`` and ``fe_rst_n`` are
 bypassed, and each reaches every clear pin of its own domain directly, in
@@ -500,9 +514,9 @@ rst_n       Clears the core domain at once, and releases it at once. The
             after the release, and no symbol starts before a seed load.
 fe_rst_n    Clears the write side of the sample buffer at once, and releases
             it at once, so a sample presented in the first ``fe_clk`` cycle
-            after the release is written. The read side and the overflow
-            flag see the reset through their synchronizers. A symbol in
-            progress completes, and the overflow flag is not set by it.
+            after the release is written. The read side sees the reset
+            through its synchronizer. A symbol in progress completes. It
+            neither sets nor clears the overflow flag.
 hresetn     As in ``func``. It has no synchronizer in its own domain in
             either mode.
 =========== ================================================================
@@ -573,7 +587,11 @@ symbol's first issue, so a write applies from a whole symbol on. The
 traceback depth is taken only at a start. A start is a seed load: the
 sequencer waits for the symbol in progress to complete, writes the twelve
 seed words into page 0 of every state, clears the path metrics and the symbol
-count, and takes the traceback depth.
+count, and takes the traceback depth. A start counts from the cycle in which
+its set reaches the core's copy, so no symbol starts in that cycle. The
+sequencer holds the copy from the seed load's first cycle to its last (199
+cycles), so the depth and the twelve seed words come from one set, and a
+set that arrives meanwhile lands after the load.
 
 The symbol in progress is complete when SYMBOL_CYCLES + 8 cycles have passed
 since its first issue, which covers the partitions' last successor writes,
