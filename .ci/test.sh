@@ -11,17 +11,18 @@ source .ci/lib.sh
 # Reference model
 step "model self-test" python3 -m model.mlse_model
 
-# Lock, design, bench, coverage and mutants
-step "top lock, design, bench, coverage, mutants" \
-    signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
-step "partition lock, design, bench, coverage" \
-    signoff run signoff/mlse_branch.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_branch
+# Lock, design, bench, coverage and mutants of both levels, the top and the
+# partition side by side at 7 jobs each
+step_pair "top lock, design, bench, coverage, mutants" \
+    "signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_top" \
+    "partition lock, design, bench, coverage, mutants" \
+    "signoff run signoff/mlse_branch.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_branch"
 
 # Eight-lane grade
-step "eight-lane top lock, design, bench, mutants" \
-    signoff run signoff/mlse_top_lanes8.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_lanes8
-step "eight-lane partition design, bench, mutants" \
-    signoff run signoff/mlse_branch_lanes8.toml --only design,bench,mutants -j 8 --out build/signoff/ci_branch_lanes8
+step_pair "eight-lane top lock, design, bench, mutants" \
+    "signoff run signoff/mlse_top_lanes8.toml --only lock,design,bench,mutants -j 7 --out build/signoff/ci_top_lanes8" \
+    "eight-lane partition design, bench, mutants" \
+    "signoff run signoff/mlse_branch_lanes8.toml --only design,bench,mutants -j 7 --out build/signoff/ci_branch_lanes8"
 step "eight-lane schedule margins" make lanes8-margins
 step "eight-lane schedule assertions" make lanes8-margins-faults
 
