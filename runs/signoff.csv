@@ -57,20 +57,20 @@ mlse_branch_lanes8_eco_trial,timed_endpoints,35991
 mlse_branch_lanes8_eco_trial,wire_length_um,1.421e+06
 mlse_top,bench_lanes,4
 mlse_top,bench_symbol_cycles,144
-mlse_top,cell_area_um2,517603
+mlse_top,cell_area_um2,514112
 mlse_top,core_area_um2,7.14802e+06
 mlse_top,die_area_um2,7.19485e+06
-mlse_top,excepted_endpoints,22314
+mlse_top,excepted_endpoints,22306
 mlse_top,exceptions,33
-mlse_top,hold_slack_ns,0.058106
+mlse_top,hold_slack_ns,0.055804
 mlse_top,max_delays_ns,57.3
 mlse_top,period_ns,7.3
-mlse_top,power_mw,96.2932
-mlse_top,setup_slack_ns,0.765671
+mlse_top,power_mw,96.2497
+mlse_top,setup_slack_ns,0.615826
 mlse_top,symbol_cycles_over_lane_count,0
-mlse_top,synth_cells,13517
-mlse_top,timed_endpoints,51485
-mlse_top,wire_length_um,2.3186e+06
+mlse_top,synth_cells,13176
+mlse_top,timed_endpoints,51473
+mlse_top,wire_length_um,2.28682e+06
 mlse_top_eco_trial,bench_lanes,4
 mlse_top_eco_trial,bench_symbol_cycles,144
 mlse_top_eco_trial,cell_area_um2,504392
@@ -89,20 +89,20 @@ mlse_top_eco_trial,timed_endpoints,51476
 mlse_top_eco_trial,wire_length_um,2.32241e+06
 mlse_top_lanes8,bench_lanes,8
 mlse_top_lanes8,bench_symbol_cycles,80
-mlse_top_lanes8,cell_area_um2,560697
+mlse_top_lanes8,cell_area_um2,565026
 mlse_top_lanes8,core_area_um2,7.49444e+06
 mlse_top_lanes8,die_area_um2,7.54243e+06
-mlse_top_lanes8,excepted_endpoints,23854
+mlse_top_lanes8,excepted_endpoints,23846
 mlse_top_lanes8,exceptions,33
-mlse_top_lanes8,hold_slack_ns,0.028482
+mlse_top_lanes8,hold_slack_ns,0.068777
 mlse_top_lanes8,max_delays_ns,57.3
 mlse_top_lanes8,period_ns,7.3
-mlse_top_lanes8,power_mw,172.45
-mlse_top_lanes8,setup_slack_ns,0.682826
+mlse_top_lanes8,power_mw,172.622
+mlse_top_lanes8,setup_slack_ns,0.634127
 mlse_top_lanes8,symbol_cycles_over_lane_count,0
-mlse_top_lanes8,synth_cells,14862
+mlse_top_lanes8,synth_cells,14884
 mlse_top_lanes8,timed_endpoints,54929
-mlse_top_lanes8,wire_length_um,2.51728e+06
+mlse_top_lanes8,wire_length_um,2.6079e+06
 mlse_top_lanes8_eco_trial,bench_lanes,8
 mlse_top_lanes8_eco_trial,bench_symbol_cycles,80
 mlse_top_lanes8_eco_trial,cell_area_um2,554065
