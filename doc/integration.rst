@@ -575,6 +575,10 @@ register arrival lies within 0.05 ns of the top's on the layout's estimate
 (specification, section 5.8). On sign-off's extraction of the layouts of
 release 1.6 the partitions then sit 0.036 ns behind at eight lanes but
 0.130 ns ahead at four lanes at the slow corner (``make clock-report``).
+On the layouts of release 1.8, whose tops were laid out again, they sit
+at the top's mean at four lanes (2.445 against 2.444 ns), and 0.125 ns
+ahead at eight lanes (2.642 against 2.767 ns), where the top takes 931
+hold buffers (Run record: register set against starts and resets).
 
 The registers that each clock reaches are counted in the following table,
 from the same reports.

@@ -7,7 +7,73 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.7
+1 Release 1.8
+=============
+
+Release 1.8 is commit 79b55fa (Run record: release 1.8). It repairs three
+faults where the register set reaches the sequencer, tests each from the
+ports, and lays both tops out again from the new RTL; the partitions are
+those of release 1.7 byte for byte, and the outlines, pins and pin order
+are those of release 1.3. The figures are in Run record: register set
+against starts and resets. The following table lists the changes since
+1.7 with their reasons and effects.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason and effect
+========= ============================================== ==================================================
+a2d4ad8   the sequencer holds the core's copy of the     a set that landed during a seed load was taken in
+          register set from a seed load's first cycle    part, so a run could start from seed taps that
+          to its last, and the core end acknowledges a   nobody wrote; the start now takes DEPTH and all
+          request only when it takes it                  twelve seed words from one set, and BUSY can last
+                                                         up to 5 hclk and 203 clk cycles
+a2d4ad8   a start counts from the cycle in which its set with RUN and LOAD written together to a paused
+          lands                                          detector, the old run took the first waiting
+                                                         word; the new run now begins with it
+a2d4ad8   ``cfg_busy`` includes the send's own cycle     set writes during a core reset were held a cycle
+          only while the core runs, and alone drives the and BUSY read 1; neither happens now
+          hold and STATUS.BUSY
+a2d4ad8,  new bench tb/mlse_regset_tb.sv (``seed_set``,  each fails on release 1.7's RTL and passes on
+84e7bfb   ``restart``, ``reset_writes``) beside the      1.8's at both grades; pair C of ``seed_set``
+          locked benches, cases from the model           fails a copy that follows the registers in
+                                                         every cycle
+a2d4ad8   the comment on the bound from ``hresetn`` into it claimed that the cleared toggles change one
+          ``clk`` gives the true reason                  hclk edge later at the earliest; the bound stays
+e036a88   documents: the sample port around resets,      they contradicted each other or left the
+          each reset's least length, bits outside the    behaviour open; they now state what the RTL does
+          fields, starts around a core reset, BUSY's
+          bound, the seed load's one set, the
+          ``hresetn`` clear
+04a8d63   CI runs the four-lane partition's mutants,     a landing that weakened that level's tests passed
+          each grade's top and partition side by side    CI
+79b55fa   both tops laid out again, their figures        setup +0.616 ns (four lanes, from +0.766) and
+          recorded                                       +0.634 ns (eight lanes, from +0.683), hold
+                                                         +0.056 and +0.069 ns; every sign-off check and
+                                                         own check passed
+========= ============================================== ==================================================
+
+The following points are open at the release, in both grades unless
+stated.
+
+* The eight-lane top's partitions now sit 0.125 ns ahead of its own
+  registers at the slow corner, which costs it 931 hold buffers (release
+  1.7: 0.036 ns behind, 628). The four-lane top's partitions sit at its
+  mean (release 1.7: 0.130 ns ahead).
+* The tops' trial changes (eco/trial_top.eco, eco/trial_top_lanes8.eco)
+  name release 1.7's top netlists and run at c8647d6 only; no trial change
+  was written for the new tops. The partitions' trials still apply.
+* The new bench repeats the device and bus hookup of the locked benches,
+  which cannot change.
+* The top's mutant 2 (the copy no longer set to the reset values while
+  the core sees the fabric in reset) survives at four lanes; it is argued
+  to change no port, not proved.
+* The top's drc leaves out the kit's extra rules, as in release 1.7.
+* The other points of releases 1.6 and 1.7 on the reset trees, the chain
+  guard and the base-layer comparison stand as listed there; the surviving
+  mutants are argued, not proved.
+* The chip's supply feed points (``ir-sources``) and the frame mark's
+  agreement with the deinterleaver (``frame-mark``).
+
+2 Release 1.7
 =============
 
 Release 1.7 is commit c8647d6 (Run record: release 1.7), signed off at all
@@ -55,7 +121,7 @@ The following points are open at the release, in both grades.
 * The chip's supply feed points (``ir-sources``) and the frame mark's
   agreement with the deinterleaver (``frame-mark``).
 
-2 Release 1.6
+3 Release 1.6
 =============
 
 Release 1.6 is commit 00c3067 (Run record: release 1.6). It was not
@@ -209,7 +275,7 @@ The following points are open at the release, in both grades.
 * The chip's supply feed points (``ir-sources``) and the frame mark's
   agreement with the deinterleaver (``frame-mark``), as in release 1.5.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 is commit 4b731c8 (Run record: release 1.5). It buffers
@@ -277,7 +343,7 @@ Release 1.4's record gives the exit of its ``make signoff`` as 1 in its
 text and as 2 in its table. The command exited 2, make's status where a
 recipe fails, and the recipe ended with 1.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 is commit 85e313e (runs/2026-12-25_release_1.4.rst). It adds spare
@@ -344,7 +410,7 @@ partition's power at the workload by 0.56 mW (four lanes) and 0.83 mW
 (eight lanes), mostly in the clock network and registers, and its routed
 utilization by 0.6 and 0.7 points.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit b8aff0b (runs/2026-12-25_release_1.3.rst). It holds
@@ -423,7 +489,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
@@ -503,7 +569,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -569,7 +635,7 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both

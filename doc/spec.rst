@@ -724,7 +724,11 @@ The following table gives the trees on sign-off's extraction, with skew and
 offsets at the slow corner, hold at the fast corner and setup at the slow
 corner in sign-off's timing group. The rows of release 1.6 are from the
 timing group's runs on its layouts and ``make clock-report`` on their
-parasitics, and the hold buffers are counted by scripts/hold_buffers.py. An offset is the partitions' mean
+parasitics, and the hold buffers are counted by scripts/hold_buffers.py.
+The rows of release 1.8, whose tops were laid out again from new RTL and
+whose partitions are those of 1.6, are from the whole runs of its working
+build and ``make clock-report``, with the hold buffers counted the same
+way. An offset is the partitions' mean
 register arrival less the top's, and release 1.4's offsets were measured on
 its build with the views' own extraction.
 
@@ -735,18 +739,23 @@ Figure               Release Partition  Top        Partition  Top
 skew, ns             1.4     0.163      0.198      0.175      0.181
 skew, ns             1.5     0.204      0.188      0.192      0.148
 skew, ns             1.6     0.179      0.127      0.177      0.172
+skew, ns             1.8     0.179      0.215      0.177      0.202
 hold buffers         1.4     93         171        160        626
 hold buffers         1.5     223        267        155        576
 hold buffers         1.6     197        397        261        628
+hold buffers         1.8     197        336        261        931
 partition offset, ns 1.4                -0.015                -0.074
 partition offset, ns 1.5                +0.024                -0.211
 partition offset, ns 1.6                -0.130                +0.036
+partition offset, ns 1.8                +0.001                -0.125
 setup, ns            1.4     +0.710     +0.456     +0.647     +0.103
 setup, ns            1.5     +0.316     +0.561     +0.445     +0.480
 setup, ns            1.6     +0.744     +0.766     +0.725     +0.683
+setup, ns            1.8     +0.744     +0.616     +0.725     +0.634
 hold, ns             1.4     +0.054     +0.019     +0.059     +0.065
 hold, ns             1.5     +0.055     +0.030     +0.048     +0.023
 hold, ns             1.6     +0.072     +0.058     +0.075     +0.028
+hold, ns             1.8     +0.072     +0.056     +0.075     +0.069
 ==================== ======= ========== ========== ========== ==========
 
 Release 1.4's views had no first clock buffer, and an ideal edge drove the
@@ -764,7 +773,10 @@ of release 1.6 (2.420 against 2.550 ns), where the tree stage's estimate
 had them within 0.05 ns: the top's register tree slowed on sign-off's
 extraction by more than the partition pins' branches, as at eight lanes
 in release 1.5. That drift is not corrected after routing, and it costs
-the four-lane top hold buffers (397, against 267 in release 1.5).
+the four-lane top hold buffers (397, against 267 in release 1.5). The tops
+of release 1.8 came out the other way: the four-lane partitions at the
+top's mean, the eight-lane partitions 0.125 ns ahead, with 931 hold
+buffers at that top.
 
 The four-lane partition's skew rose in release 1.5 to 0.204 ns, and is 0.179 ns on the layouts of release 1.6. The tree
 builder gave 0.136 ns on its own estimate, against 0.093 ns in release 1.4,

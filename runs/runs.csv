@@ -75,3 +75,9 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-26,both_lanes8,clean signoff and hand-off,c8647d6,0.683,0.0,0.028,0,0,,2026-12-26_release_1.7.rst
 2026-12-26,both,release,c8647d6,0.744,0.0,0.058,0,0,,2026-12-26_release_1.7.rst
 2026-12-26,both_lanes8,release,c8647d6,0.683,0.0,0.028,0,0,,2026-12-26_release_1.7.rst
+2026-12-26,mlse_top,route and sign-off of the new RTL,a2d4ad8,0.616,0.0,0.056,0,0,514112,2026-12-26_register_set.rst
+2026-12-26,mlse_top_lanes8,route and sign-off of the new RTL,a2d4ad8,0.634,0.0,0.069,0,0,565026,2026-12-26_register_set.rst
+2026-12-26,both,clean signoff and hand-off,79b55fa,0.616,0.0,0.056,0,0,,2026-12-26_release_1.8.rst
+2026-12-26,both_lanes8,clean signoff and hand-off,79b55fa,0.634,0.0,0.069,0,0,,2026-12-26_release_1.8.rst
+2026-12-26,both,release,79b55fa,0.616,0.0,0.056,0,0,,2026-12-26_release_1.8.rst
+2026-12-26,both_lanes8,release,79b55fa,0.634,0.0,0.069,0,0,,2026-12-26_release_1.8.rst

@@ -30,94 +30,92 @@ tools and the step each one runs are listed in tools/README.rst.
 
 ## Targets and results
 
-This is release 1.7. The metal fill of every level is now the level's own:
-the free area of each metal, away from the wires, is cut into pieces on a
-grid, and the kit's fill procedure draws only Activ and GatPoly, so every
-density rule of the kit is met at both levels of both grades. The layouts
-are otherwise those of release 1.6: reset trees planned from the
-registers, the partitions' clock pins balanced to their registers' mean,
-and the partition's routed repair aimed at 0.70 ns of setup. A metal-only
-change keeps the base fill, refills only beside its wires with the same
-fill, and is refused if it cuts or reorders a scan chain. The outlines,
-pins and pin order are those of release 1.3 and the RTL is that of release
-1.2. The following table gives each target of the requirements against the
+This is release 1.8. Its top RTL takes a start's DEPTH and seed words
+from one register set, starts a new run from the first waiting word when
+RUN and LOAD are written together, and neither holds set writes nor reads
+BUSY 1 while the core is in reset (Run record: register set against
+starts and resets). Both tops were laid out again from the new RTL by the
+same flow; the partitions' RTL is unchanged and their layouts are those of
+release 1.7 byte for byte. Every level has its own metal fill, and the
+kit's fill procedure draws only Activ and GatPoly, so every density rule
+of the kit is met. A metal-only change keeps the base fill, refills only
+beside its wires with the same fill, and is refused if it cuts or reorders
+a scan chain. The outlines, pins and pin order are those of release 1.3.
+The following table gives each target of the requirements against the
 measured figure of each grade, with the run that made it. "Sign-off" is
 the sign-off command's whole run of that level and grade, and the own
 checks are those that `make signoff` runs on the same layouts. The figures
-of this table are those of the working build on the layouts of release
-1.7: the whole sign-off runs of the four-lane partition and top (build/scratch/w_LEVEL), the drc with density of every level
-(build/signoff/t_drc_LEVEL), `make fill-timing`, and for the figures that
-fill does not move, sign-off's timing, power and other groups on the same
-layouts of release 1.6 (build/scratch/t_LEVEL and the runs that recorded
-runs/signoff.csv). The release record gives those of the clean build's
-whole runs. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
-and extracted parasitics unless the row says otherwise.
+of this table are those of the working build's whole runs and own checks
+on the layouts of release 1.8 (build/signoff/LEVEL and
+build/lanes8/signoff/LEVEL, `make -k own-checks`, `make clock-report`),
+recorded in Run record: register set against starts and resets. The
+release record gives those of the clean build. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and extracted parasitics unless the
+row says otherwise.
 
 | Target | Requirement | Four lanes | Eight lanes | Run |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 groups passed, drc with density and the kit's extra rules among them | SIGNOFF PASS, 31 groups passed, in the clean build's whole run and release run | sign-off, whole run (build/scratch/w_mlse_branch; release record) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 groups passed, lvs taking the partition from its passing run and levels passed | SIGNOFF PASS, 32 groups passed, in the clean build's whole run and release run | sign-off, whole run (build/scratch/w_mlse_top; release record) |
-| Own checks of `make signoff` | every one passes | all passed on these layouts but for the fill in release 1.6's clean build; `make fill-timing` passed on the new fill; the release record gives the clean build's | the same | `make -k own-checks` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 groups passed, drc with density and the kit's extra rules among them | SIGNOFF PASS, 31 groups passed, the same | sign-off, whole run (build/signoff/mlse_branch; release record) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 groups passed and the record written, lvs taking the partition from its passing run and levels passed | SIGNOFF PASS, the same | sign-off, whole run with `--record` (build/signoff/mlse_top; release record) |
+| Own checks of `make signoff` | every one passes | all passed | all passed | `make -k own-checks` |
 | Symbol period | 64 x 8 / lanes + 16 cycles | 144 cycles (0.95 Msym/s) | 80 cycles (1.71 Msym/s) | testbench `workload` |
-| Core clock | 7.30 ns, setup met | partition +0.744 ns, top +0.766 ns | partition +0.725 ns, top +0.683 ns | sign-off `slack`; `make flat-timing-extracted` passed |
+| Core clock | 7.30 ns, setup met | partition +0.744 ns, top +0.616 ns | partition +0.725 ns, top +0.634 ns | sign-off `slack`; `make flat-timing-extracted` passed |
 | Front-end and fabric clocks | 16.276 ns and 10.0 ns | met at sign-off's timing group | met at sign-off's timing group | sign-off `slack`; `make flat-timing-extracted` |
-| Hold, fast corner | met with 50 ps uncertainty | partition +0.072 ns, top +0.058 ns | partition +0.075 ns, top +0.028 ns | sign-off `slack` |
+| Hold, fast corner | met with 50 ps uncertainty | partition +0.072 ns, top +0.056 ns | partition +0.075 ns, top +0.069 ns | sign-off `slack` |
 | Port budgets | samples 7.3 ns, decisions 4.75 ns, AHB-Lite 5.0 ns | met in all three modes at every corner | met in all three modes at every corner | sign-off `sdc`, `slack` |
-| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup +12.889 ns (partition), +23.138 ns (top) | all three met; capture setup +12.882 ns (partition), +22.698 ns (top) | sign-off `slack` |
-| Scan | full scan, chains of at most 500 | partition 8 chains of 465 or 466; top 14 of 340 or 341 (clk), 153 (fe_clk), 436 (hclk); spare flip-flops on the chains | partition 8 chains of 489; top 14 of 368 or 369 (clk), 153 (fe_clk), 434 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
+| Modes | func, shift at 25 MHz, capture at 25 MHz | all three met; capture setup, slow, +13.860 ns (partition), +23.499 ns (top) | all three met; capture setup +13.786 ns (partition), +23.955 ns (top) | sign-off `slack` |
+| Scan | full scan, chains of at most 500 | partition 8 chains of 465 or 466; top 14 of 340 or 341 (clk), 153 (fe_clk), 434 (hclk); spare flip-flops on the chains | partition 8 chains of 489; top 14 of 368 or 369 (clk), 153 (fe_clk), 436 (hclk) | `make scan-shift-branch scan-shift-top SCAN_STAGE=final` |
 | Utilization per partition | 52% | 53.0% routed | 53.0% routed | `make mlse_branch-check-routed` |
 | Outline and pins | at most the locked die area; as released in 1.3 | 1,371,302 um2 of 1,380,000 (partition), 7,194,849 um2 of 7,260,000 (top); outline, pins and pin order as in 1.3 | 1,439,041 um2 of 1,444,000 (partition), 7,542,434 um2 of 7,593,000 (top); as in 1.3 | sign-off `goals`, `frozen` |
-| Port and first clock buffers | a buffer at every input that reaches resets, scan enable or far loads, and at every clock port | partition 44 far inputs at the pin, 1 first clock buffer; top 63 and 3; reset and scan enable inputs drive their planned trees from a pin buffer | partition 57 and 1; top 59 and 3 | `reports/pin_buffers.txt`; `make cell-count` |
-| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters per partition, 19 in the top, flip-flops on a reset leaf and a chain; trial changes at partition and top on the filled layouts routed with no marker, chains kept, metal fill reworked only beside the change, base layers equal, proved equal to the RTL, frozen, drc with density, lvs, equiv and timing of their trial configurations passed at all four levels (runs/2026-12-26_metal_fill.rst) | 27 clusters per partition, 20 in the top; the same trials with the same results | `make spare-check`; `make LEVEL-eco-change`, `LEVEL-eco-base-compare`, `LEVEL-eco-eq` with ECO=eco/trial_LEVEL.eco; trial configurations' `frozen`, `equiv`, `lvs` |
+| Port and first clock buffers | a buffer at every input that reaches resets, scan enable or far loads, and at every clock port | partition 44 far inputs at the pin, 1 first clock buffer; top 63 and 3; reset and scan enable inputs drive their planned trees from a pin buffer | partition 57 and 1; top 60 and 3 | `reports/pin_buffers.txt`; `make cell-count` |
+| Spare cells and metal-only changes | ECO scripts; spare cells for late fixes | 24 clusters per partition, 18 in the top, flip-flops on a reset leaf and a chain; trial changes on the filled layouts of release 1.7 routed with no marker, chains kept, metal fill reworked only beside the change, base layers equal, proved equal to the RTL, frozen, drc with density, lvs, equiv and timing of their trial configurations passed at all four levels (runs/2026-12-26_metal_fill.rst); the partitions are those layouts, the tops' trials name release 1.7's top netlist and run at c8647d6 only | 27 clusters per partition, 20 in the top; the same | `make spare-check`; `make LEVEL-eco-change`, `LEVEL-eco-base-compare`, `LEVEL-eco-eq` with ECO=eco/trial_LEVEL.eco; trial configurations' `frozen`, `equiv`, `lvs` |
 | Channels between partitions | at most 30 um | 30 um | 30 um | `make mlse_top-check` |
 | Routing layers | signals Metal1 to Metal5; grids TopMetal1 (partition), TopMetal2 (top) | as required | as required | sign-off `routing` |
-| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.09%, top 0.12%; edge-fed (release 1.5) 0.07% and 0.54% | every top strap fed: partition 0.08%, top 0.12%; edge-fed (release 1.5) 0.10% and 0.68% | sign-off `ir` of the release's clean build; `make edge-ir` of release 1.5 |
-| Power, workload | none set | partition 19.75 mW, top 96.29 mW with four partitions | partition 36.46 mW, top 172.45 mW with four partitions | sign-off `power` (build/scratch/rec_LEVEL) |
-| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,613 (partition 17,524, top's own 13,517); placed without fill or diodes 108,643, of them 2,185 spare cells | synthesized 93,870 (partition 19,752, top's own 14,862); placed without fill or diodes 121,243, of them 2,432 spare cells | `make cell-count` |
-| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
+| Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.09%, top 0.11%; edge-fed (release 1.5) 0.07% and 0.54% | every top strap fed: partition 0.08%, top 0.12%; edge-fed (release 1.5) 0.10% and 0.68% | sign-off `ir` of the release's clean build; `make edge-ir` of release 1.5 |
+| Power, workload | none set | partition 19.75 mW, top 96.25 mW with four partitions | partition 36.47 mW, top 172.62 mW with four partitions | sign-off `power` |
+| Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,272 (partition 17,524, top's own 13,176); placed without fill or diodes 108,237, of them 2,166 spare cells | synthesized 93,892 (partition 19,752, top's own 14,884); placed without fill or diodes 121,532, of them 2,432 spare cells | `make cell-count` |
+| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition); the register set bench passes, and fails on release 1.7's RTL | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
 | Routed netlists against the RTL | proved equal | both levels proved | both levels proved | `make LEVEL-eq-final` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | identical in the 11 runs that give decisions | `make stream-compare` |
 | Memory and clock-cell map | every instance matched | 213 IHP and 216 sky130 instances | 212 IHP and 215 sky130 instances | `make remap-check` |
-| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.178 ns (top, slow corner), 0.154 ns (partition) | worst 0.180 ns (top), 0.161 ns (partition) | `make clock-slew` |
+| Clock-path slew | 0.25 ns at every clock-path pin (specification, section 5.6) | worst 0.184 ns (top, slow corner), 0.154 ns (partition) | worst 0.183 ns (top), 0.161 ns (partition) | `make clock-slew` |
 | Views against flat timing | within 10 ps | passed on all 32 paths across the partitions | passed on all 32 paths | `make views-top` |
-| Reset nets named by the layout tool's crosstalk estimate | none set; named nets are cured or explained | none left at any stage (release 1.4: 1 in the partition, 7 at the top) | none left at any stage (release 1.4: 1 and 3) | `make crosstalk-table` (the layout tool's estimate; sign-off has no crosstalk analysis) |
+| Reset nets named by the layout tool's crosstalk estimate | none set; named nets are cured or explained | none left at any stage of release 1.8's layouts (release 1.4: 1 in the partition, 7 at the top) | none left at any stage (release 1.4: 1 and 3) | `make crosstalk-table` (the layout tool's estimate; sign-off has no crosstalk analysis) |
 | DRC, LVS, antennas | clean, no waiver | partition: 0 markers with the kit's main and extra rules and density; top: main rules and density (extra rules left out, as in a release run); LVS clean at both levels, the top taking the partition as clean from its passing run | drc the same; lvs in the release record | sign-off `drc` (build/signoff/t_drc_LEVEL), `lvs`, `antenna` |
 | Density | the kit's density rules after fill | every global minimum and maximum met, no 800 um window flagged: Metal1 37.8% (partition), 37.9% (top); Metal2 to Metal5 38.7 to 48.9%; TopMetal2 34.9% and 42.1%; Activ 35.8% | the same; Metal1 37.5% and 37.8%, Metal2 to Metal5 38.5 to 48.7%, TopMetal2 34.4% and 41.3% | sign-off `drc` with density; `make density-table` |
-| Timing with fill | slack met with fill | grounded fill costs at most 0.170 ns (partition, 0.704 to 0.534 ns) and 0.170 ns (flat top); every slack met | at most 0.158 ns (partition) and 0.299 ns (flat top, 0.655 to 0.356 ns); every slack met | `make fill-timing` (sign-off's own timing is without fill) |
-| Reset trees | planned, no repair repeaters | partition rst_n 8 to 9 stages, top core reset 10 to 14, hresetn 8 | partition 8 to 9, top 11 to 15, hresetn 8 | `make tree-depth`; `make reset-table` |
+| Timing with fill | slack met with fill | grounded fill costs at most 0.170 ns (partition, 0.704 to 0.534 ns) and 0.190 ns (flat top, 0.623 to 0.433 ns); every slack met | at most 0.158 ns (partition, 0.701 to 0.543 ns) and 0.158 ns (flat top, 0.681 to 0.523 ns); every slack met | `make fill-timing` (sign-off's own timing is without fill) |
+| Reset trees | planned, no repair repeaters | partition rst_n 8 to 9 stages, top core reset 10 to 14, hresetn 8 | partition 8 to 9, top 10 to 14, hresetn 8 | `make tree-depth`; `make reset-table` |
 
 The clock trees are measured by sign-off's extraction at the slow corner,
 each counting the clock port's first buffer (`make clock-report` on the
-timing group's parasitics). The core clock reaches the four-lane top's
-registers at 2.550 ns with 0.127 ns of skew and the four-lane partition's
-at 1.661 ns with 0.179 ns, and the eight-lane top's at 2.657 ns with
-0.172 ns and the eight-lane partition's at 1.847 ns with 0.177 ns. The
-eight-lane partitions' registers now sit 0.036 ns behind the top's own
-(release 1.5: 0.211 ns ahead), but the four-lane partitions' sit 0.130 ns
-ahead of the top's (release 1.5: 0.024 ns behind), which the top pays for
-in hold buffers (397, release 1.5: 267). `make clock-report` gives the
-insertion delay of every memory branch and register group.
+timing group's parasitics of the working build's whole runs). The core
+clock reaches the four-lane top's own registers at a mean of 2.444 ns with
+0.215 ns of skew, and the eight-lane top's at 2.767 ns with 0.202 ns. The
+four-lane partitions' registers now sit at the top's mean (2.445 ns;
+release 1.7: 0.130 ns ahead), and the top has 336 hold buffers (release
+1.7: 397). The eight-lane partitions' registers sit 0.125 ns ahead of the
+top's (2.642 ns; release 1.7: 0.036 ns behind), which the top pays for in
+hold buffers (931). `make clock-report` gives the insertion delay of every
+memory branch and register group.
 
 ## Status
 
-Release 1.7 is commit c8647d6 (runs/2026-12-26_release_1.7.rst, the
+Release 1.8 is commit 79b55fa (runs/2026-12-26_release_1.8.rst, the
 record of its clean build with `make signoff`, the release runs and
 `make handoff`, with the checksums of both grades' GDS and netlists). It is
 signed off: a clean checkout gave SIGNOFF PASS at all four levels in
 `make signoff`, which exited 0 with every own check passing at both grades,
-and SIGNOFF PASS in all four `signoff run --release`. Release 1.6 was commit
-00c3067 (runs/2026-12-26_release_1.6.rst). It was not signed off, because
-the kit's fill procedure left Metal1 to Metal5 and TopMetal2 under the
-kit's minimum density and the top's lvs then could not take the partition
-as clean; the own metal fill of release 1.7 meets every density rule, and
-those items are no longer open. Release 1.5 was commit 4b731c8, signed off
-at all four levels (runs/2026-12-25_release_1.5.rst), and release 1.4 was
-85e313e. The top's drc leaves out the kit's extra rules, as a release run
-does at this size, because they had not finished after an hour on the
-filled top of release 1.6; the partitions' drc keeps them, and the metal
-fill holds its pieces to their width and space. doc/release_notes.rst lists
-every change with its reason and effect.
+and SIGNOFF PASS in all four `signoff run --release`. Release 1.7 was
+commit c8647d6 (runs/2026-12-26_release_1.7.rst), signed off at all four
+levels; its register set broke three rules of Ports, Registers and Rules,
+which release 1.8 repairs. Release 1.6 was commit 00c3067, not signed off
+for the kit's density minima, and release 1.5 was commit 4b731c8. The
+top's drc leaves out the kit's extra rules, as a release run does at this
+size, because they had not finished after an hour on the filled top of
+release 1.6; the partitions' drc keeps them, and the metal fill holds its
+pieces to their width and space. doc/release_notes.rst lists every change
+with its reason and effect.
 
 Every level carries spare cells in clusters of 15, fixed (specification,
 section 11). Gate inputs are tied in their cluster, and each spare
@@ -131,17 +129,22 @@ change that cuts, shortens, lengthens or reorders a scan chain or moves a
 scan enable pin off its tree unless the file declares the new chain. It
 keeps the base fill and refills only beside the change's wires, and
 `make LEVEL-eco-base-compare` shows every base layer unchanged
-(doc/integration.rst, section 10). The trial changes of both levels of both
-grades are recorded in the release record.
+(doc/integration.rst, section 10). The trial changes eco/trial_LEVEL.eco
+of both levels of both grades ran on the layouts of release 1.7 (Run
+record: own metal fill and density). The partitions' trials apply to
+release 1.8, whose partitions are those layouts; the tops' trials name
+release 1.7's top netlists, run at c8647d6 only and are kept outside the
+build and CI.
 
 Two points remain open for chip integration in both grades, as
 signoff/pending lists them. The chip must give the real
 supply feed points, against which the static drop is computed again, and
 the frame mark's definition must be agreed with the deinterleaver. The
-release notes list the other open points, among them the four-lane
-partitions' clock arriving 0.130 ns ahead of the top's registers, the
-four-lane partition's skew, and the surviving mutants, which are argued
-equivalent and not proved. Sign-off's own timing is without fill, and
+release notes list the other open points, among them the eight-lane
+partitions' clock arriving 0.125 ns ahead of the top's registers (931 hold
+buffers), the tops' trial changes, which run only on release 1.7's tops
+(c8647d6), the four-lane partition's skew, and the surviving mutants,
+which are argued equivalent and not proved. Sign-off's own timing is without fill, and
 `make fill-timing` measures the fill's effect (specification, section
 5.10). doc/integration.rst gives the views, outline, fill, power, clocks,
 resets, scan, port timing and spare cells of both grades for placing the
@@ -154,7 +157,8 @@ The checks of every landing run with
     bash .ci/test.sh
 
 which runs the reference model's self-test, the lock, design, testbench and
-mutant checks of the sign-off command at both grades, the eight-lane grade's
+mutant checks of the sign-off command at both levels of both grades (each
+grade's top and partition side by side), the eight-lane grade's
 schedule margins, the partition's flow through placement with its
 equivalence proof and floorplan check, and the early constraint checks of
 both levels. `make signoff` rebuilds all four levels from a clean checkout
