@@ -66,6 +66,8 @@ stated.
 * The top's mutant 2 (the copy no longer set to the reset values while
   the core sees the fabric in reset) survives at four lanes; it is argued
   to change no port, not proved.
+* CI takes 24 min 34 s, about 4.5 minutes over the 20 asked
+  (``ci-time`` in signoff/pending).
 * The top's drc leaves out the kit's extra rules, as in release 1.7.
 * The other points of releases 1.6 and 1.7 on the reset trees, the chain
   guard and the base-layer comparison stand as listed there; the surviving

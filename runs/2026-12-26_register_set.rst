@@ -198,6 +198,27 @@ tops.
 CI ran ``signoff run --only lock,design,bench,coverage`` on the four-lane
 partition, without its mutants, which ran only in ``make signoff``. The
 step now adds mutants, and each grade's top and partition steps run side
-by side at 7 jobs each. Alone at 8 jobs on this machine, the partition's
-lock, design, bench, coverage and mutants took 3 min 22 s. CI of 945557f,
-before the change, passed in 1,256 s.
+by side at 7 jobs each (04a8d63). CI of 945557f, before the change, passed
+in 1,256 s. ``.ci/run`` on a fresh clone of 79b55fa, with an empty home and
+nothing else running, ended "ci: 16 passed, 0 failed" in 1,474 s (24 min
+34 s), with the step times in the following table.
+
+=================================================== ============ ==============================
+Step                                                Side by side One after the other, 14 jobs
+=================================================== ============ ==============================
+four-lane top and partition (lock, design, bench,   502 s        420 s and 133 s
+coverage, mutants)
+eight-lane top and partition (lock, design, bench,  473 s        310 s and 118 s
+mutants)
+flat timing and scan checker cases (with the        343 s        not run
+partition's layout)
+all other steps                                     156 s        not run
+=================================================== ============ ==============================
+
+The second column is a run of the same four steps one after the other at
+14 jobs each, stopped after them: 981 s against 975 s side by side, so the
+side-by-side steps stayed. The four-lane partition's step took 49 s
+without mutants (7 jobs, alone), so its mutants cost about 84 s; the rest
+of the growth comes from the register set bench's three runs in every
+coverage and mutant run of both tops. CI thus misses the 20 minutes
+asked by about 4.5 minutes, which signoff/pending lists as ``ci-time``.

@@ -136,6 +136,12 @@ release 1.8, whose partitions are those layouts; the tops' trials name
 release 1.7's top netlists, run at c8647d6 only and are kept outside the
 build and CI.
 
+CI misses its time: `.ci/run` takes 24 min 34 s (1,474 s) on this
+machine of 15 cores, against about 20 minutes, since it runs the four-lane
+partition's mutants (about 1.5 minutes) and the register set bench in the
+tops' coverage and mutant runs; before both it took 20 min 56 s
+(signoff/pending, `ci-time`).
+
 Two points remain open for chip integration in both grades, as
 signoff/pending lists them. The chip must give the real
 supply feed points, against which the static drop is computed again, and
