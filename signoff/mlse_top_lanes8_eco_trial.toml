@@ -186,4 +186,4 @@ plusargs = ["+test=step_carry", "+test=fe_reset", "+test=fabric_reset"]
 top      = "mlse_regset_tb"
 files    = ["tb/mlse_tb_pkg.sv", "tb/mlse_tb_clocks.sv", "tb/mlse_tb_fabric.sv", "tb/mlse_regset_tb.sv"]
 defines  = ["MLSE_LANES=8"]
-plusargs = ["+test=seed_set", "+test=restart", "+test=reset_writes"]
+plusargs = ["+test=seed_set", "+test=restart", "+test=reset_writes", "+test=port_reset"]

@@ -495,6 +495,109 @@ module mlse_regset_tb;
   endtask
 
   // ==========================================================================
+  // Decision port in core reset: dec_valid reads 0 from the assertion of
+  // rst_n (specification, section 5.3) until the next run's first decision,
+  // whether a decision waits at the port with dec_ready low or is being
+  // taken when rst_n falls. The next run gives its whole stream, with no
+  // decision ahead of it.
+  // ==========================================================================
+  bit  port_quiet  = 1'b0;      // dec_valid must read 0
+  int  quiet_reads = 0;         // clk edges at which it did not
+  real quiet_first = 0.0;
+
+  always @(posedge clk) begin
+    if (port_quiet && dec_valid !== 1'b0) begin
+      if (quiet_reads == 0) quiet_first = $realtime;
+      quiet_reads = quiet_reads + 1;
+    end
+  end
+
+  task automatic set_ready(input bit ready);
+    @(posedge clk);
+    #(1.0);
+    dec_ready = ready;
+  endtask
+
+  // rst_n falls 1 ns after a clk edge and is held for 10 hclk cycles. The
+  // port is judged from 1 ns after the fall until the next start's write
+  // has ended, with dec_ready low until then when ready_after is 0.
+  task automatic core_reset(input string what, input bit ready_after);
+    rst_n = 1'b0;
+    port_quiet = 1'b1;
+    quiet_reads = 0;
+    #(1.0);
+    if (dec_valid !== 1'b0) fail($sformatf("%s: dec_valid reads %b 1 ns after rst_n falls", what, dec_valid));
+    repeat (10) @(posedge hclk);
+    @(posedge fe_clk);
+    #(FE_PERIOD / 4.0);
+    rst_n = 1'b1;
+    rec_count = 0;
+    host.wait_not_busy("after the release");
+    #(4.0 * symbol_ns());
+    if (!ready_after) set_ready(1'b1);
+    host.reg_write(A_CTRL, CTRL_START);
+    port_quiet = 1'b0;
+    if (quiet_reads != 0) begin
+      fail($sformatf("%s: dec_valid read 1 at %0d clk edges from rst_n falling to the next start, first at %0.1f ns",
+                     what, quiet_reads, quiet_first));
+    end
+
+    // The next run
+    offer(0, cfg(CFG_SAMPLES));
+    wait_count(stream_length(0), cfg(CFG_SAMPLES) + 4);
+    #(3.0 * symbol_ns());
+    if (!recorded_is(0, 0)) begin
+      fail($sformatf("%s: the run after the release is not the case's stream: %s", what, difference(0, 0)));
+    end else begin
+      note($sformatf("%s: dec_valid read 0 in reset, and the next run gave its %0d decisions", what, rec_count));
+    end
+  endtask
+
+  task automatic test_port_reset();
+    int taken;
+    load_case("regset_port_reset");
+    write_set();
+    host.wait_not_busy("set");
+
+    // A decision waits at the port with dec_ready low
+    set_ready(1'b0);
+    rec_count = 0;
+    host.reg_write(A_CTRL, CTRL_START);
+    offer(0, cfg(CFG_SAMPLES));
+    #(real'(cfg(CFG_DEPTH) + 16) * symbol_ns());
+    if (dec_valid !== 1'b1) begin
+      fail("no decision waits at the port with dec_ready low");
+    end else if (dec_data !== stream_word(0, 0)) begin
+      fail($sformatf("the decision waiting at the port is %03h, want %03h", dec_data, stream_word(0, 0)));
+    end
+    @(posedge clk);
+    #(1.0);
+    core_reset("decision waiting", 1'b0);
+
+    // A decision is offered with dec_ready high when rst_n falls, after
+    // three have been taken
+    host.reg_write(A_CTRL, CTRL_STOP);
+    host.wait_not_busy("stop");
+    rec_count = 0;
+    host.reg_write(A_CTRL, CTRL_START);
+    offer(0, cfg(CFG_SAMPLES));
+    do begin
+      @(posedge clk);
+      #(1.0);
+    end while (!(rec_count >= 3 && dec_valid === 1'b1) && rec_count < stream_length(0));
+    taken = rec_count;
+    if (rec_count >= stream_length(0)) begin
+      fail("no decision stood at the port after the third");
+    end else begin
+      for (int i = 0; i < taken; i++) begin
+        if (rec_mem[i] !== stream_word(0, i)) fail($sformatf("decision %0d before the reset is %03h, want %03h",
+                                                             i, rec_mem[i], stream_word(0, i)));
+      end
+      core_reset($sformatf("decision offered after %0d taken", taken), 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -518,6 +621,7 @@ module mlse_regset_tb;
       "seed_set":     test_seed_set();
       "restart":      test_restart();
       "reset_writes": test_reset_writes();
+      "port_reset":   test_port_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

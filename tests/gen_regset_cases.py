@@ -190,6 +190,21 @@ def reset_writes():
     write_case("regset_reset_writes", samples, step, depth, relshift, seeds, [written], values)
 
 
+def port_reset():
+    """A run whose decisions back up behind dec_ready low, so that one waits
+    at the port when rst_n falls; the same run after the release gives the
+    same stream. Its 30 decisions fill the queue and the output register."""
+    rng = random.Random(364)
+    step, depth, relshift = 5, 8, 7
+    channel = FixedChannel(rng, (60, 25, 12))
+    symbols, training = frame_plan(rng, [(6, depth + 24)])
+    samples = make_samples(rng, channel, symbols, training, 8.0)
+    seeds = channel.seeds(rng, 0.1)
+    stream = Detector(step, depth, relshift, seeds).run(samples)
+    assert len(stream) > 9 + 3, "the queue and the output register do not fill"
+    write_case("regset_port_reset", samples, step, depth, relshift, seeds, [stream], [])
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for old in OUT.glob("regset_*.hex"):
@@ -197,6 +212,7 @@ def main():
     seed_set()
     restart()
     reset_writes()
+    port_reset()
 
 
 if __name__ == "__main__":
