@@ -7,7 +7,30 @@
 MLSE Detector: Release Notes
 ============================
 
-1 Release 1.8
+1 After release 1.8
+===================
+
+The following change landed after release 1.8 (commit 79b55fa). It
+touches no RTL, constraint or layout, so release 1.8 stands; the runs are
+in Run record: decision port through a core reset.
+
+========= ============================================== ==================================================
+Commit    Change                                         Reason and effect
+========= ============================================== ==================================================
+d29fa72   a fourth run of the register set bench,        a lost reset of ``dec_valid`` in the decision
+          ``port_reset``: ``rst_n`` falls while a        queue passed every CI run, since every reset fell
+          decision waits at the port with ``dec_ready``  with the queue empty; the run fails on that fault
+          low, and while one is offered with it high;    at both grades (6 errors) and passes on the RTL;
+          ``dec_valid`` must read 0 until the next       the tops' mutant counts are unchanged
+          start, which must give its whole stream
+========= ============================================== ==================================================
+
+The points open at release 1.8 stand as listed in section 2. The new run
+ties ``test_mode`` to 0, so the port's hold at ``test_mode`` 1 is still
+shown by no run. CI took 23 min 27 s at d29fa72, still over the 20
+minutes asked (``ci-time``).
+
+2 Release 1.8
 =============
 
 Release 1.8 is commit 79b55fa (Run record: release 1.8). It repairs three
@@ -75,7 +98,7 @@ stated.
 * The chip's supply feed points (``ir-sources``) and the frame mark's
   agreement with the deinterleaver (``frame-mark``).
 
-2 Release 1.7
+3 Release 1.7
 =============
 
 Release 1.7 is commit c8647d6 (Run record: release 1.7), signed off at all
@@ -123,7 +146,7 @@ The following points are open at the release, in both grades.
 * The chip's supply feed points (``ir-sources``) and the frame mark's
   agreement with the deinterleaver (``frame-mark``).
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 is commit 00c3067 (Run record: release 1.6). It was not
@@ -277,7 +300,7 @@ The following points are open at the release, in both grades.
 * The chip's supply feed points (``ir-sources``) and the frame mark's
   agreement with the deinterleaver (``frame-mark``), as in release 1.5.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 is commit 4b731c8 (Run record: release 1.5). It buffers
@@ -345,7 +368,7 @@ Release 1.4's record gives the exit of its ``make signoff`` as 1 in its
 text and as 2 in its table. The command exited 2, make's status where a
 recipe fails, and the recipe ended with 1.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 is commit 85e313e (runs/2026-12-25_release_1.4.rst). It adds spare
@@ -412,7 +435,7 @@ partition's power at the workload by 0.56 mW (four lanes) and 0.83 mW
 (eight lanes), mostly in the clock network and registers, and its routed
 utilization by 0.6 and 0.7 points.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is commit b8aff0b (runs/2026-12-25_release_1.3.rst). It holds
@@ -491,7 +514,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is commit b73043d (runs/2026-12-24_release_1.2.rst). It holds
@@ -571,7 +594,7 @@ The following points are open at the release, in both grades.
   so a target run with another thread count builds the stages again. The
   results were seen to be the same.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit 766bc27 (runs/2026-12-24_release_1.1.rst). It was
@@ -637,8 +660,8 @@ simulates the partition without its assertions. At the specified symbol
 spacing it is equivalent, by the measured margin of 0 cycles at the symbol
 boundary, and the new holding check fires on it in simulation.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is the commit that runs/2026-12-24_release_1.0.rst names. Both
 levels gave SIGNOFF PASS in a ``make signoff`` from a clean checkout of that

@@ -74,7 +74,7 @@ row says otherwise.
 | Static IR drop | 1.5% per level, 3% in all | every top strap fed: partition 0.09%, top 0.11%; edge-fed (release 1.5) 0.07% and 0.54% | every top strap fed: partition 0.08%, top 0.12%; edge-fed (release 1.5) 0.10% and 0.68% | sign-off `ir` of the release's clean build; `make edge-ir` of release 1.5 |
 | Power, workload | none set | partition 19.75 mW, top 96.25 mW with four partitions | partition 36.47 mW, top 172.62 mW with four partitions | sign-off `power` |
 | Cells | about 84,000 placed: 17,000 per partition, 16,000 of the top's own | synthesized 83,272 (partition 17,524, top's own 13,176); placed without fill or diodes 108,237, of them 2,166 spare cells | synthesized 93,892 (partition 19,752, top's own 14,884); placed without fill or diodes 121,532, of them 2,432 spare cells | `make cell-count` |
-| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition); the register set bench passes, and fails on release 1.7's RTL | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition) | sign-off `bench`, `coverage`, `mutants` |
+| Testbench | every run passes; coverage 90%; mutants 26 of 30 and 14 of 20 | lines 100%, branches 100%; mutants 26 of 30 and 18 of 20 (top), 29 of 30 and 16 of 20 (partition); the register set bench passes, and fails on release 1.7's RTL; its run `port_reset` fails on a lost reset of `dec_valid` (d29fa72) | lines 100%, branches 100%; mutants 26 of 30 and 19 of 20 (top), 29 of 30 and 18 of 20 (partition); `port_reset` fails on that fault as at four lanes | sign-off `bench`, `coverage`, `mutants` |
 | Four-state after reset | no unknown control output | none, on the RTL and the routed netlists | none, on the RTL and the routed netlists | `make xcheck-rtl xcheck-netlist` |
 | Routed netlists against the RTL | proved equal | both levels proved | both levels proved | `make LEVEL-eq-final` |
 | sky130 reference | same decision stream as IHP | identical in the 11 runs that give decisions | identical in the 11 runs that give decisions | `make stream-compare` |
@@ -117,6 +117,11 @@ release 1.6; the partitions' drc keeps them, and the metal fill holds its
 pieces to their width and space. doc/release_notes.rst lists every change
 with its reason and effect.
 
+After the release, the register set bench gained the run `port_reset`
+(d29fa72), which applies `rst_n` while a decision stands at the port and
+fails on a lost reset of `dec_valid`; no RTL or layout changed (Run record:
+decision port through a core reset).
+
 Every level carries spare cells in clusters of 15, fixed (specification,
 section 11). Gate inputs are tied in their cluster, and each spare
 flip-flop hangs on a leaf of its domain's reset tree and sits on a scan
@@ -136,11 +141,11 @@ release 1.8, whose partitions are those layouts; the tops' trials name
 release 1.7's top netlists, run at c8647d6 only and are kept outside the
 build and CI.
 
-CI misses its time: `.ci/run` takes 24 min 34 s (1,474 s) on this
+CI misses its time: `.ci/run` took 23 min 27 s (1,407 s) at d29fa72 on a
 machine of 15 cores, against about 20 minutes, since it runs the four-lane
 partition's mutants (about 1.5 minutes) and the register set bench in the
-tops' coverage and mutant runs; before both it took 20 min 56 s
-(signoff/pending, `ci-time`).
+tops' coverage and mutant runs; at 3b40b73 it took 24 min 34 s, and before
+both 20 min 56 s (signoff/pending, `ci-time`).
 
 Two points remain open for chip integration in both grades, as
 signoff/pending lists them. The chip must give the real
