@@ -28,7 +28,9 @@ d29fa72   a fourth run of the register set bench,        a lost reset of ``dec_v
 The points open at release 1.8 stand as listed in section 2. The new run
 ties ``test_mode`` to 0, so the port's hold at ``test_mode`` 1 is still
 shown by no run. CI took 23 min 27 s at d29fa72, still over the 20
-minutes asked (``ci-time``).
+minutes asked (``ci-time``). A clean build of 25fbce6 gave SIGNOFF PASS
+at all four levels in ``make signoff``, with release 1.8's GDS and
+netlists byte for byte.
 
 2 Release 1.8
 =============

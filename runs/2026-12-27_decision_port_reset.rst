@@ -10,8 +10,8 @@ Run record: decision port through a core reset
 A one-line fault in the decision queue's output register, the reset of
 ``dec_valid`` removed, passed every test that CI ran on 3b40b73. This
 record gives why, the test that now shows it at the ports of the top
-(d29fa72), and the runs on the fault and on the RTL. No RTL, constraint or
-layout changed.
+(d29fa72), the runs on the fault and on the RTL, CI's time and a clean
+build of 25fbce6. No RTL, constraint or layout changed.
 
 1 Fault
 =======
@@ -115,3 +115,36 @@ steps in 1,407 s (23 min 27 s) on a machine of 15 cores; the four-lane
 top and partition steps took 486 s side by side, the eight-lane ones
 464 s. That is over the 20 minutes asked and stays a miss (``ci-time`` in
 signoff/pending); 3b40b73 took 1,474 s on the machine of its record.
+
+6 Clean build
+=============
+
+Commit 25fbce6 (this record's first version) was cloned into an empty
+folder under /var/cache, with its build folder a link to an empty folder
+there, and ``make signoff`` ran in it on a machine of 15 cores. It exited
+0 after 95 min 48 s and printed ``signoff: grade lanes4 passed`` and
+``signoff: grade lanes8 passed``.
+
+====================== ============== ==================================================
+Level                  Verdict        Figures
+====================== ============== ==================================================
+``mlse_branch``        SIGNOFF PASS   30 checks passed; mutants 29 of 30 and 16 of 20
+``mlse_top``           SIGNOFF PASS   31 checks passed; setup +0.616 ns, hold +0.056
+                                      ns; mutants 26 of 30 and 18 of 20; lines and
+                                      branches 100%
+``mlse_branch_lanes8`` SIGNOFF PASS   30 checks passed; mutants 29 of 30 and 18 of 20
+``mlse_top_lanes8``    SIGNOFF PASS   31 checks passed; setup +0.634 ns, hold +0.069
+                                      ns; mutants 26 of 30 and 19 of 20; lines and
+                                      branches 100%
+====================== ============== ==================================================
+
+In that clone sign-off's ``lock`` had nothing to compare (not
+applicable, so one check fewer than in release 1.8's record);
+``signoff run --only lock`` in the working checkout at 25fbce6 passed at
+all four levels, 3 of 3 items each. Every own check of both grades passed.
+``port_reset`` gave BENCH PASS in both tops' coverage and mutant runs.
+The GDS and routed netlists of all four levels are byte for byte those of
+release 1.8 (GDS af8f0cc9..., b4b0967c..., 571f5dcd..., 22a8b1eb...;
+netlists f7b342d1..., 9e60a5d4..., da08d052..., 830036d1...). No release
+run or hand-off was made for this commit, since its design is release
+1.8's.

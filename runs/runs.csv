@@ -82,3 +82,5 @@ date,level,stage,commit,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count
 2026-12-26,both,release,79b55fa,0.616,0.0,0.056,0,0,,2026-12-26_release_1.8.rst
 2026-12-26,both_lanes8,release,79b55fa,0.634,0.0,0.069,0,0,,2026-12-26_release_1.8.rst
 2026-12-27,mlse_top,decision port reset test,d29fa72,,,,,,,2026-12-27_decision_port_reset.rst
+2026-12-27,both,clean signoff,25fbce6,0.616,0.0,0.056,0,0,,2026-12-27_decision_port_reset.rst
+2026-12-27,both_lanes8,clean signoff,25fbce6,0.634,0.0,0.069,0,0,,2026-12-27_decision_port_reset.rst

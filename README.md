@@ -119,7 +119,9 @@ with its reason and effect.
 
 After the release, the register set bench gained the run `port_reset`
 (d29fa72), which applies `rst_n` while a decision stands at the port and
-fails on a lost reset of `dec_valid`; no RTL or layout changed (Run record:
+fails on a lost reset of `dec_valid`; no RTL or layout changed. A clean
+build of 25fbce6 gave SIGNOFF PASS at all four levels in `make signoff`,
+with the GDS and netlists of release 1.8 byte for byte (Run record:
 decision port through a core reset).
 
 Every level carries spare cells in clusters of 15, fixed (specification,
