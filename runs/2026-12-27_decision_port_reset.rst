@@ -35,9 +35,11 @@ while the core is in reset (section 5.3). The fault is seen at the ports of
 ``mlse_top``.
 
 No run of the locked bench, the review bench or the register set bench
-asserted ``rst_n`` while ``dec_valid`` was 1: every reset fell with the
-queue empty, so the output register already held 0 and the first edge after
-the release loaded 0 again. A copy of 3b40b73 with the fault passed the
+judged the port through a reset that fell while a decision stood at it,
+since the fault passed every run. The register set bench's one reset
+(``reset_writes``) falls before any run, with the queue empty; which runs
+of the other two benches apply ``rst_n`` with ``dec_valid`` at 1 was not
+traced. A copy of 3b40b73 with the fault passed the
 locked bench (sign-off ``bench``, four lanes, 17 of 17 items) and sign-off
 ``coverage`` at both grades (3 of 3 items), which runs every run of the
 three benches and fails on any run that does not pass.
